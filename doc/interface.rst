@@ -1,0 +1,632 @@
+========================
+Flood detector interface
+========================
+
+The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
+This document gives everything that can be seen at its ports and registers.
+The function behind them is in *Flood detector specification*.
+
+Top ports
+=========
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF, in every mode.
+Budgets are the delay outside the block, counted from the mean clock arrival at the registers.
+Every minimum input and output delay is 0.
+The functional budgets hold in ``func`` and ``bist``.
+In ``shift`` both clocks run at 10 ns, ``scan_in`` has an input delay of 2 ns and ``scan_out`` an output delay of 2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 22 18 15
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge of the die
+     - budget
+     - driver / load
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, at the spine
+     - 889 ps period
+     - BUFx4
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south, at the spine
+     - none
+     - BUFx4
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south, at the spine
+     - 4 ns period
+     - BUFx4
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south, at the spine
+     - none
+     - BUFx4
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - north, over the spine
+     - input 400 ps
+     - BUFx4
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - ``clk``
+     - north, over the spine
+     - input 400 ps
+     - BUFx4
+   * - ``s_axis_tkeep``
+     - in
+     - 64
+     - ``clk``
+     - north, over the spine
+     - input 400 ps
+     - BUFx4
+   * - ``s_axis_tuser``
+     - in
+     - 16
+     - ``clk``
+     - north, over the spine
+     - input 400 ps
+     - BUFx4
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - north, over the spine
+     - input 400 ps
+     - BUFx4
+   * - ``ptb_in_data``
+     - in
+     - 512
+     - ``clk``
+     - north, over the west tiles
+     - input 445 ps
+     - BUFx4
+   * - ``ptb_in_side``
+     - in
+     - 32
+     - ``clk``
+     - north, over the west tiles
+     - input 445 ps
+     - BUFx4
+   * - ``ptb_out_data``
+     - out
+     - 512
+     - ``clk``
+     - south, same x as the input bit
+     - output 445 ps
+     - 10 fF
+   * - ``ptb_out_side``
+     - out
+     - 32
+     - ``clk``
+     - south, same x as the input bit
+     - output 445 ps
+     - 10 fF
+   * - ``verdict_valid``
+     - out
+     - 1
+     - ``clk``
+     - south, at the spine
+     - output 355 ps
+     - 10 fF
+   * - ``verdict_tag``
+     - out
+     - 16
+     - ``clk``
+     - south, at the spine
+     - output 355 ps
+     - 10 fF
+   * - ``verdict_drop``
+     - out
+     - 1
+     - ``clk``
+     - south, at the spine
+     - output 355 ps
+     - 10 fF
+   * - ``verdict_lane_mask``
+     - out
+     - 4
+     - ``clk``
+     - south, at the spine
+     - output 355 ps
+     - 10 fF
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south, at the spine
+     - input 1.6 ns
+     - BUFx4
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - south, at the spine
+     - input 1.6 ns
+     - BUFx4
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - south, at the spine
+     - input 1.6 ns
+     - BUFx4
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south, at the spine
+     - input 1.6 ns
+     - BUFx4
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south, at the spine
+     - output 1.6 ns
+     - 10 fF
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south, at the spine
+     - output 1.6 ns
+     - 10 fF
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south, at the spine
+     - case analysis
+     - BUFx4
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south, at the spine
+     - case analysis
+     - BUFx4
+   * - ``scan_in``
+     - in
+     - 24
+     - shift clock of the chain
+     - south, at the spine
+     - input 2 ns in ``shift``
+     - BUFx4
+   * - ``scan_out``
+     - out
+     - 24
+     - shift clock of the chain
+     - south, at the spine
+     - output 2 ns in ``shift``
+     - 10 fF
+
+There is no ``s_axis_tready``, and the block never applies backpressure.
+``scan_in[22:0]`` and ``scan_out[22:0]`` are timed against ``clk`` and bit 23 against ``reg_clk``.
+
+Tile ports
+==========
+
+``lane_tile`` has all its pins on its spine edge.
+Every input is captured in a register on the tile side, and every output comes straight from a register.
+The tile's budgets are 40% of the period outside the tile, both ways, with the same driver and load as the top.
+Cycle *k* below is the cycle in which a window is on ``win_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - port
+     - dir
+     - width
+     - notes
+   * - ``clk``
+     - in
+     - 1
+     - core clock, fed early by the tile's insertion delay
+   * - ``rst_n``
+     - in
+     - 1
+     - already synchronized by the spine, registered once more in the tile
+   * - ``win_valid``
+     - in
+     - 1
+     - one window a cycle, or none
+   * - ``win_data``
+     - in
+     - 128
+     - window byte *i* is ``win_data[8i+7:8i]``, byte 0 is the first payload byte of the window
+   * - ``res_valid``
+     - out
+     - 1
+     - in cycle *k* + 5
+   * - ``res_hit``
+     - out
+     - 1
+     - with ``res_valid``
+   * - ``res_insert``
+     - out
+     - 1
+     - in cycle *k* + 6
+   * - ``cfg_enable``
+     - in
+     - 1
+     - lane enable
+   * - ``cfg_threshold``
+     - in
+     - 12
+     - insert threshold
+   * - ``cfg_ttl``
+     - in
+     - 8
+     - entry lifetime in epochs, bit 7 always 0
+   * - ``cfg_epoch``
+     - in
+     - 8
+     - current epoch
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse, runs BIST and then the table clear, ignored while busy
+   * - ``mbist_busy``
+     - out
+     - 1
+     - BIST or table clear running, including the clear after reset
+   * - ``mbist_done``
+     - out
+     - 1
+     - set when a BIST run and its clear complete, cleared by ``mbist_start`` and by reset
+   * - ``mbist_fail``
+     - out
+     - 4 + 2 x ``SKETCH_ROWS``
+     - sticky fail bit for each macro, cleared by ``mbist_start`` and by reset, not by the clear
+   * - ``test_mode``
+     - in
+     - 1
+     - test enable of every clock gate, reset bypass
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, tied low until the chains are stitched
+
+Macro *n* of ``mbist_fail`` is drop-table way *n* for *n* = 0 to 3, and sketch row *r*, macro *m* for *n* = 4 + 2r + m.
+
+Stream protocol and parsing
+===========================
+
+Beats and framing
+-----------------
+
+A beat is transferred in every ``clk`` cycle with ``s_axis_tvalid`` high.
+Byte *i* of a beat is ``s_axis_tdata[8i+7:8i]``, and it is byte 64b + i of the packet in beat *b*.
+``s_axis_tkeep[i]`` high marks byte *i* as delivered.
+Multi-byte fields are big-endian, in network order.
+
+- A beat is a packet's first beat when the cycle before had ``tvalid`` low, or ``tvalid`` and ``tlast`` high.
+- The beats of a packet come on consecutive cycles, and the last one has ``tlast`` high.
+- A cycle with ``tvalid`` low after a beat without ``tlast`` ends the packet as a framing error.
+- ``s_axis_tuser`` is read from the first beat only.
+
+Examinable packets
+------------------
+
+A packet is parsed from its first two beats only.
+It is examinable when all of these hold:
+
+- if beat 0 has ``tlast`` low, beat 1 follows in the next cycle;
+- bytes 12 and 13 are 0x0800 (the IPv4 header, L3, starts at byte 14), or bytes 12 and 13 are 0x8100 and bytes 16 and 17 are 0x0800 (L3 at byte 18);
+- byte L3 is 0x45;
+- byte L3+9 is 17;
+- in the 16-bit field at bytes L3+6 and L3+7 the MF bit (0x2000) and the fragment offset (0x1FFF) are 0;
+- every header byte up to and including the UDP length (bytes L3+24 and L3+25) was delivered in beat 0.
+
+Any other EtherType, including 0x88A8 and a second 0x8100 tag, makes the packet unexaminable.
+The UDP payload starts at P = L3 + 28 (42, or 46 with the VLAN tag).
+U is the UDP length at bytes L3+24 and L3+25, and the payload is U - 8 bytes long (none if U is under 8).
+
+Windows
+-------
+
+Lane *i* uses field *i* of ``OFFSETS`` (value 0 to 15), and its offset is 4 times the field.
+Lane *i* has a window when all of these hold:
+
+- the packet is examinable;
+- the field is at most 12;
+- offset + 16 <= U - 8;
+- every byte from P + offset to P + offset + 15 was delivered in this packet, in beat 0 or, for bytes 64 and above, in beat 1.
+
+The window is bytes P + offset to P + offset + 15, and its byte 0 is packet byte P + offset.
+A packet is counted in ``EXAMINED`` when at least one lane has a window, whether or not that lane's tile then examines it.
+A tile examines its window only when its lane is enabled in ``CONTROL`` and it is not busy with BIST or a table clear.
+
+Verdict
+=======
+
+Let edge B be the rising ``clk`` edge that samples a packet's first beat.
+The packet's verdict is on ``verdict_*`` in the cycle after edge B+10 and is sampled by the consumer at edge B+11, 11 cycles after the first beat.
+``verdict_valid`` is high in that cycle for exactly one cycle for each packet with an accepted first beat, in the order of the packets.
+Back-to-back packets give back-to-back verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - value
+   * - ``verdict_tag``
+     - ``s_axis_tuser`` of the first beat
+   * - ``verdict_lane_mask[i]``
+     - hit of lane *i* for this packet, 0 when the lane had no window, was disabled or its tile was busy
+   * - ``verdict_drop``
+     - OR of ``verdict_lane_mask``
+
+``verdict_tag``, ``verdict_drop`` and ``verdict_lane_mask`` are defined only while ``verdict_valid`` is high.
+A framing error found after beat 1 does not change a verdict.
+An unexaminable packet gets a verdict with a zero mask.
+
+Pass-through bus
+================
+
+``ptb_out_data`` and ``ptb_out_side`` equal ``ptb_in_data`` and ``ptb_in_side`` sampled two ``clk`` edges earlier, in every mode and state, resets included.
+The bus has no valid bit of its own and no reset, so its output after power-up is undefined for two cycles.
+
+Register port
+=============
+
+Transfer
+--------
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples ``reg_ack`` high.
+``reg_ack`` is high for exactly one ``reg_clk`` cycle.
+In that cycle ``reg_rdata`` holds the read data (0 for a write).
+The requester then lowers ``reg_req`` for at least one cycle before the next transfer.
+The block starts a new transfer only after it has seen ``reg_req`` low following an acknowledge.
+
+Addresses are byte addresses, and bits 1 and 0 are ignored.
+An unmapped read returns 0.
+A write to a read-only or unmapped address is ignored and acknowledged.
+
+The transfer crosses into the core domain by a four-phase handshake through two-flop synchronizers, so its latency depends on the phase of the two clocks.
+It is about five ``reg_clk`` cycles from the request to ``reg_ack`` while the core runs.
+The access itself takes place in a single core cycle between the rise of ``reg_req`` and ``reg_ack``.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x464C_4431
+     - "FLD1"
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [3:0] lane enable, bit *i* is ``cfg_enable`` of lane *i*
+   * - 0x0008
+     - ``THRESHOLD``
+     - RW
+     - 16
+     - [11:0] insert threshold
+   * - 0x000C
+     - ``TTL``
+     - RW
+     - 8
+     - [6:0] entry lifetime in epochs, bits 31:7 read 0
+   * - 0x0010
+     - ``EPOCH``
+     - RW
+     - 0
+     - [7:0] current epoch
+   * - 0x0014
+     - ``OFFSETS``
+     - RW
+     - 0
+     - [4i+3:4i] window offset of lane *i* in 4-byte steps, 13 to 15 give no window
+   * - 0x0020
+     - ``BIST_CONTROL``
+     - WO
+     -
+     - writing 1 to bit 0 starts BIST on all four tiles, ignored while any tile is busy, reads 0
+   * - 0x0024
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 48 fail bits)
+   * - 0x0028
+     - ``BIST_FAIL0``
+     - RO
+     - 0
+     - [31:0] fail bits 31 to 0
+   * - 0x002C
+     - ``BIST_FAIL1``
+     - RO
+     - 0
+     - [15:0] fail bits 47 to 32
+   * - 0x0100
+     - ``PACKETS``
+     - RO
+     - 0
+     - verdicts issued
+   * - 0x0108
+     - ``EXAMINED``
+     - RO
+     - 0
+     - packets with at least one window
+   * - 0x0110
+     - ``DROPPED``
+     - RO
+     - 0
+     - verdicts with ``verdict_drop`` high
+   * - 0x0118
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - packets with a verdict that were ended by ``tvalid`` low without ``tlast``
+   * - 0x0120 + 8i
+     - ``HITS`` of lane *i*
+     - RO
+     - 0
+     - windows of lane *i* that hit
+   * - 0x0140 + 8i
+     - ``INSERTS`` of lane *i*
+     - RO
+     - 0
+     - inserts made by lane *i*
+
+Fail bit 12 x lane + macro belongs to macro *macro* of tile *lane*, with the macros numbered as under Tile ports.
+With ``SKETCH_ROWS`` other than 4 each lane's field stays 12 bits wide, and unused bits read 0.
+The reset values are those after ``rst_n``, since every register lives in the core domain.
+``BIST_STATUS`` shows busy while the tiles clear their tables after the reset.
+
+Statistics
+----------
+
+Each statistic is a 48-bit counter that wraps, at two words: the low word at the address in the table and the high word 4 bytes above it.
+A read of the low word returns bits 31 to 0 and copies bits 47 to 32 of the same value into the counter's own latch.
+A read of the high word returns the latch.
+A low read followed by a high read of the same counter therefore gives one consistent 48-bit value.
+The latch has no reset, and a high read before the first low read of that counter returns an undefined value.
+
+A read returns the counter's value in the core cycle of the access.
+An increment in that same cycle is not included and shows in the next read.
+``PACKETS`` and ``DROPPED`` count at the verdict.
+``FRAMING_ERRORS`` counts once for each such packet when its gap is seen.
+``HITS`` and ``INSERTS`` count the tile results of each examined window.
+
+Resets at the ports
+===================
+
+Both resets are asserted asynchronously and released synchronously inside the block.
+Either may be asserted alone or with the other, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - clears the core: verdict pipeline, configuration, statistics, BIST status, tiles
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - aborts the register side of the port
+
+Core reset
+----------
+
+Let A be the first rising ``clk`` edge that samples ``rst_n`` low and F the first that samples it high again.
+
+- A packet whose first beat is sampled at edge B gets a verdict if and only if B <= A - 9 or B >= F + 4, for each reset.
+- Beats sampled at F + 4 or later are accepted, and earlier ones are not.
+- The verdict of the packet at B = A - 9 is the last one sampled, at edge A + 2, and no verdict is valid after it until the first packet after the reset.
+- The tail of a packet cut by the reset is discarded, including beats after F + 4 that continue it.
+- After the reset every tile clears its tables and is busy until at most 160 cycles after F + 4. Packets in that time get verdicts with a zero mask.
+- The pass-through bus keeps running.
+- No ``reg_ack`` is produced while the core is in reset.
+
+Register-side reset
+-------------------
+
+Let G be the first rising ``reg_clk`` edge that samples ``reg_rst_n`` high.
+A request sampled at edge G + 4 or later is accepted, and ``reg_ack`` is low from the reset until then.
+
+Test ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 889 ps, ``reg_clk`` 4 ns
+   * - ``bist``
+     - 0
+     - 0
+     - as ``func``, BIST started at the register port
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+``test_mode`` bypasses both reset synchronizers and enables every clock gate.
+``scan_out`` is defined only in ``shift``.
+Chains and their use are described in *BIST and scan access*.
+
+Collisions and order
+====================
+
+This section gives the outcome wherever two requests can meet on one address or resource.
+
+Statistic read during an increment
+   The read returns the value before the increment of the same core cycle. Nothing is lost.
+
+Configuration write during traffic
+   A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register. Packets further away use the value in force. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
+
+BIST start while busy
+   A start while any tile is busy is ignored, and the status and fail bits stay as they are. This includes the table clear of up to 160 cycles after a core reset, so software waits for ``BIST_STATUS`` busy to fall before a start. A start during traffic is allowed, and verdicts continue with a zero mask until the run ends.
+
+``reg_rst_n`` during a transfer
+   No ``reg_ack`` is given for the transfer in flight. A write in flight is performed exactly once or not at all, and never with mixed address or data, because the register side's address, write flag and data registers have no reset and load only when a new request starts while the synchronized acknowledge is low. After the reset the register side waits for the core's acknowledge to fall before it starts the next transfer.
+
+``rst_n`` during a transfer
+   The core side returns to idle, and the transfer in flight completes after the core leaves reset. A write is then performed after the reset, against the reset values, and a read returns data from after the reset. A write to ``BIST_CONTROL`` that lands during the clear after reset is ignored.
+
+Both resets during a transfer
+   No ``reg_ack`` is given for the transfer, and the written register holds either its reset value or the written data.
+
+Insert against a later lookup
+   A packet's insert is seen by the lookups of packets whose first beat is sampled at least two edges later. The packet one edge later may pass, but does not insert the same signature again.
+
+Insert against the scrub
+   A scrub clears only entries that are not live, in order with the inserts, so it never erases an insert and never loses a sketch increment. The scrub uses only slots without a window to examine.
+
+Two inserts into one set
+   Inserts are decided in window order, and each sees the ways that the earlier ones claimed, so they take different ways while a free way is left.
+
+A full set
+   When all four ways of the set are live, including ways claimed by inserts still in flight, the insert replaces the way with the fewest epochs remaining, and the lowest-numbered of those on a tie.
+
+Repeated updates of one counter
+   Each update of a sketch counter sees every earlier one, at any spacing, and an epoch change between two updates decays the counter as if it had been read from memory.
