@@ -1,0 +1,41 @@
+export DESIGN_NAME     = lane_tile
+export DESIGN_NICKNAME = lane_tile
+export PLATFORM        = asap7
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so that it gives the flops, taps, ties and fill cells.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export MACRO_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS     = $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets this list after the design does, so it takes override. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+export SDC_FILE = $(abspath $(DESIGN_DIR)/../../constraints/lane_tile.sdc)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT       = 100

@@ -1,0 +1,132 @@
+# The flow sources this file inside a procedure, so the names that the procedures share are global.
+global block core_right column_width back_gap macro_width channel
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc snap {value step} {
+  expr {int(floor(double($value) / $step)) * $step}
+}
+
+# MACROS
+# Each sketch row, and each pair of drop-table ways, is a column slot of two macros that face each other
+# across a channel. Their pins are on the west edge, so the west macro of a pair is MY and the east one R0.
+# The database keeps the backslashes of escaped names (rows\[0\].u_row...).
+set sketch {}
+set drop {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeregfile_128x64" && [regexp {rows\\?\[(\d+)\\?\].*macros\\?\[(\d+)} $name -> index side]} {
+    dict set sketch $index $side $inst
+    lappend macros $inst
+  } elseif {$master eq "fakeregfile_64x64" && [regexp {ways\\?\[(\d+)} $name -> way]} {
+    dict set drop [expr {$way / 2}] [expr {$way % 2}] $inst
+    lappend macros $inst
+  }
+}
+if {[dict size $drop] != 2 || [llength $macros] != 4 + 2 * [dict size $sketch]} {
+  error "floorplan.tcl: expected four drop-table ways and two macros a sketch row"
+}
+
+set macro_width [[[dict get $drop 0 0] getMaster] getWidth]
+set sketch_height [[[dict get $sketch 0 0] getMaster] getHeight]
+set drop_height [[[dict get $drop 0 0] getMaster] getHeight]
+set channel [snap [expr {10.0 * $dbu}] $site_width]
+set back_gap [snap [expr {1.95 * $dbu}] $site_width]
+set column_width [expr {2 * $macro_width + $channel}]
+
+# COLUMNS
+# Column 0 is flush with the east edge and column 1 lies west of it, back to back, so that only the
+# channels carry macro pins. Rows 0 and 1 run along the north edge and rows 2 and 3 along the south
+# edge; a fifth row takes a third column in the north. The drop-table pairs fill the middle band.
+set north [expr {$core_bottom + [snap [expr {$core_top - $core_bottom - $sketch_height}] $row_height]}]
+set south $core_bottom
+set middle [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $drop_height) / 2}] $row_height]}]
+
+proc column_left {column} {
+  global core_right column_width back_gap
+  expr {$core_right - ($column + 1) * $column_width - $column * $back_gap}
+}
+
+proc place_pair {west east x y} {
+  global macro_width channel
+  $west setOrient MY
+  $west setLocation $x $y
+  $west setPlacementStatus FIRM
+  $east setOrient R0
+  $east setLocation [expr {$x + $macro_width + $channel}] $y
+  $east setPlacementStatus FIRM
+}
+
+set columns 2
+dict for {index pair} $sketch {
+  set column [expr {$index < 4 ? 1 - $index % 2 : 2}]
+  set y [expr {$index in {2 3} ? $south : $north}]
+  place_pair [dict get $pair 0] [dict get $pair 1] [column_left $column] $y
+  set columns [expr {max($columns, $column + 1)}]
+}
+dict for {index pair} $drop {
+  place_pair [dict get $pair 0] [dict get $pair 1] [column_left [expr {1 - $index}]] $middle
+}
+if {[column_left [expr {$columns - 1}]] - $core_left < 4 * $dbu} {
+  error "floorplan.tcl: the macro columns leave under 4 um of core on the spine side"
+}
+
+# HALOS
+# Rows are cut 1 um round each macro (MACRO_ROWS_HALO_X and _Y), and the placer keeps the same halo.
+# The gap between the backs of two columns is narrower than the two halos, so no sliver of row is left
+# there; it stays a routing corridor.
+set halo [expr {int(1.0 * $dbu)}]
+foreach inst $macros {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# PINS
+# Every pin is on M4 along the west (spine) edge, north to south: configuration, the upper half of the
+# window, clock and reset, the lower half of the window, results and memory test. Chain k of the scan
+# enters at the top of the k-th quarter of the edge and leaves at its bottom, next to its own flops.
+proc bus {name} {
+  global block
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  lmap bit [lsort -integer -decreasing $bits] {string cat $name "\[$bit\]"}
+}
+set window [bus win_data]
+set half [expr {[llength $window] / 2}]
+set order [concat cfg_enable [bus cfg_threshold] [bus cfg_ttl] [bus cfg_epoch] \
+  win_valid [lrange $window 0 $half-1] clk rst_n [lrange $window $half end] \
+  res_valid res_hit res_insert mbist_start mbist_busy mbist_done [bus mbist_fail] test_mode scan_en]
+
+set chains [llength [bus scan_in]]
+set share [expr {double([llength $order]) / $chains}]
+for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
+  set order [linsert $order [expr {int(ceil(($chain + 1) * $share))}] "scan_out\[$chain\]"]
+  set order [linsert $order [expr {int($chain * $share)}] "scan_in\[$chain\]"]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $order} {
+    error "floorplan.tcl: port [$bterm getName] has no place in the pin order"
+  }
+}
+
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set end_gap 2.0
+set pitch [expr {($die_top - 2 * $end_gap) / ([llength $order] - 1)}]
+set y [expr {$die_top - $end_gap}]
+foreach name $order {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y - $pitch}]
+}
