@@ -61,7 +61,7 @@ place-flood_detector: $(call top_results,base)/1_2_yosys.v
 picture-flood_detector: $(TOP_BUILD)/placed.png
 
 $(TOP_BUILD)/placed.def: $(call top_results,base)/3_place.odb
-	PLACED_DB=$< PLACED_DEF=$@ $(LAYPNR) -exit flow/flood_detector/write_def.tcl > $(TOP_BUILD)/placed_def.log 2>&1 \
+	PLACED_DB=$< PLACED_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TOP_BUILD)/placed_def.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/placed_def.log; exit 1)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
