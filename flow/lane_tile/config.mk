@@ -23,7 +23,13 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 export SDC_FILE = $(abspath $(DESIGN_DIR)/../../constraints/lane_tile.sdc)
 
+# The clock tree step unsets SDC_FILE, and its hook reads the constraints again.
+export TILE_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+
 # FLOORPLAN
+# Cells and macros over the core at the floorplan, in percent; outline.tcl sizes the core from it.
+export TILE_UTILIZATION     = 54
 export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl
@@ -39,3 +45,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT       = 100
+
+# CLOCK TREE
+# The hook splits the clock into a macro branch and a delayed register branch, and the tree builder then
+# balances each one.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_branches.tcl
+export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
+export HOLD_SLACK_MARGIN      = 8
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/macro_access.tcl

@@ -26,8 +26,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # CORE
 # The height holds the north sketch band, the drop-table band and the south sketch band, with a routing
-# gap of 4 um between bands. The width then gives 54% utilization of cells and macros together.
-set utilization 0.54
+# gap of 4 um between bands. The width then gives the starting utilization of cells and macros together.
+set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
 set band_gap 4.0
 set sketch_height [dict get $macro_height fakeregfile_128x64]
 set drop_height [dict get $macro_height fakeregfile_64x64]

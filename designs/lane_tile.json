@@ -1,0 +1,77 @@
+{
+  "top": "lane_tile",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/drop_ram.v",
+    "rtl/sketch_ram.v",
+    "rtl/sig_fold.v",
+    "rtl/sketch_row.v",
+    "rtl/drop_table.v",
+    "rtl/insert_ctrl.v",
+    "rtl/tile_scrub.v",
+    "rtl/mbist_ctrl.v",
+    "rtl/lane_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "flood_detector_tb",
+    "files": [
+      "rtl/sync_cell.v",
+      "rtl/reset_sync.v",
+      "rtl/stream_input.v",
+      "rtl/pkt_parser.v",
+      "rtl/window_cutter.v",
+      "rtl/window_station.v",
+      "rtl/verdict_merge.v",
+      "rtl/stat_counter.v",
+      "rtl/csr_block.v",
+      "rtl/reg_bridge.v",
+      "rtl/ptb_station.v",
+      "rtl/flood_detector.v",
+      "model/flood_model.sv",
+      "tb/flood_tb_pkg.sv",
+      "tb/flood_detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_nw",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/flood_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane_tile/config.mk",
+    "sdc": [
+      "constraints/lane_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
