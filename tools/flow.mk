@@ -3,6 +3,7 @@ GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 POPPY     ?= poppy
 EQCHECK   ?= eqcheck
+OPENROAD  ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 6
 
@@ -22,24 +23,44 @@ space := $(subst ,, )
 # LANE TILE
 TILE_RTL     := $(sort $(wildcard rtl/*.v))
 TILE_SDC     := constraints/lane_tile.sdc
+TILE_FLOW    := flow/lane_tile
 TILE_BUILD   := $(CURDIR)/build/lane_tile
 TILE_SYNTH   := $(TILE_BUILD)/synth
 TILE_NETLIST := $(TILE_SYNTH)/lane_tile.v
+TILE_FINAL   := $(TILE_BUILD)/final
 
 # The layout flow keeps one set of results a variant: base for the full run, ci for the landing check.
 tile_results = $(TILE_BUILD)/results/asap7/lane_tile/$(1)
 tile_logs = $(TILE_BUILD)/logs/asap7/lane_tile/$(1)
 tile_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/lane_tile/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$(1) \
+  DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$(1) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TILE_NETLIST) NUM_CORES=$(THREADS) \
   -o $(call tile_results,$(1))/1_2_yosys.v -o $(call tile_results,$(1))/1_2_yosys.sdc
+TILE_RESULTS := $(call tile_results,base)
+TILE_LOGS    := $(call tile_logs,base)
 
-.PHONY: synth-lane_tile floorplan-lane_tile place-lane_tile views-lane_tile ci-place-lane_tile ci-lane_tile
+.PHONY: synth-lane_tile floorplan-lane_tile place-lane_tile cts-lane_tile route-lane_tile gds-lane_tile \
+  views-lane_tile report-clock-lane_tile picture-lane_tile ci-place-lane_tile ci-lane_tile tile-inputs-changed
+
+# INPUT DIGESTS
+# Each stage depends on a digest of its inputs, which is written again only when their content differs,
+# so a stage runs again after a change of content and not after a change of date alone.
+TILE_DIGESTS := $(TILE_BUILD)/inputs
+tile_digest = $(TILE_DIGESTS)/$(1).sha256
+
+$(TILE_DIGESTS)/%.sha256: tile-inputs-changed
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out tile-inputs-changed,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+tile-inputs-changed: ;
 
 # SYNTHESIS
 synth-lane_tile: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(call tile_digest,synth): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+
+$(TILE_NETLIST): $(call tile_digest,synth)
 	rm -rf $(TILE_SYNTH)
 	mkdir -p $(TILE_SYNTH)
 	SYNTH_TOP=lane_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_NETLIST=$@.tmp \
@@ -52,38 +73,112 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 # The flow copies the netlist in place of its own synthesis. Its copy is then marked old (-o above), or
 # every call would redo every stage, so its database goes here whenever the netlist changes.
 $(TILE_BUILD)/results/asap7/lane_tile/%/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane_tile/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
 	  WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$* SYNTH_NETLIST_FILES=$(TILE_NETLIST) do-yosys \
 	  > $(TILE_BUILD)/copy_$*.log 2>&1 || (tail -20 $(TILE_BUILD)/copy_$*.log; exit 1)
 	rm -f $(dir $@)1_synth.*
 
 # LAYOUT
-# Each target runs its stage again from the saved database of the stage before.
-floorplan-lane_tile: $(call tile_results,base)/1_2_yosys.v
+# Every stage reads the settings and the parasitics file. floorplan-lane_tile runs the floorplan again
+# whatever has changed; the other targets run their stage when its inputs have changed.
+TILE_SETTINGS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/parasitics.tcl $(TILE_SDC)
+
+floorplan-lane_tile: $(TILE_RESULTS)/1_2_yosys.v
 	$(call tile_orfs,base) synth do-floorplan
 
-place-lane_tile: $(call tile_results,base)/1_2_yosys.v
-	$(call tile_orfs,base) floorplan do-place
+place-lane_tile: $(TILE_RESULTS)/3_place.odb
+cts-lane_tile: $(TILE_RESULTS)/4_cts.odb
+route-lane_tile: $(TILE_RESULTS)/5_route.odb
+gds-lane_tile: $(TILE_FINAL)/lane_tile.gds
 
-$(call tile_results,base)/3_place.odb: $(call tile_results,base)/1_2_yosys.v
-	$(call tile_orfs,base) place
+$(call tile_digest,place): $(TILE_NETLIST) $(TILE_SETTINGS) $(addprefix $(TILE_FLOW)/,outline.tcl floorplan.tcl \
+  pdn.tcl scan_swap.tcl scan_stitch.tcl)
+
+$(TILE_RESULTS)/3_place.odb: $(call tile_digest,place) | $(TILE_RESULTS)/1_2_yosys.v
+	rm -f $(TILE_RESULTS)/[2-6]_* $(TILE_RESULTS)/*.gds
+	$(call tile_orfs,base) synth do-floorplan do-place > $(TILE_BUILD)/place.log 2>&1 \
+	  || (tail -30 $(TILE_BUILD)/place.log; exit 1)
+
+$(call tile_digest,cts): $(TILE_RESULTS)/3_place.odb $(TILE_SETTINGS) \
+  $(addprefix $(TILE_FLOW)/,clock_branches.tcl clock_repair.tcl)
+
+$(TILE_RESULTS)/4_cts.odb: $(call tile_digest,cts)
+	$(call tile_orfs,base) do-cts > $(TILE_BUILD)/cts.log 2>&1 || (tail -30 $(TILE_BUILD)/cts.log; exit 1)
+	grep -h 'Clock branches\|CTS-0901\|RSZ-0032' $(TILE_LOGS)/4_1_cts.log
+
+# Global and detailed routing, then filler cells. The detailed route must end clean.
+$(call tile_digest,route): $(TILE_RESULTS)/4_cts.odb $(TILE_SETTINGS) $(TILE_FLOW)/macro_access.tcl
+
+$(TILE_RESULTS)/5_route.odb: $(call tile_digest,route)
+	$(call tile_orfs,base) do-route > $(TILE_BUILD)/route.log 2>&1 || (tail -30 $(TILE_BUILD)/route.log; exit 1)
+	grep -h 'GRT-9010\|GRT-9011' $(TILE_LOGS)/5_1_grt.log | tail -2
+	grep -h 'Number of violations' $(TILE_LOGS)/5_2_route.log | tail -1 | grep 'violations = 0\.$$' \
+	  || (rm -f $@; echo "FAIL: detailed routing left violations"; exit 1)
+
+# The final report writes the database, DEF, netlist and SPEF. The GDS is streamed from that DEF in the
+# results folder, where the technology file finds its LEFs; sign-off gets both as they are.
+$(call tile_digest,final): $(TILE_RESULTS)/5_route.odb $(TILE_SETTINGS)
+
+$(TILE_RESULTS)/6_final.odb: $(call tile_digest,final)
+	$(call tile_orfs,base) do-finish > $(TILE_BUILD)/final.log 2>&1 || (tail -30 $(TILE_BUILD)/final.log; exit 1)
+
+$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc: \
+  $(TILE_RESULTS)/6_final.odb ;
+
+$(TILE_FINAL)/lane_tile.gds $(TILE_FINAL)/lane_tile.def &: $(TILE_RESULTS)/6_final.odb
+	$(call tile_orfs,base) do-gds > $(TILE_BUILD)/gds.log 2>&1 || (tail -30 $(TILE_BUILD)/gds.log; exit 1)
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/lane_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/lane_tile.gds
+
+# CLOCK REPORT
+# The lead of the register-file clock pins over the registers, and hold at their inputs, at each corner
+# on the routed wires. The fast corner fails under a lead of 30 ps.
+report-clock-lane_tile: $(TILE_BUILD)/clock_report.txt
+
+$(TILE_BUILD)/clock_report.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
+  $(TILE_FLOW)/report_clock.tcl
+	$(foreach corner,slow fast,CLOCK_DB=$< PARASITICS=$(TILE_RESULTS)/6_final.spef CORNER_NAME=$(corner) \
+	  LIBERTY="$(TILE_LIBS_$(corner))" TILE_SDC=$(CURDIR)/$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(TILE_FLOW)/report_clock.tcl > $(TILE_BUILD)/clock_$(corner).log 2>&1 \
+	  || (tail -5 $(TILE_BUILD)/clock_$(corner).log; exit 1);)
+	grep -h '^\(slow\|fast\):' $(TILE_BUILD)/clock_slow.log $(TILE_BUILD)/clock_fast.log > $@
+	cat $@
+
+# PICTURE
+# The router's database goes out as DEF, which OpenROAD draws.
+picture-lane_tile: $(TILE_BUILD)/lane_tile.png
+
+$(TILE_BUILD)/lane_tile.png: $(TILE_FINAL)/lane_tile.def $(TILE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< PICTURE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit $(TILE_FLOW)/picture.tcl > $(TILE_BUILD)/picture.log 2>&1 || (tail -20 $(TILE_BUILD)/picture.log; exit 1)
 
 # VIEWS
-# The abstract and one timing model a corner, from the placed database, for the parent. The slow
-# session writes the abstract too.
+# From the routed database and its parasitics: the abstract and one timing model a corner, for the parent
+# (the slow session writes the abstract too), and the netlist, parasitics, constraints and GDS under stable
+# names.
 TILE_LIBS_slow    := $(call corner_libs,SS)
 TILE_LIBS_typical := $(call corner_libs,TT)
 TILE_LIBS_fast    := $(call corner_libs,FF)
+TILE_VIEW_FILES   := $(addprefix $(TILE_BUILD)/lane_tile,_slow.lib _typical.lib _fast.lib .lef .gds .v .spef .sdc)
 
-views-lane_tile: $(foreach corner,slow typical fast,$(TILE_BUILD)/lane_tile_$(corner).lib)
+views-lane_tile: $(TILE_VIEW_FILES)
 
 $(TILE_BUILD)/lane_tile.lef: $(TILE_BUILD)/lane_tile_slow.lib ;
 
-$(TILE_BUILD)/lane_tile_%.lib: $(call tile_results,base)/3_place.odb $(TILE_SDC) flow/lane_tile/write_views.tcl
-	PLACED_DB=$< TILE_SDC=$(CURDIR)/$(TILE_SDC) LIBERTY="$(TILE_LIBS_$*)" FLOW_HOME=$(FLOW_HOME) \
-	VIEW_NAME=lane_tile_$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(TILE_BUILD)/lane_tile.lef) \
-	  $(LAYPNR) -threads $(THREADS) -exit flow/lane_tile/write_views.tcl > $(TILE_BUILD)/views_$*.log 2>&1 \
+$(TILE_BUILD)/lane_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
+  $(TILE_FLOW)/write_views.tcl
+	VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef TILE_SDC=$(CURDIR)/$(TILE_SDC) LIBERTY="$(TILE_LIBS_$*)" \
+	VIEW_NAME=lane_tile_$* VIEW_LIB=$@.tmp $(if $(filter slow,$*),VIEW_LEF=$(TILE_BUILD)/lane_tile.lef) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(TILE_FLOW)/write_views.tcl > $(TILE_BUILD)/views_$*.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/views_$*.log; exit 1)
+	mv $@.tmp $@
+
+$(TILE_BUILD)/lane_tile.gds: $(TILE_FINAL)/lane_tile.gds
+	cp $< $@
+
+$(TILE_BUILD)/lane_tile.%: $(TILE_RESULTS)/6_final.%
+	cp $< $@
 
 # CI
 # Floorplan and global placement in a clean variant, the checks of the placed database in every mode,
