@@ -53,7 +53,9 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_branches.tcl
 export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
-export HOLD_SLACK_MARGIN      = 8
+# Hold inside a block reads a few ps worse in flat timing of the whole chip than alone, so the repair
+# keeps 15 ps in hand.
+export HOLD_SLACK_MARGIN      = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/macro_access.tcl

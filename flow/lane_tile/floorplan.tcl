@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure, so the names that the procedures share are global.
-global block core_right column_width back_gap macro_width channel
+global block core_right column_width back_gap macro_width channel track_origin track_step pin_offset
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,6 +51,28 @@ set column_width [expr {2 * $macro_width + $channel}]
 set north [expr {$core_bottom + [snap [expr {$core_top - $core_bottom - $sketch_height}] $row_height]}]
 set south $core_bottom
 set middle [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $drop_height) / 2}] $row_height]}]
+
+# The router reaches a macro pin only where it lies on a track of its layer. The register-file pins are
+# M4 bars on a 48 nm pitch, so each band moves to the nearest height that puts them on the M4 tracks
+# (down in the north, up elsewhere).
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+foreach mterm [[[dict get $drop 0 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_offset [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    break
+  }
+}
+proc on_track {y direction} {
+  global track_origin track_step pin_offset
+  set steps [expr {double($y + $pin_offset - $track_origin) / $track_step}]
+  set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
+  expr {$track_origin - $pin_offset + int($steps) * $track_step}
+}
+set north [on_track $north down]
+set south [on_track $south up]
+set middle [on_track $middle up]
 
 proc column_left {column} {
   global core_right column_width back_gap

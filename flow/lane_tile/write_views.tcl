@@ -6,11 +6,12 @@
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
-read_db $::env(PLACED_DB)
+read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # VIEWS
 # The parent's clock tree brings its own source latency.
