@@ -28,7 +28,9 @@ module reset_sync (
     hold_stage2 <= hold_stage1;
   end
 
-  // In test mode the port reset drives the domain directly, so scan can control it.
-  assign rst_sync_n = test_mode ? rst_n : hold_stage2;
+  // In test mode the port reset reaches the domain past the synchronizer, so scan can control it.
+  // The bypass is an AND with the last plain stage, not a multiplexer: synthesis built the multiplexer
+  // with a redundant term that kept rst_n on every register's reset path in functional mode.
+  assign rst_sync_n = hold_stage2 & (rst_n | ~test_mode);
 
 endmodule
