@@ -1,11 +1,14 @@
 # LANDING CHECKS
-# The placed tile of the landing check goes out as DEF, since the sign-off command reads DEF.
+# The landing check's tile is legalized after global placement, so that the floorplan check sees cells
+# in rows, and goes out as DEF, since the sign-off command reads DEF.
 TILE_CI_DEF := $(TILE_BUILD)/ci_placed.def
 
 .PHONY: ci-early ci-early-lane_tile ci-early-flood_detector
 
 $(TILE_CI_DEF): $(call tile_results,ci)/3_3_place_gp.odb
-	PLACED_DB=$< PLACED_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TILE_BUILD)/ci_def.log 2>&1 \
+	$(call tile_orfs,ci) $(call tile_results,ci)/3_place.odb > $(TILE_BUILD)/ci_legalize.log 2>&1 \
+	  || (tail -30 $(TILE_BUILD)/ci_legalize.log; exit 1)
+	PLACED_DB=$(call tile_results,ci)/3_place.odb PLACED_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TILE_BUILD)/ci_def.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/ci_def.log; exit 1)
 
 $(call tile_results,ci)/3_3_place_gp.odb: ci-place-lane_tile ;

@@ -21,7 +21,8 @@ comma := ,
 space := $(subst ,, )
 
 # LANE TILE
-TILE_RTL     := $(sort $(wildcard rtl/*.v))
+TILE_RTL     := $(addprefix rtl/,clock_gate.v drop_ram.v drop_table.v insert_ctrl.v lane_tile.v mbist_ctrl.v sig_fold.v \
+  sketch_ram.v sketch_row.v tile_scrub.v)
 TILE_SDC     := constraints/lane_tile.sdc
 TILE_FLOW    := flow/lane_tile
 TILE_BUILD   := $(CURDIR)/build/lane_tile

@@ -1,0 +1,118 @@
+# SETTINGS
+CHECKS        := $(CURDIR)/build/checks
+CHECK_THREADS ?= 4
+PYTHON        ?= python3
+CELL_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS  := model/fakeregfile_64x64.v model/fakeregfile_128x64.v
+POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+.PHONY: check-scan-lane_tile check-scan-flood_detector check-reset-x check-macro-slack check-clock-flood_detector \
+  selftest-scan selftest-reset-x selftest-macro-slack
+
+# SCAN SHIFT
+# Every chain of a level's netlist is traced, flushed and shifted with a known pattern in the simulator,
+# in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
+# ones; a placed netlist can be given instead.
+SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
+SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
+SCAN_CHAINS_lane_tile       := 4
+SCAN_CHAINS_flood_detector  := 24
+SCAN_BLOCKS_flood_detector   = $(SCAN_TILE_NETLIST)
+
+# $(1) level, $(2) netlist, $(3) work folder. The kit's cell models are renamed to the netlist's flavours
+# at run time, with a 10 ps clock-to-output on every flop.
+scan_shift = rm -rf $(3) && mkdir -p $(3) \
+  && { $(PYTHON) scripts/scan_chains.py --top $(1) --netlist $(2) $(addprefix --block lane_tile=,$(SCAN_BLOCKS_$(1))) \
+         --chains $(SCAN_CHAINS_$(1)) --bench $(3)/scan_shift_tb.sv > $(3)/chains.txt || { cat $(3)/chains.txt; false; }; } \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --clock-to-q 0.01 --out $(3)/cells.v $(2) $(SCAN_BLOCKS_$(1)) \
+  && { $(POPPY) sim -nospecify $(POPPY_OPTIONS) --top scan_shift_tb $(3)/cells.v $(MACRO_MODELS) $(SCAN_BLOCKS_$(1)) \
+         $(2) $(3)/scan_shift_tb.sv > $(3)/shift.log 2>&1; status=$$?; \
+       grep -h '^chain\|FAIL\|SCAN SHIFT' $(3)/shift.log; \
+       [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(3)/shift.log; }
+
+check-scan-lane_tile: $(SCAN_NETLIST_lane_tile)
+	@$(call scan_shift,lane_tile,$<,$(CHECKS)/scan_lane_tile)
+
+check-scan-flood_detector: $(SCAN_NETLIST_flood_detector) $(SCAN_TILE_NETLIST)
+	@$(call scan_shift,flood_detector,$<,$(CHECKS)/scan_flood_detector)
+
+# One chain flop of the tile has its scan enable tied low, so it captures its functional input while the
+# chain shifts.
+selftest-scan: $(SCAN_NETLIST_lane_tile)
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/scan_enable_tied_low.sed $< > $(CHECKS)/selftest/scan_enable_tied_low.v
+	@if cmp -s $< $(CHECKS)/selftest/scan_enable_tied_low.v; then \
+	  echo "FAIL: tests/cases/scan_enable_tied_low.sed changed nothing in $<"; exit 1; fi
+	@if $(call scan_shift,lane_tile,$(CHECKS)/selftest/scan_enable_tied_low.v,$(CHECKS)/selftest/scan); then \
+	  echo "FAIL: the scan shift check passed a chain flop with its scan enable tied low"; exit 1; \
+	else echo "pass: the scan shift check fails on a chain flop with its scan enable tied low"; fi
+
+# FOUR-STATE RESET
+# The RTL in four states, both resets applied and released with every input known, then a register write
+# and a burst of packets. No control output may be unknown after its domain's reset.
+RESET_X_RTL := $(sort $(wildcard rtl/*.v))
+
+# $(1) RTL files, $(2) work folder
+reset_x = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(1) \
+  && { $(POPPY) sim $(POPPY_OPTIONS) --top reset_x_tb $(2)/cells.v $(MACRO_MODELS) $(1) tests/reset_x_tb.sv \
+         > $(2)/reset_x.log 2>&1; status=$$?; \
+       grep -h 'unknown\|RESET X' $(2)/reset_x.log; \
+       [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(2)/reset_x.log; }
+
+check-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_RTL),$(CHECKS)/reset_x)
+
+# The packet delay line of the verdict merge loses its reset, so verdict_valid is unknown for its length.
+selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
+	rm -rf $(CHECKS)/selftest/reset_x_rtl
+	mkdir -p $(CHECKS)/selftest/reset_x_rtl
+	cp $(RESET_X_RTL) $(CHECKS)/selftest/reset_x_rtl
+	sed -i -f tests/cases/packet_delay_without_reset.sed $(CHECKS)/selftest/reset_x_rtl/verdict_merge.v
+	@if cmp -s rtl/verdict_merge.v $(CHECKS)/selftest/reset_x_rtl/verdict_merge.v; then \
+	  echo "FAIL: tests/cases/packet_delay_without_reset.sed changed nothing"; exit 1; fi
+	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x); then \
+	  echo "FAIL: the four-state check passed a delay line without reset"; exit 1; \
+	else echo "pass: the four-state check fails on a delay line without reset"; fi
+
+# MACRO SLACK
+# Setup slack at every register-file pin of the routed tile, in func at the slow corner with its SPEF.
+MACRO_SLACK_DB   ?= $(TILE_RESULTS)/6_final.odb
+MACRO_SLACK_SPEF ?= $(TILE_RESULTS)/6_final.spef
+
+# $(1) extra constraints or nothing, $(2) work folder
+macro_slack = mkdir -p $(2) \
+  && { TIMING_DB=$(MACRO_SLACK_DB) PARASITICS=$(MACRO_SLACK_SPEF) LIBERTY="$(SLOW_LIBS)" TILE_SDC=$(CURDIR)/$(TILE_SDC) \
+         EXTRA_SDC=$(1) REPORT=$(2)/worst_path.rpt $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/macro_slack.tcl \
+         > $(2)/macro_slack.log 2>&1; status=$$?; \
+       grep -h '^\(pass\|FAIL\|PASS\)' $(2)/macro_slack.log || tail -5 $(2)/macro_slack.log; \
+       [ $$status -eq 0 ] && grep -q '^PASS macro slack' $(2)/macro_slack.log; }
+
+check-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) scripts/macro_slack.tcl
+	@$(call macro_slack,,$(CHECKS)/macro_slack)
+
+selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/cases/macro_slack_slow_cells.sdc
+	@if $(call macro_slack,$(CURDIR)/tests/cases/macro_slack_slow_cells.sdc,$(CHECKS)/selftest/macro_slack) > /dev/null; then \
+	  echo "FAIL: the macro slack check passed cells 60% slower than the slow corner"; exit 1; \
+	else grep -h '^FAIL macro slack' $(CHECKS)/selftest/macro_slack/macro_slack.log; \
+	  echo "pass: the macro slack check fails on cells 60% slower than the slow corner"; fi
+
+# TOP CLOCK
+# The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
+# The tile's insertion delay comes from its clock report.
+TOP_CLOCK         := $(CHECKS)/clock_flood_detector
+CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
+
+check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \
+  scripts/check_clock.py
+	rm -rf $(TOP_CLOCK)
+	mkdir -p $(TOP_CLOCK)
+	@$(foreach corner,slow fast,CLOCK_DB=$(CLOCK_TOP_DB) PARASITICS=$(CLOCK_TOP_SPEF) CORNER_NAME=$(corner) \
+	  LIBERTY="$(TOP_LIBS_$(corner))" TOP_SDC=$(CURDIR)/$(TOP_SDC) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/top_clock.tcl > $(TOP_CLOCK)/$(corner).log 2>&1 \
+	  || { tail -5 $(TOP_CLOCK)/$(corner).log; exit 1; };)
+	grep -h '^\(slow\|fast\):' $(TOP_CLOCK)/slow.log $(TOP_CLOCK)/fast.log > $(TOP_CLOCK)/arrivals.txt
+	$(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report $(TOP_CLOCK)/arrivals.txt
