@@ -8,3 +8,15 @@ flood_detector_synth_1,2026-12-25,flood_detector,synthesis,4,,,,,2022.0,13489,sp
 flood_detector_place_1,2026-12-25,flood_detector,placement,79.6,0,9.5,0.0948,,,,estimated 112 x 100 um tile abstract; bus cells held in the station region and bus wires left unbuffered (from -159.2 ps)
 flood_detector_place_2,2026-12-25,flood_detector,placement,47.4,0,9.4,0.0964,,2660.6,17120,views of the placed tile (79.11 x 105.84 um); SS func with ideal clocks; worst path the 48-bit statistics counter
 flood_detector_place_3,2026-12-25,flood_detector,placement,56.9,0,9.4,0.0958,,2572.0,16243,five sketch rows (91.69 x 105.84 um tile); scan ports keep 40% of the period in func; SS func with ideal clocks; worst path the 48-bit statistics counter
+lane_tile_cts_1,2026-12-25,lane_tile,clock tree,150.5,0,6.9,,,5371.3,9370,register-file clock pins lead the registers by 36.1 ps worst at FF (first tree -9.3); no hold cell at register-file inputs; 524 hold buffers; placement parasitics
+lane_tile_route_1,2026-12-25,lane_tile,detailed route,183.4,0,7.4,0,0,5424.8,9928,register-file pins put on M4 tracks and V4/M5 blocked along their pin edges (first route 2205 violations); GRT 5 edges over the derated capacity only; lead 38.7 ps worst at FF
+lane_tile_signoff_1,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,5424.8,9928,timing/layout/decks/logic; 7 checks stopped on a delay buffer and its net of one name; renamed
+lane_tile_signoff_2,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,5424.8,9928,timing/layout/decks/logic all 21 pass (PARTIAL); function group not run
+lane_tile_power_1,2026-12-25,lane_tile,signoff power,,,,,,5424.8,9928,51.4 mW of which register files 43.8 mW (85%); static IR drop 0.77% against the tile's 1%
+lane_tile_hold_1,2026-12-25,lane_tile,signoff,183.0,0,10.3,0,0,5476.0,10679,hold margin 8 to 15 ps for flat timing; 1383 hold buffers (632) mostly on scan hops; all 21 timing/layout/decks/logic checks pass (PARTIAL)
+flood_detector_place_4,2026-12-25,flood_detector,placement,56.2,0,9.5,0.0966,,2569.0,16296,views of the routed tile (clock insertion 231 ps SS and 137 ps FF); HB delay cells free for repair; SS func with ideal clocks
+flood_detector_cts_1,2026-12-25,flood_detector,clock tree,96.8,0,11.3,,,2801.5,18715,station leaves built in the channel and the tree built from the port (a trunk to the die centre took 64 ps more latency and 800 more hold buffers); 2094 hold buffers; hold at FF; placement parasitics
+flood_detector_route_1,2026-12-25,flood_detector,detailed route,111.7,0,10.6,0,0,2932.1,20735,extracted; crosstalk buffering off (3138 buffers); repair on extracted wires; hold at FF; flat timing setup +111.7 SS and hold +34.9 SS +9.4 FF
+flood_detector_signoff_1,2026-12-25,flood_detector,sign-off,80.8,,4.1,0,0,3019.5,20520,timing and layout pass; logic power ir and parasitics stopped on a clock net named like its buffer (renamed)
+flood_detector_signoff_2,2026-12-25,flood_detector,sign-off,108.9,,9.5,0,0,2959.7,21112,IR 4.97% VDD 5.03% VSS against 2% with 1.6 um M8 and M9 straps (grid widened); structure and crossings lack entries
+flood_detector_signoff_3,2026-12-25,flood_detector,sign-off,117.0,,11.8,0,0,2932.1,20735,M8 and M9 straps widened and M7 doubled over the east tiles: IR 1.65% VDD 1.75% VSS; 17 checks pass; structure and crossings lack entries

@@ -5,6 +5,10 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(DESIGN_DIR)/../../rtl/*.v))
 export SDC_FILE = $(abspath $(DESIGN_DIR)/../../constraints/flood_detector.sdc)
 
+# The clock tree step unsets SDC_FILE, and its hook reads the constraints again.
+export TOP_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+
 # LIBRARIES
 # LVT gives the flops, taps, ties and fill, and SLVT serves timing repair.
 export ASAP7_USE_VT = LVT SLVT
@@ -19,8 +23,12 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/lane_tile_slow.lib $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/lane_tile_slow.lib $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/lane_tile_fast.lib $(MACRO_LIBS)
 
-# The platform sets this list after the design does, so it takes override. DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# The platform sets this list after the design does, so it takes override. DFFHQx4 has no scan twin. The
+# weak fractional cells stay barred, but the HB delay cells, which share their names' pattern, are free for
+# hold repair: every clocked port needs 30 to 60 ps of hold padding.
+WEAK_CELLS = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI31xp67_* INVxp67_* NAND2xp67_* \
+  NOR2xp67_* OAI31xp67_*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4_*
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
@@ -43,6 +51,25 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/release_port_buffers.tcl
+
+# CLOCK TREE
+# The hook builds the station leaves, and the tree builder then builds both clocks from their ports at the
+# south end of the spine, the station leaves and the tiles' clock pins among the sinks.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_tree.tcl
+# The HB delay cells are free for hold repair, but the tree keeps to plain buffers.
+CLOCK_BUFFERS = $(foreach drive,4 4f 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_L)
+export CTS_ARGS               = -clk_nets {clk reg_clk} -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
+export HOLD_SLACK_MARGIN      = 12
+
+# ROUTING
+# The hooks of global and detailed routing hold commands of the layout tool's own, so they are set with
+# the tool, in tools/.
+
+# The register files inside the tiles ship no layout.
+export ADDITIONAL_GDS   = $(TILE_VIEWS)/lane_tile.gds
+export GDS_ALLOW_EMPTY  = fakeregfile.*
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl

@@ -6,15 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNEL GRID
 # Rails and the M5 and M6 straps stop at the tiles. M7 straps run over the whole core and carry the tiles' M6 supply
-# pins, and M8 and M9 carry power only, with the block's supply pins on M9.
+# pins, and M8 and M9 carry power only, with the block's supply pins on M9. The supplies enter at bumps on M9
+# about 40 um apart, and the tiles draw most of the power, so M8 is at its widest (2 um) and M9 is far wider.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 4.8 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -26,6 +27,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {lane_tile} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Each tile's M6 supply pins join the M7 straps above them. The west tiles share their M7 with the
+# pass-through bus, but the east tiles carry no wires on M7, so their own grid puts the M7 straps twice as
+# close as the core grid does. That doubles the vias into their M6 pins, which their current crowds.
+set block [ord::get_db_block]
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set west {}
+set east {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_tile"} continue
+  if {[[$inst getBBox] xMin] < $die_centre} {
+    lappend west [$inst getName]
+  } else {
+    lappend east [$inst getName]
+  }
+}
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name west_tiles -voltage_domains CORE -macro -instances $west -halo $halo
+add_pdn_connect -grid west_tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name east_tiles -voltage_domains CORE -macro -instances $east -halo $halo
+add_pdn_stripe -grid east_tiles -layer M7 -width 0.544 -spacing 0.96 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid east_tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid east_tiles -layers {M7 M8}

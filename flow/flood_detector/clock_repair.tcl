@@ -1,0 +1,12 @@
+# PORT BUDGETS
+# The constraints count port delays from the mean clock arrival at the registers, which exists only now that
+# the tree is built, so they are read again before the timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

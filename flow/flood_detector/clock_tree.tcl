@@ -1,0 +1,69 @@
+# The flow sources this file inside a procedure, so the names that the procedures share are global.
+global block db
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc new_buffer {name master input output x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# CLOCK SINKS
+# The station registers in the west channel are taken apart. The tiles' clock pins stay on the port net with
+# the other spine registers, so that the tree builder feeds each tile early by the insertion delay that its
+# timing view gives.
+set clock [[$block findBTerm clk] getNet]
+set region [$block findRegion ptb_stations]
+set stations {}
+set spine {}
+foreach iterm [$clock getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[$iterm getInst] getRegion] eq $region} {
+    lappend stations $iterm
+  } else {
+    lappend spine $iterm
+  }
+}
+
+# STATION LEAVES
+# The station channel is a region that the tree builder does not place into, so from the channel mouth its
+# leaf buffers would drive wires across the whole channel. The leaves are built here instead: the station
+# registers are cut into groups of neighbours along the channel, and each group gets a buffer at its centre,
+# inside the region.
+set group_size 16
+set ordered {}
+foreach iterm $stations {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend ordered [list $x $y $iterm]
+}
+set ordered [lsort -integer -index 0 $ordered]
+set leaf_count 0
+for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+  set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    set sum_x [expr {$sum_x + [lindex $entry 0]}]
+    set sum_y [expr {$sum_y + [lindex $entry 1]}]
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+  set output [odb::dbNet_create $block clock_station_group_$leaf_count]
+  foreach entry $group {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set leaf [new_buffer clock_station_leaf_$leaf_count BUFx4f_ASAP7_75t_L $clock $output $x $y]
+  $region addInst $leaf
+  incr leaf_count
+}
+
+detailed_placement
+puts [format "Clock tree: %d station leaves of up to %d registers, and %d other sinks on the port" \
+  $leaf_count $group_size [llength $spine]]
