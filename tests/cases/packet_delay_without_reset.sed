@@ -1,0 +1,1 @@
+/delay_packet <= {DEPTH{1'b0}};/d
