@@ -10,7 +10,7 @@ Ports, protocols and registers are given in *Flood detector interface*.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make views-flood_detector`` builds the top's views into ``build/flood_detector/``, and ``make views-lane_tile`` those of the tile into ``build/lane_tile/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +26,17 @@ Hand-off views
      - ``flood_detector.lef``
      - outline, pins, supply pins on M9, obstruction on M1 to M9
    * - timing
-     - ``flood_detector_ss.lib``, ``flood_detector_tt.lib``, ``flood_detector_ff.lib``
+     - ``flood_detector_slow.lib``, ``flood_detector_typical.lib``, ``flood_detector_fast.lib``
      - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C, each written in a session of its own
    * - netlist
      - ``flood_detector.v``
      - final netlist with scan, tiles as ``lane_tile`` modules
    * - parasitics
-     - ``flood_detector.spef``, ``lane_tile.spef``
+     - ``flood_detector.spef``, with ``lane_tile.spef`` among the tile's views
      - one RC set, as ASAP7 has only one
    * - constraints
-     - ``flood_detector_func.sdc``, ``flood_detector_bist.sdc``, ``flood_detector_shift.sdc``
-     - one for each mode, with the budgets below
+     - ``flood_detector.sdc``
+     - ``func`` as the layout flow wrote it; the project's constraint file holds all three modes, chosen by ``SIGNOFF_MODE``
 
 The timing views are written from constraints without the driving-cell lines, so the views carry no input driver of their own.
 
@@ -44,13 +44,14 @@ Pin orders
 ==========
 
 Pins are listed from west to east.
-On the north edge the pins lie on M5 and M7, and on the south edge under the spine on M5.
+The stream and the south pins under the spine lie on M5, and the pass-through bus on M7.
+Each group is spread evenly over the free tracks of its layer, one pitch clear of the supply straps.
 
 Parser, north edge over the spine
 ---------------------------------
 
-``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[0]`` to ``[15]``, ``s_axis_tkeep[0]`` to ``[63]``, ``s_axis_tdata[0]`` to ``[511]``.
-The 594 pins take about 33 um, centred on the spine, with consecutive pins on M5 and M7 in turn.
+``s_axis_tdata[0]`` to ``[511]``, ``s_axis_tkeep[0]`` to ``[63]``, ``s_axis_tuser[0]`` to ``[15]``, ``s_axis_tlast``, ``s_axis_tvalid``.
+The 594 pins lie on M5 over the spine's 108.6 um.
 
 Traffic manager, north and south edges over the west tiles
 ----------------------------------------------------------
@@ -58,7 +59,7 @@ Traffic manager, north and south edges over the west tiles
 ``ptb_in_data``, ``ptb_in_side`` on the north edge over the NW tile, and ``ptb_out_data``, ``ptb_out_side`` on the south edge over the SW tile.
 Each output bit lies at the same x as its input bit, on M7, so the bus runs straight through.
 The order and x positions are the traffic manager's own.
-Until its pin file is available we place ``ptb_in_data[0]`` to ``[511]`` and then ``ptb_in_side[0]`` to ``[31]`` at two M7 tracks a pin (128 nm), about 70 um in all, and this order is open.
+Until its pin file is available we place ``ptb_in_data[0]`` to ``[511]`` and then ``ptb_in_side[0]`` to ``[31]`` on every other free M7 track over the NW tile, and this order is open.
 
 Verdict consumer, register and test access, south edge under the spine
 ----------------------------------------------------------------------
@@ -69,14 +70,18 @@ Verdict consumer, register and test access, south edge under the spine
 
    * - group
      - pins, west to east
+   * - scan inputs
+     - ``scan_in[0]`` to ``[23]``, ``test_mode``, ``scan_en``
    * - verdict
      - ``verdict_valid``, ``verdict_drop``, ``verdict_lane_mask[0]`` to ``[3]``, ``verdict_tag[0]`` to ``[15]``
+   * - register read data
+     - ``reg_rdata[0]`` to ``[31]``
    * - clocks and resets
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, at the spine's centre line
-   * - register port
-     - ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
-   * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[23]``, ``scan_out[0]`` to ``[23]``
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, in the middle, where the clock trunk starts
+   * - register request
+     - ``reg_ack``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``
+   * - scan outputs
+     - ``scan_out[0]`` to ``[23]``
 
 Clocks and resets
 =================
@@ -99,7 +104,7 @@ Clocks and resets
      - held low in functional operation
 
 The two resets need no order between them.
-The block synchronizes both inside, and in ``test_mode`` the resets bypass the synchronizers and act directly.
+The block synchronizes both inside. In ``test_mode`` each port reset reaches its domain past the synchronizer's asynchronous stages, through an AND with the last plain stage, which scan loads.
 Port budgets count from the mean clock arrival at the block's registers, so the neighbours' budgets (400 ps into the stream, 355 ps from the verdict, 445 ps each way on the pass-through bus, 1.6 ns on the register port) are met against that arrival.
 The clock latency from the ``clk`` pin to the registers comes with the timing views.
 
@@ -107,28 +112,33 @@ Power
 =====
 
 The supplies are ``VDD`` and ``VSS``.
-The block's supply pins are its M9 straps, and the chip feeds them at bump sites every 40 um or so on each rail, about 35 sites per rail.
+The block's supply pins are its M9 straps, 6.0 um wide every 21.6 um.
+The chip feeds each rail at bump sites on every other strap of that rail (43.2 um apart), in rows 40 um apart.
 M8 and M9 carry the block's power only, and its signals stay on M7 and below.
 The abstract obstructs every layer, so no chip signal crosses the block, and the traffic manager's bus is carried through it instead.
 
 The static IR drop is limited to 3% of the supply on each rail.
 The block takes 2% at its top level and 1% inside each tile, so the chip's grid and bumps must deliver the supply at the M9 sites with no further drop.
 The macro power in the IR runs is the Liberty figure (about 3 mW a macro at full rate), which exceeds the estimates in the requirements.
+The block draws about 222 mW under the testbench's workload, 206 mW of it in the tiles, by partial sign-off runs of the top (run flood_detector_signoff_1).
+This is an estimate, because the register-file power rests on a typical-only model.
 
 Tile abstract
 =============
 
 ``lane_tile`` is hardened once and placed four times, R0 on the east and MY on the west.
-Its abstract is a LEF with all pins on the spine edge (the west edge in R0), M1 to M6 obstructed and supply pins on M6, and a Liberty view for each corner written from its routed layout.
+It is 91.692 x 105.840 um and holds 14 SRAM macros.
+Its abstract is a LEF with all 190 pins on M4 along the spine edge (the west edge in R0), M1 to M6 obstructed and supply pins on M6, and a Liberty view for each corner written from its routed layout.
 Its budgets are 40% of the period outside the tile on every input and output in ``func`` and ``bist`` (356 ps of 889 ps), and 2 ns of 10 ns in ``shift``, with the same driver and load as the top.
-The top feeds each tile's clock pin early by the tile's insertion delay from that view.
+The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF, and the top feeds each tile's clock pin that much earlier than the spine's registers.
 
 Open
 ====
 
 These items are not done yet and must not be read as results:
 
-- layout figures, including the measured tile and die outlines, cell counts and utilization, which the specification still gives as estimates;
-- sign-off results of the tile and of the top, flat timing across both levels, power and IR;
-- the scan chain lengths, which are known only after stitching;
+- a complete sign-off run of the tile and of the top, including the top's power and IR, its crossing and structure checks, and DRC and LVS of the top;
+- the function checks of sign-off (testbench, gate-level simulation, coverage and mutants);
 - the traffic manager's pin order and x positions for the pass-through bus.
+
+Flat timing across both levels has been run on the routed tile and top, with +111.7 ps of setup at SS and +9.4 ps of hold at FF (run flood_detector_route_1).

@@ -254,7 +254,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``res_valid``
      - out
      - 1
-     - in cycle *k* + 5
+     - in cycle *k* + 5 for an examined window, 0 for a window that the tile skips
    * - ``res_hit``
      - out
      - 1
@@ -266,7 +266,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``cfg_enable``
      - in
      - 1
-     - lane enable
+     - lane enable, applies to a window one cycle later
    * - ``cfg_threshold``
      - in
      - 12
@@ -278,7 +278,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``cfg_epoch``
      - in
      - 8
-     - current epoch
+     - current epoch, taken in the window's own cycle
    * - ``mbist_start``
      - in
      - 1
@@ -286,14 +286,14 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``mbist_busy``
      - out
      - 1
-     - BIST or table clear running, including the clear after reset
+     - BIST or table clear running, including the clear after reset, which ends 128 edges after the first edge that samples ``rst_n`` high
    * - ``mbist_done``
      - out
      - 1
      - set when a BIST run and its clear complete, cleared by ``mbist_start`` and by reset
    * - ``mbist_fail``
      - out
-     - 4 + 2 x ``SKETCH_ROWS``
+     - 4 + 2 x ``SKETCH_ROWS`` (14)
      - sticky fail bit for each macro, cleared by ``mbist_start`` and by reset, not by the clear
    * - ``test_mode``
      - in
@@ -313,6 +313,11 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
      - chain outputs, tied low until the chains are stitched
 
 Macro *n* of ``mbist_fail`` is drop-table way *n* for *n* = 0 to 3, and sketch row *r*, macro *m* for *n* = 4 + 2r + m.
+
+A window on ``win_*`` is examined when ``win_valid`` is high, ``cfg_enable`` was high one cycle earlier and the tile is not busy in the window's cycle.
+A skipped window (lane disabled or tile busy) gives ``res_valid``, ``res_hit`` and ``res_insert`` all 0.
+Each operation uses the ``cfg_epoch`` of its window's cycle for decay, stamp, liveness and expiry, and takes ``cfg_threshold`` and ``cfg_ttl`` at the decision stage.
+The spine captures ``mbist_busy`` with ``res_*`` and forces the lane mask bit of a busy tile to 0.
 
 Stream protocol and parsing
 ===========================
@@ -464,17 +469,17 @@ Register map
      - ``BIST_STATUS``
      - RO
      - 0
-     - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 48 fail bits)
+     - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 56 fail bits)
    * - 0x0028
      - ``BIST_FAIL0``
      - RO
      - 0
-     - [31:0] fail bits 31 to 0
+     - [15:0] lane 0, [31:16] lane 1
    * - 0x002C
      - ``BIST_FAIL1``
      - RO
      - 0
-     - [15:0] fail bits 47 to 32
+     - [15:0] lane 2, [31:16] lane 3
    * - 0x0100
      - ``PACKETS``
      - RO
@@ -506,8 +511,8 @@ Register map
      - 0
      - inserts made by lane *i*
 
-Fail bit 12 x lane + macro belongs to macro *macro* of tile *lane*, with the macros numbered as under Tile ports.
-With ``SKETCH_ROWS`` other than 4 each lane's field stays 12 bits wide, and unused bits read 0.
+Fail bit 16 x lane + macro, counted over ``BIST_FAIL1`` and ``BIST_FAIL0`` as one 64-bit word, belongs to macro *macro* of tile *lane*, with the macros numbered as under Tile ports.
+Each lane's field is 16 bits wide and holds its 14 fail bits in bits 13 to 0, and bits 15 and 14 read 0.
 The reset values are those after ``rst_n``, since every register lives in the core domain.
 ``BIST_STATUS`` shows busy while the tiles clear their tables after the reset.
 
@@ -555,15 +560,18 @@ Let A be the first rising ``clk`` edge that samples ``rst_n`` low and F the firs
 - Beats sampled at F + 4 or later are accepted, and earlier ones are not.
 - The verdict of the packet at B = A - 9 is the last one sampled, at edge A + 2, and no verdict is valid after it until the first packet after the reset.
 - The tail of a packet cut by the reset is discarded, including beats after F + 4 that continue it.
-- After the reset every tile clears its tables and is busy until at most 160 cycles after F + 4. Packets in that time get verdicts with a zero mask.
+- After the reset every tile clears its tables. A packet whose first beat is sampled at F + 129 or later can be examined once ``CONTROL``, which the reset clears, enables its lanes. Earlier packets get verdicts with a zero mask. ``BIST_STATUS`` shows busy until edge F + 133.
 - The pass-through bus keeps running.
-- No ``reg_ack`` is produced while the core is in reset.
+- A register transfer whose access the core performed at edge A + 1 or earlier still completes, and its ``reg_ack`` may come while ``rst_n`` is low. No access is performed from A + 2 to F + 3.
 
 Register-side reset
 -------------------
 
-Let G be the first rising ``reg_clk`` edge that samples ``reg_rst_n`` high.
-A request sampled at edge G + 4 or later is accepted, and ``reg_ack`` is low from the reset until then.
+Let A' be the first rising ``reg_clk`` edge that samples ``reg_rst_n`` low, and G the first that samples it high again.
+
+- The register side clears at edge A' + 2. A ``reg_ack`` can still be raised at edges A' and A' + 1, and none after that for the transfer in flight.
+- A request sampled at edge G + 4 or later is accepted.
+- The requester lowers ``reg_req`` while ``reg_rst_n`` is low. A request still high at G + 4 is taken as a new transfer.
 
 Test ports
 ==========
@@ -589,7 +597,7 @@ Test ports
      - 1
      - both 10 ns
 
-``test_mode`` bypasses both reset synchronizers and enables every clock gate.
+``test_mode`` lets both port resets reach their domains past the synchronizers (an AND with the last plain stage, which scan loads) and enables every clock gate.
 ``scan_out`` is defined only in ``shift``.
 Chains and their use are described in *BIST and scan access*.
 
@@ -605,16 +613,16 @@ Configuration write during traffic
    A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register. Packets further away use the value in force. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
 
 BIST start while busy
-   A start while any tile is busy is ignored, and the status and fail bits stay as they are. This includes the table clear of up to 160 cycles after a core reset, so software waits for ``BIST_STATUS`` busy to fall before a start. A start during traffic is allowed, and verdicts continue with a zero mask until the run ends.
+   A start while any tile is busy is ignored, and the status and fail bits stay as they are. This includes the table clear after a core reset, so software waits for ``BIST_STATUS`` busy to fall before a start. A start during traffic is allowed, and verdicts continue with a zero mask until the run ends.
 
 ``reg_rst_n`` during a transfer
-   No ``reg_ack`` is given for the transfer in flight. A write in flight is performed exactly once or not at all, and never with mixed address or data, because the register side's address, write flag and data registers have no reset and load only when a new request starts while the synchronized acknowledge is low. After the reset the register side waits for the core's acknowledge to fall before it starts the next transfer.
+   A ``reg_ack`` can still appear at the first two ``reg_clk`` edges that sample ``reg_rst_n`` low (A' and A' + 1), because the register side clears only at the third (A' + 2). From then on no ``reg_ack`` is given for the transfer in flight. A write in flight is performed exactly once or not at all, and never with mixed address or data, because the register side's address, write flag and data registers have no reset and load only when a new request starts while the synchronized acknowledge is low. After the reset the register side waits for the core's acknowledge to fall before it starts the next transfer.
 
 ``rst_n`` during a transfer
-   The core side returns to idle, and the transfer in flight completes after the core leaves reset. A write is then performed after the reset, against the reset values, and a read returns data from after the reset. A write to ``BIST_CONTROL`` that lands during the clear after reset is ignored.
+   The access is never repeated and never performed between edges A + 2 and F + 3. If the core performed it at edge A + 1 or earlier, the transfer completes with its result from before the reset, and its ``reg_ack`` may come while ``rst_n`` is still low. A read then returns the data from before the reset, and a write was done and then undone by the reset. Otherwise the access is performed at F + 4 or later against the values after the reset, and ``reg_ack`` follows it. A write to ``BIST_CONTROL`` that lands during the clear after reset is ignored.
 
 Both resets during a transfer
-   No ``reg_ack`` is given for the transfer, and the written register holds either its reset value or the written data.
+   A ``reg_ack`` can appear only at edges A' and A' + 1, as for ``reg_rst_n`` alone, and the written register holds either its reset value or the written data.
 
 Insert against a later lookup
    A packet's insert is seen by the lookups of packets whose first beat is sampled at least two edges later. The packet one edge later may pass, but does not insert the same signature again.

@@ -15,7 +15,7 @@ The spine merges the four lane hits into one verdict per packet, 11 cycles after
 
 We build the block in ASAP7 as two levels:
 
-- ``lane_tile``, the hardened tile, placed four times with 12 SRAM macros each;
+- ``lane_tile``, the hardened tile, placed four times with 14 SRAM macros each;
 - ``flood_detector``, the top level, which holds the spine, the four tiles and two register stations of a neighbour's pass-through bus.
 
 .. list-table::
@@ -37,7 +37,15 @@ We build the block in ASAP7 as two levels:
    * - modes
      - ``func``, ``bist`` (at-speed memory BIST on ``clk``), ``shift`` (scan shift, 10 ns on both clocks)
    * - sizing parameter
-     - ``SKETCH_ROWS``, 4 by default, 3 to 5 allowed
+     - ``SKETCH_ROWS``, 5 as built, 3 to 5 allowed
+
+The requirements speak of 48 SRAMs, which is the plan's four sketch rows a tile.
+The block as built has five rows and 56 SRAMs, 14 in each tile (4 drop-table ways and 10 sketch macros).
+Five rows lie within the accepted range of 3 to 5.
+We chose them after the first synthesis, in which a tile with four rows came to about 7,200 cells against the plan's 21,000 (run lane_tile_synth_1).
+Five rows, the largest number allowed, bring the tile nearest its planned size, at 8,171 cells synthesized.
+No number of rows within the range reaches it.
+``flood_detector`` instantiates ``lane_tile`` with no parameter override, so the hardened tile and the RTL agree.
 
 Everything visible at the ports and registers, including the exact parsing rules and the reset timing at the ports, is given in *Flood detector interface*.
 This document covers the function behind the ports and the implementation.
@@ -67,6 +75,20 @@ Ethernet padding is therefore never examined.
 Field values 13 to 15 turn a lane's window off.
 
 The exact byte positions and conditions are in *Flood detector interface*, section Stream protocol and parsing.
+
+Examined windows
+----------------
+
+A tile examines the window on its ``win_*`` pins when all of these hold:
+
+- ``win_valid`` is high;
+- ``cfg_enable`` was high one cycle earlier;
+- the tile is not busy with BIST or a table clear in the window's cycle.
+
+Only an examined window is looked up, updates the sketch and can insert.
+``res_valid`` marks an examined window, so a window that the tile skips gives ``res_valid``, ``res_hit`` and ``res_insert`` all 0.
+Each operation uses the ``cfg_epoch`` of its window's cycle for the decay and stamp of its counters and for the liveness and expiry of its entries.
+``cfg_threshold`` and ``cfg_ttl`` are taken at the decision stage.
 
 Signature and hashes
 --------------------
@@ -170,7 +192,7 @@ Suppression and way choice
 ``insert_ctrl`` decides one cycle after the lookup, on the state that includes the operation of the cycle before.
 Window *j* inserts when all of these hold:
 
-- the lane is enabled (``cfg_enable``) and the tile examined the window;
+- the tile examined the window;
 - the minimum of ``new_r`` over the rows is at least ``cfg_threshold``;
 - the lookup missed (``hit(j) = 0``);
 - no way of ``set(j)`` in the decision's state is live with ``tag(j)``.
@@ -193,6 +215,9 @@ The verdict carries:
 - ``verdict_tag``, the first beat's ``s_axis_tuser``;
 - ``verdict_lane_mask[i]``, the hit of lane *i* (0 when the lane had no window, or its tile was busy);
 - ``verdict_drop``, the OR of the mask.
+
+The spine captures each tile's ``mbist_busy`` with its ``res_*`` at edge B+9 and forces the mask bit of a busy lane to 0.
+A window that entered its tile just before a BIST start therefore gives no hit in the verdict.
 
 ``verdict_merge`` holds each packet's tag and window bits in a delay line until the lane results return.
 The verdict latency is fixed for every packet, examined or not, and leaves one cycle of the 12-cycle bound in the requirements (section Known risks) for a later station.
@@ -233,13 +258,15 @@ In the core domain, let A be the first rising ``clk`` edge that samples ``rst_n`
 - the spine drives the tiles' ``rst_n`` from its internal reset register, and each tile registers it once more, so tile registers clear at A+3;
 - the internal reset rises after edge F+3, so the spine accepts beats sampled at F+4 and later;
 - the tiles leave reset one cycle after the spine, well before the first accepted window reaches them at F+8;
-- each tile then starts its table clear, which ends at most 160 cycles after edge F+4.
+- each tile then runs its table clear and drops ``mbist_busy`` at edge F+132, and the spine's copy of it falls at F+133, 130 cycles after the tiles' ``rst_n`` rose;
+- a packet whose first beat is sampled at F+129 or later is examined by the tiles, and earlier packets after the reset get a zero mask.
 
 The register domain has the same structure on ``reg_clk``.
 With G the first ``reg_clk`` edge that samples ``reg_rst_n`` high, the bridge accepts a request sampled at edge G+4 or later.
 
-``rst_n`` alone clears the core: pipeline, configuration and statistics, the core side of ``reg_bridge``, and every tile with its BIST controller and scrub pointer.
+``rst_n`` alone clears the core: pipeline, configuration and statistics, and every tile with its BIST controller and scrub pointer.
 It does not touch the macro contents, which the table clear then overwrites, nor the held read data, the latched high words of the statistics, the boundary flag or the pass-through stations.
+The core side of ``reg_bridge`` keeps its acknowledge high through the reset while the synchronized request is still high, so an access done before the reset completes and is never repeated.
 ``reg_rst_n`` alone clears the register side of ``reg_bridge`` except its address, write flag and write data registers.
 The outcome of an access in flight at each reset is given in *Flood detector interface*, section Collisions and order.
 
@@ -248,15 +275,15 @@ Minimum reset lengths:
 - ``rst_n`` low for at least 16 ``clk`` cycles;
 - ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles.
 
-The pipeline itself clears in one edge.
-The lengths are set by the handshake between the domains.
-After 16 ``clk`` cycles of ``rst_n`` the core's acknowledge is held low from A+2 until F+4 at the earliest, which is at least 18 ``clk`` cycles (16 ns, four ``reg_clk`` periods).
-The register side's two-flop synchronizer is therefore sure to see the acknowledge fall.
+The pipeline itself clears in one edge, and the tiles one edge later.
+With 16 ``clk`` cycles of ``rst_n`` the internal core reset is seen low at the 18 edges from A+2 to F+3, far more than the two that the spine and the tiles need.
+The bridge's core side holds its acknowledge through the reset, so no handshake sets this length.
+The register side sets the other one.
 After 8 ``reg_clk`` cycles of ``reg_rst_n`` the register-side request stays low from G-6 until at least G+4, which is 10 ``reg_clk`` cycles (40 ns, 45 ``clk`` cycles).
-That is far longer than the core's request synchronizer and its answer (about 4 ``clk`` cycles), so the core side is idle again before the register side leaves reset.
+That is far longer than the core's request synchronizer and its answer, so the core side has lowered its acknowledge before the register side can start again.
 Either reset may be asserted alone or with the other, at any time.
 
-In ``test_mode`` each synchronizer is bypassed by a mux after its fourth flop, and the port reset acts directly as the internal reset.
+In ``test_mode`` the port reset reaches the domain past the synchronizer: the internal reset is the AND of the fourth flop and the port reset, and scan loads the fourth flop. A multiplexer was tried first, and synthesis built it with a redundant term that kept ``rst_n`` on every register's reset path in functional mode.
 
 Scrub and epoch rules
 ---------------------
@@ -305,7 +332,7 @@ Table clear
 -----------
 
 SRAM contents are unknown at power-up.
-After a tile leaves reset, and after every BIST run, ``mbist_ctrl`` writes zero to every word of all 12 macros of the tile in 128 cycles (addresses 0 to 127, the drop ways 0 to 63).
+After a tile leaves reset, and after every BIST run, ``mbist_ctrl`` writes zero to every word of all 14 macros of the tile in 128 cycles (addresses 0 to 127, the drop ways 0 to 63).
 A zero word has valid = 0 and a zero counter.
 The tile is busy during the clear.
 While a tile is busy, its windows are not examined.
@@ -315,7 +342,7 @@ Memory BIST
 -----------
 
 A write of 1 to ``BIST_CONTROL`` bit 0 sends ``mbist_start`` to all four tiles in the same cycle, unless a tile is busy.
-Each tile's ``mbist_ctrl`` then tests its 12 macros in parallel at the core clock:
+Each tile's ``mbist_ctrl`` then tests its 14 macros in parallel at the core clock:
 
 1. The tile becomes busy and stops examining windows, then waits 8 cycles for the pipeline to drain.
 2. For each background D, first solid 0 and then a checkerboard (``0x5555_5555_5555_5555`` at even addresses, ``0xAAAA_AAAA_AAAA_AAAA`` at odd ones), it runs March C-::
@@ -339,13 +366,15 @@ Addresses run 0 to 127 in lockstep for all macros, and the 64x64 macros are idle
 A read-and-write step reads and writes one address in the same cycle, and the read returns the old word.
 A read mismatch sets the macro's sticky fail bit.
 ``mbist_start`` clears the fail bits and done, and the table clear does not touch them.
-The run takes 2,056 cycles plus the pipeline turnarounds, as derived under Sizes and margins.
+The run takes 2,058 cycles in the tile from the start to done, as derived under Sizes and margins.
 A BIST run erases the drop table and the sketch.
 
 Configuration changes in flight
 -------------------------------
 
 Configuration lives in ``csr_block`` and is registered again in each tile.
+As built, a window takes ``cfg_epoch`` from the tile pins in its own cycle, and ``cfg_threshold`` and ``cfg_ttl`` four cycles later, at the decision stage.
+The port rule is looser, so that the pipeline may change.
 A window within 16 cycles of a configuration change may use the old or the new value.
 The testbench therefore keeps traffic away from configuration writes, except in a test of this freedom.
 *Flood detector interface*, section Collisions and order, states the rule at the ports.
@@ -395,7 +424,7 @@ Tile cycle *n* ends at edge B+4+\ *n*.
      - hit (``res_valid``, ``res_hit``), sketch result (the one-cycle loop)
    * - B+9
      - ``insert_ctrl``, spine
-     - insert or scrub-clear decision, ``res_insert``, sketch write to the macro, spine captures ``res_valid`` and ``res_hit``
+     - insert or scrub-clear decision, ``res_insert``, sketch write to the macro, spine captures ``res_valid``, ``res_hit`` and ``mbist_busy``
    * - B+10
      - ``verdict_merge``
      - drop-table write to the macro, spine captures ``res_insert``, verdict registers load
@@ -439,7 +468,7 @@ Memories and wrappers
    * - sketch, two per row
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 2 x ``SKETCH_ROWS``
+     - 2 x ``SKETCH_ROWS`` (10)
      - ``sketch_ram``
 
 Each wrapper holds its macro, a ``clock_gate`` on the read clock and another on the write clock, the BIST mux and the read data register.
@@ -454,18 +483,29 @@ All macro pins lie on one edge, on M4.
 Clocking
 --------
 
-``clk`` enters at the south end of the spine and runs north in a trunk up the spine.
+``clk`` enters at the south end of the spine, and its tree is built from the port up the spine.
 The trunk feeds the spine's register groups, the stations and the four tile clock pins.
-Each tile's clock pin is fed early by that tile's own insertion delay, taken from its timing view, so that tile and spine registers are clocked together and the boundary budgets hold.
+The 1,088 station registers are cut into 68 groups of 16 neighbours along the west channel, each with a leaf buffer inside the stations' region, because the tree builder does not place buffers there (run flood_detector_cts_1).
+
+Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
+The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF (run lane_tile_cts_1), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+On the routed top the tiles' registers are clocked 5 to 7 ps after the spine's at SS and 1 to 4 ps before them at FF (run flood_detector_route_1).
 Registers on port paths are kept within 30 ps of the mean clock arrival.
 
-Inside the tile, the macro clock gates hang on a branch that leads the register leaves by at least 30 ps at FF (about 60 ps at SS).
-The lead covers most of the 50 ps macro hold and costs little, because the register-to-macro paths have ample setup slack.
-The rest of the hold is met by hold cells, budgeted at one per macro input and placed in the macro channels.
+Inside the tile the clock port feeds two branches, each balanced on its own:
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``.
+- a macro branch, a ``BUFx16f`` root driving the 28 register-file clock gates, each upsized to the x5 gate and placed next to the pin that it drives;
+- a register branch, five ``BUFx2`` in series and a ``BUFx12`` root, then the 2,344 registers.
+
+The register-file clock pins lead the registers by 38.7 ps worst and 47.0 ps mean at FF after routing (36.7 ps worst after the last hold repair), and by 76.8 ps worst at SS.
+The lead and the launching flop's clock-to-output cover the 50 ps macro hold, so no hold cell was needed at a register-file input, where the plan had budgeted about 1,700 a tile.
+Hold at those inputs is +26.6 ps at FF, and setup is +249.0 ps at SS.
+Hold repair placed 1,383 buffers with a margin of 15 ps, 812 of them on scan hops, 188 at data inputs behind the input ports and none at a register-file input (run lane_tile_hold_1).
+These figures are estimates, because the register files have a typical-only timing model.
+
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with about 85 ps of latency at SS.
 In ``shift`` both clocks run at 10 ns.
-The only clock gates are the macro gates, built from the kit's ``ICGx1_ASAP7_75t_L`` inside ``clock_gate``.
+The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
 
 Power grid
 ----------
@@ -473,9 +513,11 @@ Power grid
 The tile uses M1 and M2 follow-pin rails and M5 and M6 straps, with its supply pins on M6.
 Signals in the tile use M1 to M6.
 
-At the top, M7 straps run over the whole die and join the tiles' M6 pins and the spine's grid to M8 and M9.
-M7 also carries signals between its straps, and M8 and M9 carry power only.
-The top is fed at bump sites on M9 at a pitch of about 40 um for each rail, not over every strap.
+At the top, M7 straps 0.544 um wide run every 10.8 um over the whole die and join the tiles' M6 pins and the spine's grid to M8 and M9.
+Over the east tiles, which carry no signal on M7, a grid of their own puts the M7 straps every 5.4 um to double the vias into their M6 pins.
+Over the west tiles M7 also carries the pass-through bus between its straps.
+M8 straps are 2.0 um wide every 6.0 um and M9 straps 6.0 um wide every 21.6 um, and both carry power only.
+The top is fed at bump sites on M9, on every other strap of each rail (43.2 um apart) in rows 40 um apart, not over every strap.
 
 Static IR drop is limited to 3% of the supply on each rail.
 The tile gets 1% and the top 2%, since the drops add.
@@ -487,22 +529,28 @@ Sign-off takes the Liberty figure, so IR is judged at that higher figure and no 
 Floorplan
 ---------
 
-The tile starts from 54% utilization.
-Each sketch row's two macros face each other across a channel of about 10 um that holds the row's read-modify-write logic.
-Rows 0 and 1 run along the tile's north edge, and rows 2 and 3 along its south edge.
-The four drop-table ways sit as two facing pairs in the middle band, nearest the compare logic.
-The input register, fold and hash logic sit along the spine edge.
-All tile pins lie on the spine edge, which is the west edge of ``lane_tile`` in R0.
+The tile is 91.692 x 105.840 um and starts from 54% utilization (run lane_tile_place_3).
+Its macros stand in three bands along the east side, each sketch row's two macros and each pair of drop-table ways facing each other across a channel of 10 um that holds their logic:
 
-The top is a rectangle about 1.3 times as wide as tall.
-The spine is a column about 50 um wide in the middle, running the full height.
+- the north band holds rows 0 and 1 in two columns against the east edge and row 4 in a third column west of them;
+- the middle band holds the drop-table ways 0 and 1 and ways 2 and 3, nearest the compare logic;
+- the south band holds rows 2 and 3.
+
+The macro pins lie on M4 on the west edge of each macro, so the west macro of a pair is placed MY and the east one R0.
+Each band is moved to the height that puts those pins on the M4 tracks, and V4 and M5 are blocked along the pin edges, because the macros' own supply bars end 24 nm from the pins (run lane_tile_route_1).
+The input register, fold and hash logic sit in the strip between the spine edge and the macros, 34 um wide in the middle and south bands and 5.8 um beside the third column.
+All tile pins lie on M4 along the spine edge, which is the west edge of ``lane_tile`` in R0.
+The tile is 59.0% full after routing (run lane_tile_hold_1).
+
+The top is 296.30 x 227.88 um, 1.30 times as wide as tall (run flood_detector_place_3).
+The spine is a column 108.6 um wide in the middle, running the full height.
 The NE and SE tiles are placed R0 and the NW and SW tiles MY, so all tile pins face the spine.
 The mirrored tiles with the neighbour's bus passing over them follow the abutment and mirroring scheme of *Parametrized Sorting System on the Hypercube* (section II, Description of the Network).
 
 - The stream registers and ``pkt_parser`` sit at the north end of the spine, under the stream pins.
 - Each ``window_station`` sits beside its tile's pins.
 - ``verdict_merge``, ``csr_block`` and ``reg_bridge`` sit at the south end, next to their pins.
-- The channel between the north and the south tiles is at most 12 um on each side.
+- The channels between the north and the south tiles are 11.90 um on each side.
 - The two pass-through stations sit in the west channel, under the bus.
 
 The pass-through bus enters on the north edge over the NW tile, runs on M7 over that tile to the stations, and on M7 over the SW tile to its pins on the south edge, at the same x as the input pins.
@@ -516,16 +564,16 @@ The pass-through bus enters on the north edge over the NW tile, runs on M7 over 
      - position
    * - north
      - ``s_axis_*``
-     - over the spine
+     - over the spine, on M5
    * - north
      - ``ptb_in_*``
-     - over the NW tile
+     - over the NW tile, on M7
    * - south
      - ``ptb_out_*``
-     - over the SW tile, at the x of each input bit
+     - over the SW tile, on M7, at the x of each input bit
    * - south
      - ``verdict_*``, ``reg_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - under the spine
+     - under the spine, on M5
 
 Scan
 ----
@@ -545,71 +593,98 @@ Every clock gate has its test enable on ``test_mode``.
 Sizes and margins
 =================
 
-Estimates to replace
---------------------
+Measured sizes
+--------------
 
-These figures come from the plan and must be replaced by the measured ones after the first synthesis and floorplan.
-``SKETCH_ROWS`` is then set to bring the tile nearest its planned size.
+The plan's estimates are replaced by these figures from the runs named.
+Cell counts leave out tap and fill cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 26 16 34 24
 
    * - figure
-     - estimate
-     - replaced by
+     - plan
+     - as built
+     - run
    * - ``lane_tile`` cells
      - 21,000
-     - first synthesis
+     - 8,171 synthesized, 10,679 placed after routing
+     - lane_tile_synth_1, lane_tile_hold_1
    * - spine cells, stations included
      - 15,000
-     - first synthesis
+     - 13,311 synthesized, 20,735 placed after routing
+     - flood_detector_place_3, flood_detector_route_1
    * - whole design cells
      - 99,000
-     - first synthesis
-   * - tile standard-cell area
-     - 2,860 um2
-     - first synthesis
+     - 45,995 synthesized, 63,451 placed after routing
+     - sum of the above
+   * - SRAM macros
+     - 48
+     - 56 (14 a tile)
+     - lane_tile_place_3
    * - tile outline
      - 112 x 100 um
-     - first floorplan
+     - 91.692 x 105.840 um
+     - lane_tile_place_3
+   * - tile utilization
+     - 54%
+     - 54% at the floorplan, 59.0% after routing
+     - lane_tile_place_3, lane_tile_hold_1
    * - die outline
      - 290 x 222 um
-     - first floorplan
+     - 296.30 x 227.88 um
+     - flood_detector_place_3
+   * - spine column
+     - 50 um
+     - 108.6 um
+     - flood_detector_place_3
+   * - channels
+     - 12 um
+     - 11.90 um
+     - flood_detector_place_3
    * - flops per chain
-     - pending
-     - scan stitching
+     -
+     - 586 in every tile chain, 580 in chains 16 to 21, 574 in chain 22, 70 in chain 23
+     - lane_tile_place_3, flood_detector_place_3
+
+The cells placed after routing include the hold buffers, 1,383 in each tile and 4,114 in the spine.
+The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline
 ------------
 
-A tile holds 4 x 234.1 um2 of drop-table macros and 8 x 280.9 um2 of sketch macros, 3,184 um2 in all.
-The macro column sets the tile's height.
-Two sketch pairs (33.6 um), the drop-table band (28.0 um) and two more sketch pairs (33.6 um) stack to 95.2 um, and with halos the tile is 100 um tall.
+A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745 um2 in all.
+The macro stack sets the tile's height.
+A sketch band (33.6 um), the drop-table band (28.0 um) and a second sketch band (33.6 um), with a routing gap of 4 um between bands, stack to 103.2 um.
+Rounded up to an even number of rows, the core is 103.68 um tall, and with its margins the tile is 105.84 um tall.
 The width then follows from utilization::
 
-    width = (cell area + 3,184 um2) / (0.54 x 100 um)
+    width = (cell area + macro area) / (0.54 x 103.68 um)
 
-The plan's 112 um corresponds to 2,860 um2 of cells, about 0.136 um2 for each of 21,000 cells.
-Each band holds two facing pairs side by side, 2 x (8.36 + 10 + 8.36) = 53.4 um, which leaves about 58 um along the spine edge for the input register, the hashes and the compare logic.
+About 5,010 um2 of cells and macros at the floorplan give a core 89.53 um wide and a tile 91.69 um wide.
+A column of two facing macros and their channel is 26.7 um wide, and columns stand back to back 1.94 um apart.
+The north band's three columns take 84.0 um, which leaves 5.8 um of rows on the spine side, and the two columns of the other bands leave 34 um.
 
-A sketch pair's channel is 10 x 33.6 um (336 um2).
-It holds the write-side registers of both macros (about 290 flops, since every macro input is registered), their read data registers and the row's loop, and about 290 hold cells.
-We estimate it at about 60% full, to be checked at the first floorplan.
+The tile is taller than the plan's 100 um because the macro stack with its routing gaps sets its height.
+It is narrower than the plan's 112 um because it holds about 1,270 um2 of cells where the plan expected 2,860 um2.
 
 Die outline and channels
 ------------------------
 
 ::
 
-    die width  = 2 x 112 (tiles) + 50 (spine) + 2 x 8 (edge margin)  = 290 um
-    die height = 2 x 100 (tiles) + 12 (channel) + 2 x 5 (edge margin) = 222 um
+    core height = 2 x 105.84 (tiles) + 12 (channel), rounded down to whole rows   = 223.56 um
+    die height  = 223.56 + 2 x 2.16 (edge margin)                                  = 227.88 um
+    die width   = 1.3 x 227.88, rounded up to whole sites                           = 296.30 um
+    spine       = 296.30 - 2 x 91.69 (tiles) - 2 x 2.16 (edge margin)               = 108.6 um
 
-The aspect ratio is 1.31.
-The spine is sized by its wires and pins rather than its cells.
-About 14,000 spine cells at 0.136 um2 fill under a fifth of its 10,600 um2, which leaves room for the 594-bit stream and four 129-bit window buses.
-The west channel holds both stations, 1,088 flops of about 0.36 um2 as scan flops (``SDFHx1``), about 400 um2 of its 1,344 um2.
-The east channel carries only the grid and routing, and keeps the same 12 um so that the tiles stay aligned.
+The channels come out at 11.90 um between the placed tiles.
+The outline is held at 1.3 times as wide as tall, so the taller tiles raise the width and the narrower tiles leave it to the spine, which is twice the plan's 50 um.
+The die stays within 2% of the plan's 290 x 222 um in each direction.
+The spine is sized by its wires and pins rather than its cells, and its cells fill 9.7% of the core outside the tiles at placement (run flood_detector_place_3).
+The west channel holds both stations, 1,088 scan flops in about 400 um2 of its 1,090 um2.
+The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
 
 Pins per edge
 -------------
@@ -620,63 +695,67 @@ Pins per edge
 
    * - group
      - pins
-     - fit
+     - placement
    * - ``s_axis_*``, north
      - 594
-     - 57 um on M5 alone at two tracks a pin (96 nm), more than the spine, so split over M5 and M7 (about 33 um)
+     - on M5, spread over the free tracks above the spine
    * - ``ptb_in_*``, north
      - 544
-     - 70 um on M7 at two tracks a pin (128 nm), inside the NW tile's 112 um
+     - on M7, every other free track over the NW tile
    * - ``ptb_out_*``, south
      - 544
      - as ``ptb_in_*``, over the SW tile
    * - other south pins
      - 159
-     - 15 um on M5, under the spine
+     - on M5, spread over the free tracks under the spine
    * - tile spine edge
-     - 188
-     - 18 um on M4 at two tracks a pin, on a 100 um edge
+     - 190
+     - on M4, spread evenly over the 105.84 um edge
 
 Scan chains
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 30 12 18 20 20
 
    * - chains
      - count
      - capacity (flops)
+     - flops
      - known large groups
    * - each tile
      - 4
      - 6,400
+     - 2,344
      - every macro input register, read data registers
    * - spine, ``clk``
      - 7
      - 11,200
-     - stations (1,088), stream input (594), statistics (12 x 48 plus 12 x 16 latched high words)
+     - 4,054
+     - stations (1,088), stream input (596), ``csr_block`` (875)
    * - spine, ``reg_clk``
      - 1
      - 1,600
-     - register side of ``reg_bridge`` (about 100)
+     - 70
+     - register side of ``reg_bridge``
 
-Chains of one group are balanced, each holding ``ceil(flops / chains)``, and the lengths are filled in after stitching.
+Chains of one group are balanced, each holding ``ceil(flops / chains)``.
 
 BIST cycles
 -----------
 
 ::
 
-    drain                                   8
-    March C-, 2 backgrounds x 6 x 128   1,536
-    write-mask elements, 3 x 128          384
-    table clear                           128
-    total                               2,056 cycles plus turnarounds
+    start register and start of the run         2
+    drain                                       8
+    March C-, 2 backgrounds x 6 x 128       1,536
+    write-mask elements, 3 x 128              384
+    table clear                               128
+    total in the tile, start to done        2,058 cycles
 
-The turnarounds between elements and the register path to ``mbist_start`` add a few cycles each.
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
-The testbench measures the count from the start to done.
+The testbench measures 2,093 cycles (``+test=bist``) from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
 
 Scrub period and epoch length
 -----------------------------
@@ -737,16 +816,20 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
+As built, SLVT cells are 0.3% of the tile (run lane_tile_place_3) and 2.0% of the spine (run flood_detector_route_1).
 
-Macro paths at SS:
+Macro paths at SS, by the plan's 60 ps lead:
 
 - register to macro input: 889 - 25 (uncertainty) - 60 (macro clock lead) - 55 (setup with derate) - 45 (required slack) leaves 704 ps for the register, the BIST mux and the wire;
 - macro read to register: 889 - 25 - 240 (218 ps read with derate) + 60 (lead) - 45 leaves 639 ps for the wire and the register's setup;
 - sketch loop: 889 - 25 less the register's clock-to-output and setup (about 80 ps) leaves about 780 ps for the forward mux, decay and saturating add.
 
 Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncertainty, 65 ps in all.
-The 30 ps lead and the launching flop's clock-to-output (about 30 ps for ``DFFHQNx1`` at FF) give about 60 ps.
-The rest is one hold cell on each of the 1,720 macro inputs of a tile (8 x 144 plus 4 x 142).
+The plan gave it a lead of at least 30 ps and one hold cell on each register-file input.
+As built, the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
+The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
+The worst setup slack after routing is +183.0 ps in the tile (run lane_tile_hold_1), on the sketch loop, and +111.7 ps at the top (run flood_detector_route_1).
+Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
 ------------
@@ -754,11 +837,37 @@ Power and IR
 At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the top, on each rail.
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
-Each clock pulse costs 2 x 1.345 pJ, so each macro draws about 3.0 mW by the Liberty figure::
+Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
+Sign-off of the routed tile under the testbench's workload gives these figures (run lane_tile_power_1):
 
-    per macro      2 x 1.345 pJ x 1.125 GHz        = 3.0 mW
-    per tile       12 x 3.0 mW                     = 36 mW   (requirements' estimate 25 mW)
-    whole block    4 x 36 mW                       = 145 mW  (requirements' estimate 99 mW)
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Free-running macro clocks would double this to about 6 mW a macro.
-With bump sites every 40 um on M9, the 290 x 222 um die has about 7 x 5 = 35 sites on each rail.
+   * - figure
+     - as built
+     - requirements' estimate
+   * - tile power
+     - 51.4 mW
+     -
+   * - register files of a tile
+     - 43.8 mW
+     - 29.8 mW
+   * - each 128x64 macro
+     - 2.8 to 3.5 mW
+     - 2.5 mW
+   * - each 64x64 macro
+     - about 3.1 mW
+     - 1.2 mW
+   * - static IR drop in the tile
+     - 0.77% (5.4 mV)
+     - limit 1%
+
+The register files take 85% of the tile's power.
+The 64x64 ways draw as much as the sketch macros because every examined window and every scrub slot reads all four ways.
+Free-running macro clocks would double the register-file figure.
+These figures are estimates, because the register-file power also rests on the typical-only model.
+
+At the top the tiles draw 206 of 222 mW.
+The top's power and IR drop were read only in partial sign-off runs, where the widened grid gave 1.65% on VDD and 1.75% on VSS against the top's 2% (run flood_detector_signoff_1).
+A complete sign-off of the top's power and IR is still to run.
