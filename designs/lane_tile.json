@@ -49,7 +49,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=bist",
+      "+test=bist_fault +mbist_fault=u_tile_sw,ways[2] +expect_fail=34",
+      "+test=reset_core",
+      "+test=reset_register",
+      "+test=reset_transfer",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=registers",
+      "+test=table",
+      "+test=wrap",
+      "+test=bist_fault +mbist_fault=rows[4],macros[1] +expect_fail=13,29,45,61"
     ],
     "timescale": "1ns/1ps"
   },
