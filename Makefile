@@ -12,14 +12,22 @@ include tools/ci.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: place-lane_tile views-lane_tile place-flood_detector
+all: views-lane_tile views-flood_detector picture-flood_detector flat-timing
+
+# SIGN-OFF
+# Every level from its committed sources to GDS, the sign-off command on the tile and then on the top,
+# flat timing across both levels, and the project's own checks. One whole sign-off run at a time.
+signoff: all
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) flat-timing checks
 
 # LANDING CHECKS
-ci: ci-function ci-lane_tile ci-early check-floorplan check-selftest
+ci: ci-function ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x selftest-ir-split
 	@echo "ci: all landing checks passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
 
 check-floorplan: $(TILE_CI_DEF)
 	$(PYTHON) scripts/check_floorplan.py lane_tile $(TILE_CI_DEF) flow/lane_tile/config.mk
