@@ -24,7 +24,7 @@ signoff: all
 
 # LANDING CHECKS
 ci: ci-function ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x selftest-ir-split
-	@echo "ci: all landing checks passed"
+	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function

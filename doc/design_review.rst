@@ -65,7 +65,7 @@ Findings
      - The macro Liberty charges 1.345 pJ per clock edge, about 6 mW for a free-running macro and 2.5 to 5 times the requirements' estimates, so IR at the planned split would be judged at about three times the planned macro current.
      - medium
      - Read and write clocks are gated for each access in the wrappers. IR is judged at the Liberty figure, which exceeds the estimates, and no macro power is added on top.
-     - Run lane_tile_power_1: the tile draws 51.4 mW, of which the register files 43.8 mW, 2.8 to 3.5 mW for each 128x64 and about 3.1 mW for each 64x64 against the requirements' 2.5 and 1.2 mW. Static IR drop is 0.77% against the tile's 1%. These are estimates. The top's power and IR have been read only in partial sign-off runs (flood_detector_signoff_1), and a complete run is still to come.
+     - Run lane_tile_power_1: the tile draws 51.4 mW, of which the register files 43.8 mW, 2.8 to 3.5 mW for each 128x64 and about 3.1 mW for each 64x64 against the requirements' 2.5 and 1.2 mW. Static IR drop is 0.77% against the tile's 1%. These are estimates. The top draws 221.8 mW, 206.0 mW of it in the tiles, with static IR drop of 1.75% against the top's 2% (run flood_detector_signoff_4, timing, layout and logic groups). A whole sign-off run of the top is still to come.
    * - R8
      - Macro hold was met mostly by skew. A 40 ps buffer offset at SS is about 19 ps at FF, while the typical-only macro hold stays 50 ps, which leaves -2 to +4 ps on about 1,700 macro inputs per tile.
      - medium
@@ -80,7 +80,7 @@ Findings
      - Asynchronously asserted resets drove synchronous-reset flops directly, so reset entry was untimed and a verdict could leave with a mix of old and cleared bits.
      - high
      - Two plain flops follow the two asynchronous-clear flops of each reset synchronizer, so the internal reset is a timed synchronous signal. The minimum lengths and exact edges are specified.
-     - ``reset_core``: review case 2, resets at arbitrary times while verdicts leave every cycle, and the verdict rule at the minimum and longer lengths. ``random_start`` and ``reset_register``: both resets together, from a random start state and during a write. The crossing check of sign-off still lacks its entries (run flood_detector_signoff_1).
+     - ``reset_core``: review case 2, resets at arbitrary times while verdicts leave every cycle, and the verdict rule at the minimum and longer lengths. ``random_start`` and ``reset_register``: both resets together, from a random start state and during a write. Sign-off's crossing check passes on the routed top (run flood_detector_signoff_4), after the test bypass of each synchronizer became an AND with its last plain stage.
    * - S3
      - A scrub write could erase a new insert claimed in the same set, or a sketch increment made between the scrub's read and its write.
      - high

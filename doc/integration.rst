@@ -120,7 +120,7 @@ The abstract obstructs every layer, so no chip signal crosses the block, and the
 The static IR drop is limited to 3% of the supply on each rail.
 The block takes 2% at its top level and 1% inside each tile, so the chip's grid and bumps must deliver the supply at the M9 sites with no further drop.
 The macro power in the IR runs is the Liberty figure (about 3 mW a macro at full rate), which exceeds the estimates in the requirements.
-The block draws about 222 mW under the testbench's workload, 206 mW of it in the tiles, by partial sign-off runs of the top (run flood_detector_signoff_1).
+The block draws about 222 mW under the testbench's workload, 206 mW of it in the tiles, by partial sign-off runs of the top (runs flood_detector_signoff_3 and flood_detector_signoff_4).
 This is an estimate, because the register-file power rests on a typical-only model.
 
 Tile abstract

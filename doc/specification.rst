@@ -869,5 +869,5 @@ Free-running macro clocks would double the register-file figure.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
 At the top the tiles draw 206 of 222 mW.
-The top's power and IR drop were read only in partial sign-off runs, where the widened grid gave 1.65% on VDD and 1.75% on VSS against the top's 2% (run flood_detector_signoff_1).
+The top's power and IR drop were read only in partial sign-off runs, where the widened grid gave 1.65% on VDD and 1.75% on VSS against the top's 2% (runs flood_detector_signoff_3 and flood_detector_signoff_4).
 A complete sign-off of the top's power and IR is still to run.
