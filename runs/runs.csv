@@ -21,3 +21,4 @@ flood_detector_signoff_1,2026-12-25,flood_detector,sign-off,80.8,,4.1,0,0,3019.5
 flood_detector_signoff_2,2026-12-25,flood_detector,sign-off,108.9,,9.5,0,0,2959.7,21112,IR 4.97% VDD 5.03% VSS against 2% with 1.6 um M8 and M9 straps (grid widened); structure and crossings lack entries
 flood_detector_signoff_3,2026-12-25,flood_detector,sign-off,117.0,,11.8,0,0,2932.1,20735,M8 and M9 straps widened and M7 doubled over the east tiles: IR 1.65% VDD 1.75% VSS; 17 checks pass; structure and crossings lack entries
 flood_detector_signoff_4,2026-12-25,flood_detector,sign-off,94.4,,11.8,0,0,2930.0,21103,reset bypass as an AND; crossing and unread-input entries; timing layout and logic all 19 pass
+own_checks_1,2026-12-25,flood_detector,own checks,89.4,0,4.8,,,,63819,scan shift, four-state reset, SLVT 1.8%, macro slack 253.8 ps, IR split 2.52%, clock lead 36.7 ps, flat timing: all pass

@@ -30,15 +30,15 @@ The figures below come from the layouts built at commit `FIGURES_COMMIT`, each n
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, OCV 5% | 889 ps | tile setup +183.0 ps, top +94.4 ps | lane_tile_hold_1, flood_detector_signoff_4 |
 | Hold at FF, 10 ps uncertainty | >= 0 | tile +10.3 ps, top +11.8 ps | lane_tile_hold_1, flood_detector_signoff_4 |
-| Flat timing across both levels | >= 0 | setup +111.7 ps SS, hold +9.4 ps FF | flood_detector_route_1 |
+| Flat timing across both levels | >= 0 | setup +89.4 ps SS, hold +4.8 ps FF | own check, flat timing |
 | Throughput | 1 packet per cycle | 1.000 verdicts per cycle | bench +test=workload |
 | Verdict latency | <= 12 cycles | 11 | bench +test=workload |
 | Pass-through latency | exactly 2 cycles | 2 | bench +test=workload |
 | BIST, all macros at speed | < 20,000 cycles | 2,093 (56 macros, tiles in parallel) | bench +test=bist |
-| Setup slack at macro pins, SS | >= 45 ps | 249.0 ps worst | own check, macro slack |
-| SLVT share | <= 25% | 2.1% | own check, SLVT share |
-| Static IR drop, tile share | <= 1% | 0.77% | lane_tile_power_1 |
-| Static IR drop, top share | <= 2% | 1.65% VDD, 1.75% VSS | flood_detector_signoff_3 |
+| Setup slack at macro pins, SS | >= 45 ps | 253.8 ps worst | own check, macro slack |
+| SLVT share | <= 25% | 1.8% | own check, SLVT share |
+| Static IR drop, tile share | <= 1% | 0.54% VDD, 0.77% VSS | lane_tile_power_1 |
+| Static IR drop, top share | <= 2% | 1.65% VDD, 1.75% VSS | flood_detector_signoff_4 |
 | Scan chains | <= 1,600 flops | 586 (tile), 580 (spine) | own check, scan shift |
 | Tile utilization at floorplan | 54% | 54% (59% routed) | lane_tile_route_1 |
 | Channels between tiles | <= 12 um | 11.90 um | flood_detector_place_3 |
