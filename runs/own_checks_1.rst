@@ -22,5 +22,5 @@ The worst setup slack at a register-file pin is 253.8 ps (a 128x64 write mask in
 45 ps that the specification asks for. Every check was also seen to fail on its bad input
 (``make checks-selftest``).
 
-Flat hold at FF is the thinnest figure: 4.8 ps, on a spine-to-tile path, where the tile alone keeps
+Flat hold at FF is the thinnest figure: 4.8 ps, where the tile alone keeps
 10.3 ps. Chain inversion is none, since every chain has an even number of QN stages.
