@@ -613,11 +613,11 @@ Cell counts leave out tap and fill cells.
      - lane_tile_synth_1, lane_tile_hold_1
    * - spine cells, stations included
      - 15,000
-     - 13,311 synthesized, 20,735 placed after routing
-     - flood_detector_place_3, flood_detector_route_1
+     - 13,561 synthesized, 21,103 placed after routing
+     - flood_detector_signoff_4
    * - whole design cells
      - 99,000
-     - 45,995 synthesized, 63,451 placed after routing
+     - 46,245 synthesized, 63,819 placed after routing
      - sum of the above
    * - SRAM macros
      - 48
@@ -648,7 +648,14 @@ Cell counts leave out tap and fill cells.
      - 586 in every tile chain, 580 in chains 16 to 21, 574 in chain 22, 70 in chain 23
      - lane_tile_place_3, flood_detector_place_3
 
-The cells placed after routing include the hold buffers, 1,383 in each tile and 4,114 in the spine.
+The cells placed after routing include the hold buffers, 1,383 in each tile and about 4,100 in the spine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``adffc4b``, the last change to rtl/. Later RTL changes need a reason from a report, a review or a failing test.
+At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the tiles at 54% utilization at the floorplan (run flood_detector_signoff_4).
+That outline is the figure that joins the limits as a goal.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline

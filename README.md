@@ -47,6 +47,9 @@ The figures below come from the layouts built at commit `FIGURES_COMMIT`, each n
 
 Every figure that rests on the register files' typical-only timing view is an estimate.
 
+RTL freeze is declared at commit `adffc4b`, with a die outline of 296.298 x 227.880 um (67,520 um2)
+(*Flood detector specification*, section RTL freeze).
+
 Closed: both levels placed, routed and streamed to GDS with no router or DRC violation at the tile; the
 tile passes sign-off's timing, layout, decks and logic groups, and the top its timing, layout and logic
 groups; all twelve testbench runs pass on the RTL; coverage meets its bars; the flat timing, scan shift,
@@ -60,7 +63,6 @@ Open (signoff/pending lists each with its figure):
 - the cell count is well under the requirements' estimate, so five sketch rows (the largest allowed)
   were chosen, which gives 56 macros instead of the 48 of the plan's four rows (*Flood detector
   specification*, section Measured sizes);
-- RTL freeze is not declared.
 
 ## Building
 
