@@ -24,7 +24,7 @@ between them and the spine in the middle.
 
 The design is not signed off. Both levels are routed and streamed to GDS, and the sign-off command
 passes its timing, layout and logic groups on each level; the open items stand in signoff/pending.
-The figures below come from the layouts built at commit `FIGURES_COMMIT`, each naming its run (runs/).
+The figures below come from the layouts built at commit `eb61f99` (the RTL of `adffc4b`), each naming its run (runs/).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
