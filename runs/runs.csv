@@ -22,3 +22,5 @@ flood_detector_signoff_2,2026-12-25,flood_detector,sign-off,108.9,,9.5,0,0,2959.
 flood_detector_signoff_3,2026-12-25,flood_detector,sign-off,117.0,,11.8,0,0,2932.1,20735,M8 and M9 straps widened and M7 doubled over the east tiles: IR 1.65% VDD 1.75% VSS; 17 checks pass; structure and crossings lack entries
 flood_detector_signoff_4,2026-12-25,flood_detector,sign-off,94.4,,11.8,0,0,2930.0,21103,reset bypass as an AND; crossing and unread-input entries; timing layout and logic all 19 pass
 own_checks_1,2026-12-25,flood_detector,own checks,89.4,0,4.8,,,,63819,scan shift, four-state reset, SLVT 1.8%, macro slack 253.8 ps, IR split 2.52%, clock lead 36.7 ps, flat timing: all pass
+lane_tile_signoff_3,2026-12-25,lane_tile,sign-off,183.0,0,10.3,0,0,5476.0,10679,first whole run: 26 pass incl. gatesim drc lvs coverage; mutants 18 of 30 (23 with the sharper bench); record open
+flood_detector_signoff_5,2026-12-25,flood_detector,sign-off,94.4,0,11.8,0,25,2930.0,21103,first whole run: 26 pass incl. gatesim lvs; drc 25 M9.W.5 markers from 6 um M9 straps; levels and record open
