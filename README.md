@@ -22,24 +22,25 @@ between them and the spine in the middle.
 
 ## Status
 
-The design is not signed off. Both levels are routed and streamed to GDS, and the sign-off command
-passes its timing, layout and logic groups on each level; the open items stand in signoff/pending.
-The figures below come from the layouts built at commit `eb61f99` (the RTL of `adffc4b`), each naming its run (runs/).
+The design is not signed off. Both levels are routed and streamed to GDS. In their first whole sign-off
+runs the tile passes 26 checks and the top 26, gate-level simulation, LVS and coverage among them; the
+items still open stand in signoff/pending. The figures below come from the layouts built at commit
+`eb61f99` (the RTL of `adffc4b`), each naming its run (runs/).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 889 ps | tile setup +183.0 ps, top +94.4 ps | lane_tile_hold_1, flood_detector_signoff_4 |
-| Hold at FF, 10 ps uncertainty | >= 0 | tile +10.3 ps, top +11.8 ps | lane_tile_hold_1, flood_detector_signoff_4 |
-| Flat timing across both levels | >= 0 | setup +89.4 ps SS, hold +4.8 ps FF | own check, flat timing |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 889 ps | tile setup +183.0 ps, top +94.4 ps | lane_tile_signoff_3, flood_detector_signoff_5 |
+| Hold at FF, 10 ps uncertainty | >= 0 | tile +10.3 ps, top +11.8 ps | lane_tile_signoff_3, flood_detector_signoff_5 |
+| Flat timing across both levels | >= 0 | setup +89.4 ps SS, hold +4.8 ps FF | own_checks_1 |
 | Throughput | 1 packet per cycle | 1.000 verdicts per cycle | bench +test=workload |
 | Verdict latency | <= 12 cycles | 11 | bench +test=workload |
 | Pass-through latency | exactly 2 cycles | 2 | bench +test=workload |
 | BIST, all macros at speed | < 20,000 cycles | 2,093 (56 macros, tiles in parallel) | bench +test=bist |
-| Setup slack at macro pins, SS | >= 45 ps | 253.8 ps worst | own check, macro slack |
-| SLVT share | <= 25% | 1.8% | own check, SLVT share |
+| Setup slack at macro pins, SS | >= 45 ps | 253.8 ps worst | own_checks_1 |
+| SLVT share | <= 25% | 1.8% | own_checks_1 |
 | Static IR drop, tile share | <= 1% | 0.54% VDD, 0.77% VSS | lane_tile_power_1 |
 | Static IR drop, top share | <= 2% | 1.65% VDD, 1.75% VSS | flood_detector_signoff_4 |
-| Scan chains | <= 1,600 flops | 586 (tile), 580 (spine) | own check, scan shift |
+| Scan chains | <= 1,600 flops, shift cleanly | 586 (tile), 580 (spine), all 24 shift | own_checks_1 |
 | Tile utilization at floorplan | 54% | 54% (59% routed) | lane_tile_route_1 |
 | Channels between tiles | <= 12 um | 11.90 um | flood_detector_place_3 |
 | Outline aspect | about 1.3 | 296.30 x 227.88 um, 1.30 | flood_detector_place_3 |
@@ -50,19 +51,22 @@ Every figure that rests on the register files' typical-only timing view is an es
 RTL freeze is declared at commit `adffc4b`, with a die outline of 296.298 x 227.880 um (67,520 um2)
 (*Flood detector specification*, section RTL freeze).
 
-Closed: both levels placed, routed and streamed to GDS with no router or DRC violation at the tile; the
-tile passes sign-off's timing, layout, decks and logic groups, and the top its timing, layout and logic
-groups; all twelve testbench runs pass on the RTL; coverage meets its bars; the flat timing, scan shift,
-four-state, SLVT, macro slack and clock checks pass.
+Closed: both levels placed, routed and streamed to GDS; the tile passes sign-off's timing, layout,
+decks and logic groups and the top its timing, layout and logic groups; all twelve testbench runs pass
+on the RTL and on both netlists of both levels; coverage meets its bars, and the top's mutants meet
+theirs (27 of 30, 14 of 20); the flat timing, scan shift, four-state, SLVT, macro slack, IR split and
+clock checks pass.
 
 Open (signoff/pending lists each with its figure):
 
-- mutants: 24 of 30 and 13 of 20 caught against bars of 26 and 14;
-- a whole sign-off run of each level, including the function checks on netlists (gatesim), the decks of
-  the top and the levels check, has not passed yet;
+- the top's DRC: 25 markers of the M9 maximum width, because its M9 straps were widened to 6 um for IR
+  drop; narrower straps at a closer pitch are needed, and IR must then be read again;
+- the tile's mutants: 23 of 30 against 26, where five survivors change no output;
+- the levels check of the top, which follows the tile's open items, and the record of figures in
+  runs/signoff.csv;
 - the cell count is well under the requirements' estimate, so five sketch rows (the largest allowed)
   were chosen, which gives 56 macros instead of the 48 of the plan's four rows (*Flood detector
-  specification*, section Measured sizes);
+  specification*, section Measured sizes).
 
 ## Building
 
