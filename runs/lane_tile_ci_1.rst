@@ -30,7 +30,7 @@ Time from a clean build        n/a         41 s
 
 Each check was also seen to fail on a bad input: a constraint naming ``res_inserted`` (STA-0366, and
 ``res_insert`` left unconstrained), a macro moved onto its neighbour and a flop's VDD pin disconnected,
-and one XOR2 of the placed netlist turned into an XNOR2 (eqcheck: NOT-EQUIVALENT, exit 1).
+and one XOR2 of the placed netlist turned into an XNOR2 (the equivalence proof failed, exit 1).
 
 Unchecked: in shift mode the timer stops the clock at the clock gates, whose test enable is held high,
 so the register-file pins are left out of the unconstrained-endpoint count there.
