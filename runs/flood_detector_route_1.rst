@@ -11,14 +11,9 @@ Crosstalk buffering
 
 The repair at global route buffered every net over or into a tile against noise from its neighbours:
 
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 2964 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 3138 buffers in 2810 nets.
-
-No limit of this design asks for that, and the bus wires over the tiles cannot take a buffer anyway. The
-global route hook turns those cures off (``set_signoff_parts -noise_cures 0``), which the database keeps
-for the later steps. The same route then inserted no buffers for slew or load.
+It found 2,964 such nets and inserted 3,138 buffers in 2,810 of them. No limit of this design asks for
+that, and the bus wires over the tiles cannot take a buffer anyway. A global route hook of the layout
+tool (in tools/hooks) turns that repair off, and the database keeps the setting for the later steps. The same route then inserted no buffers for slew or load.
 
 Hold padding
 ------------

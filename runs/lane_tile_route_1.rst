@@ -54,10 +54,8 @@ Wire length (um)                73,033         73,197       73,289
 Global routing leaves 5 gcell edges one track over the derated capacity (the platform's 0.25 adjustment),
 over the drop-table macros near their pin edges:
 
-.. code-block:: text
-
-   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (53.6, 46.7) (55.9, 49.0) um: 96% of what detailed routing can fill
+The global router reported 5 gcell edges over the adjusted capacity by 5 tracks, all with free real
+tracks, and the tightest area at (53.6, 46.7) to (55.9, 49.0) um at 96% of what detailed routing can fill.
 
 No edge is short of real tracks. An adjustment of 0.15 on M5 and M6 left 2 such edges but raised the
 tightest area to 110%, and 100 congestion rounds left the same 5, so the stock adjustment stays.

@@ -5,10 +5,9 @@ First synthesis of the lane tile with ``SKETCH_ROWS`` = 4, at the slow corner wi
 and the tile constraints in the layout setting (889 ps, 25 ps setup uncertainty, 5% derates and 10% on
 the register files).
 
-.. code-block:: text
-
-   Note: [FLOW-040] 7188 cells, 2082 of them registers, area 4242.9; the clock of 889 ps is met
-   with 8 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis counted 7,188 cells, 2,082 of them registers, in 4,242.9 um2, and estimated that the clock of
+889 ps is met with 8 ps to spare once wires, the clock tree and port buffers are added. The log excerpt is
+kept with the synthesis tool's notes in tools/.
 
 ===============================  ===========  ===========
 Figure                           Planned      Synthesized
