@@ -41,7 +41,7 @@ TILE_RESULTS := $(call tile_results,base)
 TILE_LOGS    := $(call tile_logs,base)
 
 .PHONY: synth-lane_tile floorplan-lane_tile place-lane_tile cts-lane_tile route-lane_tile gds-lane_tile \
-  views-lane_tile report-clock-lane_tile picture-lane_tile ci-place-lane_tile ci-lane_tile tile-inputs-changed
+  views-lane_tile report-clock-lane_tile ci-place-lane_tile ci-lane_tile tile-inputs-changed
 
 # INPUT DIGESTS
 # Each stage depends on a digest of its inputs, which is written again only when their content differs,
@@ -145,14 +145,6 @@ $(TILE_BUILD)/clock_report.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_fi
 	  || (tail -5 $(TILE_BUILD)/clock_$(corner).log; exit 1);)
 	grep -h '^\(slow\|fast\):' $(TILE_BUILD)/clock_slow.log $(TILE_BUILD)/clock_fast.log > $@
 	cat $@
-
-# PICTURE
-# The router's database goes out as DEF, which OpenROAD draws.
-picture-lane_tile: $(TILE_BUILD)/lane_tile.png
-
-$(TILE_BUILD)/lane_tile.png: $(TILE_FINAL)/lane_tile.def $(TILE_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< PICTURE=$@ FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -exit $(TILE_FLOW)/picture.tcl > $(TILE_BUILD)/picture.log 2>&1 || (tail -20 $(TILE_BUILD)/picture.log; exit 1)
 
 # VIEWS
 # From the routed database and its parasitics: the abstract and one timing model a corner, for the parent

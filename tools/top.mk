@@ -36,7 +36,7 @@ TOP_RESULTS := $(call top_results,base)
 TOP_LOGS    := $(call top_logs,base)
 
 .PHONY: synth-flood_detector floorplan-flood_detector place-flood_detector cts-flood_detector \
-  route-flood_detector gds-flood_detector views-flood_detector flat-timing picture-flood_detector \
+  route-flood_detector gds-flood_detector views-flood_detector flat-timing \
   top-inputs-changed
 
 # INPUT DIGESTS
@@ -187,13 +187,4 @@ $(FLAT_TIMING)/summary.txt: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
 	if [ $$status -ne 0 ]; then echo "FAIL: flat timing"; exit 1; fi
 	mv $@.tmp $@
 
-# PICTURE
-# The router's database goes out as DEF, which OpenROAD draws.
-picture-flood_detector: $(TOP_FINAL)/flood_detector.png
-
-$(TOP_FINAL)/flood_detector.png: $(TOP_FINAL)/flood_detector.def $(TOP_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) \
-	  $(OPENROAD) -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
-	  || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
-
-all: views-flood_detector flat-timing picture-flood_detector
+all: views-flood_detector flat-timing
