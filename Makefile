@@ -9,10 +9,11 @@ include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
 include tools/ci.mk
+include tools/handoff.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: views-lane_tile views-flood_detector picture-flood_detector flat-timing
+all: views-lane_tile views-flood_detector handoff pictures flat-timing
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top,
@@ -22,12 +23,73 @@ signoff: all
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing checks
 
+# PICTURES
+# Floorplan pictures of both levels from their GDS, for the README and the documents. The register files' GDS is
+# empty, so their LEF sizes give the outlines.
+PICTURES      := build/pictures
+PICTURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64.lef fakeregfile_128x64.lef)
+
+.PHONY: pictures
+
+pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png
+	cp $(PICTURES)/flood_detector.png doc/flood_detector_layout.png
+	cp $(PICTURES)/lane_tile.png doc/lane_tile_layout.png
+
+$(PICTURES)/flood_detector.png: $(TOP_BUILD)/flood_detector.gds scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --straps --macro-lef $(PICTURE_LEFS)
+
+$(PICTURES)/lane_tile.png: $(TILE_BUILD)/lane_tile.gds scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 500 --macro-lef $(PICTURE_LEFS)
+
+# HAND-OFF TABLES
+# The tile's abstract and port budgets, and the pin orders of the three neighbours, as tables for the
+# integration notes. Both read the final DEFs, which may be given as copies; the tile's table also reads the
+# constraints of each mode as written for the hand-off.
+TILE_PORT_DEF  ?= $(TILE_FINAL)/lane_tile.def
+PIN_ORDER_DEF  ?= $(TOP_FINAL)/flood_detector.def
+HANDOFF_TABLES := doc/generated
+
+.PHONY: tile-ports check-pin-orders selftest-tile-ports selftest-pin-orders
+
+tile_ports = $(PYTHON) scripts/tile_ports.py --def $(TILE_PORT_DEF) --lef $(TILE_BUILD)/lane_tile.lef \
+  --config signoff/lane_tile.toml $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(1)/lane_tile_$(mode).sdc) --out $(2)
+
+tile-ports: $(TILE_PORT_DEF) $(TILE_BUILD)/lane_tile.lef $(TILE_HANDOFF_SDC)
+	$(call tile_ports,$(HANDOFF),$(HANDOFF_TABLES)/tile_ports.rst)
+
+check-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
+	$(PYTHON) scripts/pin_orders.py --def $(PIN_ORDER_DEF) --tile-lef $(TILE_BUILD)/lane_tile.lef --tables $(HANDOFF_TABLES)
+
+# The func constraints lose the budget of win_valid.
+selftest-tile-ports: $(TILE_PORT_DEF) $(TILE_BUILD)/lane_tile.lef $(TILE_HANDOFF_SDC)
+	mkdir -p $(HANDOFF_WORK)/selftest
+	cp $(TILE_HANDOFF_SDC) $(HANDOFF_WORK)/selftest/
+	sed -f tests/cases/tile_port_without_budget.sed $(HANDOFF)/lane_tile_func.sdc > $(HANDOFF_WORK)/selftest/lane_tile_func.sdc
+	@if cmp -s $(HANDOFF)/lane_tile_func.sdc $(HANDOFF_WORK)/selftest/lane_tile_func.sdc; then \
+	  echo "FAIL: tests/cases/tile_port_without_budget.sed changed nothing"; exit 1; fi
+	@if $(call tile_ports,$(HANDOFF_WORK)/selftest,$(HANDOFF_WORK)/selftest/tile_ports.rst) > $(HANDOFF_WORK)/selftest/tile_ports.log; then \
+	  echo "FAIL: the tile port table passed a port without a budget"; exit 1; \
+	else grep FAIL $(HANDOFF_WORK)/selftest/tile_ports.log; echo "pass: the tile port table fails on a port without a budget"; fi
+
+# Two pass-through inputs trade places.
+selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
+	mkdir -p $(HANDOFF_WORK)/selftest
+	sed -f tests/cases/swap_pass_through_pins.sed $(PIN_ORDER_DEF) > $(HANDOFF_WORK)/selftest/swap_pass_through_pins.def
+	@if cmp -s $(PIN_ORDER_DEF) $(HANDOFF_WORK)/selftest/swap_pass_through_pins.def; then \
+	  echo "FAIL: tests/cases/swap_pass_through_pins.sed changed nothing"; exit 1; fi
+	@if $(PYTHON) scripts/pin_orders.py --def $(HANDOFF_WORK)/selftest/swap_pass_through_pins.def \
+	  --tile-lef $(TILE_BUILD)/lane_tile.lef > $(HANDOFF_WORK)/selftest/pin_orders.log; then \
+	  echo "FAIL: the pin order check passed two pass-through pins that trade places"; exit 1; \
+	else grep FAIL $(HANDOFF_WORK)/selftest/pin_orders.log; echo "pass: the pin order check fails on two pass-through pins that trade places"; fi
+
 # LANDING CHECKS
 ci: ci-function ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x selftest-ir-split
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
-	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 check-floorplan: $(TILE_CI_DEF)
 	$(PYTHON) scripts/check_floorplan.py lane_tile $(TILE_CI_DEF) flow/lane_tile/config.mk
@@ -48,12 +110,13 @@ IR_REPORT_lane_tile      ?= build/signoff/lane_tile/report.json
 IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 .PHONY: checks checks-selftest check-vt-mix check-ir-split check-clock-lane_tile selftest-vt-mix selftest-ir-split \
-  selftest-clock
+  selftest-clock check-bump-sites selftest-bump-sites
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-vt-mix check-macro-slack check-ir-split \
-  check-clock-lane_tile check-clock-flood_detector
+  check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders
 
-checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock
+checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
+  selftest-bump-sites selftest-pin-orders selftest-tile-ports
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -64,6 +127,17 @@ check-ir-split:
 
 check-clock-lane_tile: $(CLOCK_TILE_REPORT)
 	$(PYTHON) scripts/check_clock.py --tile-report $<
+
+# The IR sources of the top must stand on the M9 straps of the layout that is signed off.
+check-bump-sites: $(VT_DEF_flood_detector)
+	$(PYTHON) scripts/bump_sites.py $< --check signoff/flood_detector.toml
+
+selftest-bump-sites: $(VT_DEF_flood_detector)
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/bump_site_off_strap.sed signoff/flood_detector.toml > $(CHECKS)/selftest/bump_site_off_strap.toml
+	@if $(PYTHON) scripts/bump_sites.py $< --check $(CHECKS)/selftest/bump_site_off_strap.toml; then \
+	  echo "FAIL: the bump site check passed a source point off its strap"; exit 1; \
+	else echo "pass: the bump site check fails on a source point off its strap"; fi
 
 selftest-vt-mix: $(VT_DEF_lane_tile)
 	mkdir -p $(CHECKS)/selftest

@@ -4,41 +4,75 @@ Integration notes
 
 The flood detector is one hardened ASAP7 block, ``flood_detector``, placed once for each 400GbE port of the chip.
 It sits between the port's parser to the north, the verdict consumer and the register and test access to the south, and the traffic manager, whose transmit bus crosses it from north to south over its west half.
-The block contains four copies of its own hardened tile, ``lane_tile``, which chip integration does not see separately.
+The block contains four copies of its own hardened tile, ``lane_tile``, which come with it as views of their own.
 Ports, protocols and registers are given in *Flood detector interface*.
+
+We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
 Hand-off views
 ==============
 
-``make views-flood_detector`` builds the top's views into ``build/flood_detector/``, and ``make views-lane_tile`` those of the tile into ``build/lane_tile/``.
+``make handoff`` collects the views of both levels into ``build/handoff/`` and writes a manifest beside them (``manifest.csv``), which gives each file's level, view, corner or mode, size in bytes and SHA-256.
+It also checks that the tile's views are the files that the top was built with.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 43 35
+   :widths: 18 42 40
 
    * - view
-     - file
+     - files, for ``lane_tile`` and ``flood_detector``
      - notes
    * - layout
-     - ``flood_detector.gds``
-     - tiles merged in, pins on their drawing layers
+     - ``LEVEL.gds``
+     - the top's GDS has the tiles merged in
    * - abstract
-     - ``flood_detector.lef``
-     - outline, pins, supply pins on M9, obstruction on M1 to M9
+     - ``LEVEL.lef``
+     - outline, signal and supply pins, obstructions (see Tile abstract for the tile)
    * - timing
-     - ``flood_detector_slow.lib``, ``flood_detector_typical.lib``, ``flood_detector_fast.lib``
-     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C, each written in a session of its own
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
    * - netlist
-     - ``flood_detector.v``
-     - final netlist with scan, tiles as ``lane_tile`` modules
+     - ``LEVEL.v``
+     - final netlist with scan, the top's tiles as ``lane_tile`` instances
    * - parasitics
-     - ``flood_detector.spef``, with ``lane_tile.spef`` among the tile's views
+     - ``LEVEL.spef``
      - one RC set, as ASAP7 has only one
    * - constraints
-     - ``flood_detector.sdc``
-     - ``func`` as the layout flow wrote it; the project's constraint file holds all three modes, chosen by ``SIGNOFF_MODE``
+     - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
+     - one file a mode, every value written out
 
-The timing views are written from constraints without the driving-cell lines, so the views carry no input driver of their own.
+Times are in ps and capacitances in fF in the Liberty views and the constraints, and lengths in um in the LEF.
+
+Each timing view is written in a session of its own with only that corner's libraries loaded, because with several corners loaded every view would take the slow corner's clock-to-output.
+The views are written from the constraints without their driving cells, or every arc would carry the driver of the clock port.
+The top's views are written in ``func``, so ``test_mode`` and ``scan_en`` have no arcs in them.
+The tile's views leave the test pins free and keep the scan arcs.
+
+The project's constraint files choose their mode from the environment and take their port delays from a helper of the sign-off tool, which the chip team does not have.
+The hand-off constraints are therefore read once for each mode on the routed layout with its parasitics at the slow corner, and written out again with plain values.
+Read back on the same layout at the slow corner, they give the same worst setup and hold slack as the source files in ``func`` and ``shift``, at both levels.
+Each port delay counts from the clock arrival at one register (its ``-reference_pin``), which is the register nearest the mean clock arrival at SS.
+The files carry the driver (``BUFx4_ASAP7_75t_L``) and load (10 fF) that the budgets assume.
+They do not carry the reasons for their exceptions, which are listed here:
+
+- ``rst_n`` and ``reg_rst_n`` are bounded by one period of their own clock from the port (``set_max_delay -ignore_clock_latency``), with no hold check, because they assert asynchronously and are released through a synchronizer inside;
+- paths between ``clk`` and ``reg_clk`` are bounded by 889 ps both ways with no hold check, because the register bridge holds address and data steady while its request and acknowledge pass two-flop synchronizers;
+- ``test_mode`` and ``scan_en`` are held by case analysis, at 0 in ``func`` and ``bist`` and at 1 in ``shift``.
+
+Cells and nets are derated by 5% early and late, and the register files inside the tiles by 10%, because they have a typical view only.
+
+Tile abstract
+=============
+
+``lane_tile`` is hardened once and placed four times, R0 on the east and MY on the west, so that all its pins face the spine.
+Its abstract is a LEF, summarized in the first table below, with a Liberty view for each corner, both written from its routed layout.
+The chip never places the tile itself, but the spine's side of every tile link is budgeted against it, and flat timing reads the tile's netlist and parasitics under each instance.
+
+Every tile port is registered on the tile side, and the spine end of each link is a spine register.
+The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist``, and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
+The mean clock arrival at the tile's registers is 228 ps at SS, 168 ps at TT and 134 ps at FF (run lane_tile_signoff_3), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+
+.. include:: generated/tile_ports.rst
 
 Pin orders
 ==========
@@ -47,98 +81,133 @@ Pins are listed from west to east.
 The stream and the south pins under the spine lie on M5, and the pass-through bus on M7.
 Each group is spread evenly over the free tracks of its layer, one pitch clear of the supply straps.
 
-Parser, north edge over the spine
----------------------------------
-
-``s_axis_tdata[0]`` to ``[511]``, ``s_axis_tkeep[0]`` to ``[63]``, ``s_axis_tuser[0]`` to ``[15]``, ``s_axis_tlast``, ``s_axis_tvalid``.
-The 594 pins lie on M5 over the spine's 108.6 um.
-
-Traffic manager, north and south edges over the west tiles
-----------------------------------------------------------
-
-``ptb_in_data``, ``ptb_in_side`` on the north edge over the NW tile, and ``ptb_out_data``, ``ptb_out_side`` on the south edge over the SW tile.
-Each output bit lies at the same x as its input bit, on M7, so the bus runs straight through.
-The order and x positions are the traffic manager's own.
-Until its pin file is available we place ``ptb_in_data[0]`` to ``[511]`` and then ``ptb_in_side[0]`` to ``[31]`` on every other free M7 track over the NW tile, and this order is open.
-
-Verdict consumer, register and test access, south edge under the spine
-----------------------------------------------------------------------
+The tables of the three neighbours' pins, with their layer and the x and y of each pin shape's centre, are generated from the routed top DEF by ``make check-pin-orders`` into doc/generated/.
+They are *Parser pins*, *Traffic manager pins* and *Verdict, register and test pins*.
+The same script checks every pin against the order below, its edge, its layer and the span that it must lie in, and checks that each pass-through output leaves at exactly the x of its input, on an M7 track one pitch clear of every M7 strap with a free track beside it.
+``make selftest-pin-orders`` shows it failing on two pass-through inputs that trade places.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 18 60
 
-   * - group
-     - pins, west to east
-   * - scan inputs
-     - ``scan_in[0]`` to ``[23]``, ``test_mode``, ``scan_en``
-   * - verdict
-     - ``verdict_valid``, ``verdict_drop``, ``verdict_lane_mask[0]`` to ``[3]``, ``verdict_tag[0]`` to ``[15]``
-   * - register read data
-     - ``reg_rdata[0]`` to ``[31]``
-   * - clocks and resets
-     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, in the middle, where the clock trunk starts
-   * - register request
-     - ``reg_ack``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``
-   * - scan outputs
-     - ``scan_out[0]`` to ``[23]``
+   * - neighbour
+     - edge and layer
+     - order, west to east
+   * - parser
+     - north over the spine, M5
+     - ``s_axis_tdata[0]`` to ``[511]``, ``s_axis_tkeep[0]`` to ``[63]``, ``s_axis_tuser[0]`` to ``[15]``, ``s_axis_tlast``, ``s_axis_tvalid``
+   * - traffic manager
+     - north over the NW tile in, south over the SW tile out, M7
+     - ``ptb_in_data[0]`` to ``[511]``, then ``ptb_in_side[0]`` to ``[31]``, and the ``ptb_out_*`` bit of the same name at the same x
+   * - verdict consumer, register and test access
+     - south under the spine, M5
+     - ``scan_in[0]`` to ``[23]``, ``test_mode``, ``scan_en``, ``verdict_valid``, ``verdict_drop``, ``verdict_lane_mask[0]`` to ``[3]``, ``verdict_tag[0]`` to ``[15]``, ``reg_rdata[0]`` to ``[31]``, ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, ``reg_ack``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``scan_out[0]`` to ``[23]``
 
-Clocks and resets
-=================
+The clocks and resets stand in the middle of the south edge, where the clock trunk starts.
+
+The pass-through order and x positions belong to the traffic manager.
+Neither the specification nor the interface fixes them bit by bit, since that neighbour's pin file is not yet available.
+Until it is, we place ``ptb_in_data`` and then ``ptb_in_side`` on every other free M7 track over the NW tile, and the check holds the layout to that order.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 22 16 48
 
-   * - pin
-     - requirement
+   * - clock
+     - period
+     - mean arrival at the block's registers, SS / TT / FF
+     - notes
    * - ``clk``
-     - 889 ps (1.125 GHz) in ``func`` and ``bist``, 10 ns in ``shift``, driven as by ``BUFx4_ASAP7_75t_L``
+     - 889 ps in ``func`` and ``bist``, 10 ns in ``shift``
+     - 364 / 275 / 225 ps
+     - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
-     - 4 ns (250 MHz), asynchronous to ``clk``, 10 ns in ``shift``
-   * - ``rst_n``
-     - active low, may be asserted and released at any time, low for at least 16 ``clk`` cycles with ``clk`` running
-   * - ``reg_rst_n``
-     - active low, may be asserted and released at any time, low for at least 8 ``reg_clk`` cycles with ``reg_clk`` running
-   * - ``test_mode``, ``scan_en``
-     - held low in functional operation
+     - 4 ns, 10 ns in ``shift``
+     - 71 / 53 / 43 ps
+     - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The two resets need no order between them.
-The block synchronizes both inside. In ``test_mode`` each port reset reaches its domain past the synchronizer's asynchronous stages, through an AND with the last plain stage, which scan loads.
-Port budgets count from the mean clock arrival at the block's registers, so the neighbours' budgets (400 ps into the stream, 355 ps from the verdict, 445 ps each way on the pass-through bus, 1.6 ns on the register port) are met against that arrival.
-The clock latency from the ``clk`` pin to the registers comes with the timing views.
+The arrivals are from the top's sign-off run flood_detector_signoff_5, and the top rebuilt with its new grid reads them within 1 ps.
+The timing views carry this insertion delay from the clock pin, with no source latency of their own.
+
+Every port budget counts from the mean clock arrival at the block's registers.
+To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
+Sign-off holds the registers on port paths within 30 ps of that mean, and they lie within 7.7 ps of it at SS (run flood_detector_signoff_5).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - reset
+     - minimum length
+     - requirement
+   * - ``rst_n``
+     - 16 ``clk`` cycles, ``clk`` running
+     - active low, asserted and released at any time
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles, ``reg_clk`` running
+     - active low, asserted and released at any time
+
+The resets need no order between them, and either may be asserted alone.
+Both are synchronized inside the block.
+The pass-through bus has no reset and keeps running through both.
+In ``shift`` (``test_mode`` high) each port reset reaches its domain past the synchronizer, so both must be held high while the chains shift.
+The outcome of a transfer in flight at each reset is given in *Flood detector interface*, section Resets at the ports.
 
 Power
 =====
 
-The supplies are ``VDD`` and ``VSS``.
-The block's supply pins are its M9 straps, 6.0 um wide every 21.6 um.
-The chip feeds each rail at bump sites on every other strap of that rail (43.2 um apart), in rows 40 um apart.
+The supplies are ``VDD`` and ``VSS``, and the block has no other.
+Its supply pins are its M9 straps, which run north to south across the core, 2.0 um wide with one strap of each rail in every 7.2 um.
 M8 and M9 carry the block's power only, and its signals stay on M7 and below.
-The abstract obstructs every layer, so no chip signal crosses the block, and the traffic manager's bus is carried through it instead.
+The abstract obstructs M1 to M9 over the whole outline, so no chip signal crosses the block, and the traffic manager's bus is carried through it instead.
 
-The static IR drop is limited to 3% of the supply on each rail.
-The block takes 2% at its top level and 1% inside each tile, so the chip's grid and bumps must deliver the supply at the M9 sites with no further drop.
-The macro power in the IR runs is the Liberty figure (about 3 mW a macro at full rate), which exceeds the estimates in the requirements.
-The block draws about 222 mW under the testbench's workload, 206 mW of it in the tiles, by partial sign-off runs of the top (runs flood_detector_signoff_3 and flood_detector_signoff_4).
-This is an estimate, because the register-file power rests on a typical-only model.
+For the IR analysis we assume bump pads of 16 um on M9 that alternate between the rails at a 21.6 um pitch, in rows 40 um apart, each row starting with the other rail than the row below.
+Each pad feeds the straps of its rail that lie wholly under it, at three points along the pad.
+The chip's grid and bumps must deliver the supply at those sites with no further drop.
 
-Tile abstract
-=============
+The static IR limit of 3% on each rail is split, because the drops of the two levels add.
+The tile takes 1% and the top level 2%.
+The tile's drop is 0.54% on ``VDD`` and 0.77% on ``VSS`` (run lane_tile_signoff_3).
+The top's figures are read again on its grid as rebuilt for the M9 width rule.
 
-``lane_tile`` is hardened once and placed four times, R0 on the east and MY on the west.
-It is 91.692 x 105.840 um and holds 14 SRAM macros.
-Its abstract is a LEF with all 190 pins on M4 along the spine edge (the west edge in R0), M1 to M6 obstructed and supply pins on M6, and a Liberty view for each corner written from its routed layout.
-Its budgets are 40% of the period outside the tile on every input and output in ``func`` and ``bist`` (356 ps of 889 ps), and 2 ns of 10 ns in ``shift``, with the same driver and load as the top.
-The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF, and the top feeds each tile's clock pin that much earlier than the spine's registers.
+IR figures: see the README's status table
+
+The block draws 219.7 mW at TT under the testbench's workload, 51.0 mW of it in each tile (runs flood_detector_signoff_5 and lane_tile_signoff_3).
+The register files take 43.4 mW of each tile's power.
+Their power is the Liberty figure, about 3 mW a macro at full rate, which exceeds the 2.5 mW and 1.2 mW of the requirements' estimates.
+
+Port budgets
+============
+
+The top's budgets are given in *Flood detector interface*, section Top ports, and the tile's in the table under Tile abstract.
+In short, the neighbours get 400 ps into the stream, 355 ps from the verdict, 445 ps each way on the pass-through bus and 1.6 ns each way on the register port, in ``func`` and ``bist``.
+In ``shift`` every data port gets 2 ns of the 10 ns period.
+The scan ports keep 40% of the core period (355.6 ps) in ``func`` and ``bist``, so that their paths stay constrained.
+Every minimum input and output delay is 0, every input is driven as by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+
+Estimates
+=========
+
+The register files have a typical timing and power view only, derated by 10% at every corner.
+These figures rest on it and are estimates:
+
+- slack on every path into or out of a register file, in the tile and in flat timing across both levels;
+- the clock lead of the register-file pins over the tile's registers, and the hold margin that it gives at their inputs;
+- the power of each tile and of the block, and with it every IR drop figure.
 
 Open
 ====
 
-These items are not done yet and must not be read as results:
+These items are not done and must not be read as results:
 
-- a complete sign-off run of the tile and of the top, including the top's power and IR, its crossing and structure checks, and DRC and LVS of the top;
-- the function checks of sign-off (testbench, gate-level simulation, coverage and mutants);
-- the traffic manager's pin order and x positions for the pass-through bus.
-
-Flat timing across both levels has been run on the routed tile and top, with +111.7 ps of setup at SS and +9.4 ps of hold at FF (run flood_detector_route_1).
+- a whole sign-off run of each level that passes (the pending list names each open item with its figure);
+- the top's IR drop and DRC on its rebuilt grid;
+- the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
+- a timing view of the top in ``shift``; until then the chip times scan shift through the block from the netlist, the parasitics and the ``shift`` constraints;
+- the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF.
