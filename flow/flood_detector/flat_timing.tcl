@@ -77,6 +77,19 @@ set hold_tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
 set figures [format "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, clock arrival: %s" \
   $setup_wns $setup_tns $hold_wns $hold_tns $balance]
 
+# TILE EDGE
+# Every tile chain enters from a spine register and leaves into another, so the worst hold of the paths into and
+# out of the tiles' scan pins is given apart.
+set edge_pins [concat [get_pins {u_tile_*/scan_in*}] [get_pins {u_tile_*/scan_out*}]]
+set edge_paths [find_timing_paths -path_delay min -through $edge_pins -group_path_count 1 -sort_by_slack]
+if {[llength $edge_paths] == 0} {
+  puts "FAIL flat $mode $corner: no timed path through the tiles' scan pins"
+  exit 1
+}
+set edge_hold [get_property [lindex $edge_paths 0] slack]
+append figures [format ", hold through the tiles' scan pins %.1f ps" $edge_hold]
+report_checks -path_delay min -through $edge_pins -fields {slew cap fanout} -format full_clock_expanded >> $report
+
 # VERDICT
 # Any negative slack fails, and so does a driver without parasitics.
 if {$setup_wns < 0 || $hold_wns < 0 || $unannotated > 0} {
