@@ -76,6 +76,34 @@ selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	  echo "FAIL: the four-state check passed a delay line without reset"; exit 1; \
 	else echo "pass: the four-state check fails on a delay line without reset"; fi
 
+# STATISTICS CARRY
+# The PACKETS counter is preset just below its 32-bit carry by a deposit from the testbench, then read
+# across the carry at the register port, with a low and a high read in the core cycle of the carry.
+.PHONY: check-stat-carry selftest-stat-carry
+
+# $(1) RTL files, $(2) work folder
+stat_carry = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(1) \
+  && { $(POPPY) sim $(POPPY_OPTIONS) --top stat_carry_tb $(2)/cells.v $(MACRO_MODELS) $(1) tests/stat_carry_tb.sv \
+         > $(2)/stat_carry.log 2>&1; status=$$?; \
+       grep -h 'STAT CARRY' $(2)/stat_carry.log; \
+       [ $$status -eq 0 ] && grep -q '^STAT CARRY PASS' $(2)/stat_carry.log; }
+
+check-stat-carry: $(RESET_X_RTL) tests/stat_carry_tb.sv
+	@$(call stat_carry,$(RESET_X_RTL),$(CHECKS)/stat_carry)
+
+# The counter loses the carry from its low word into its high word.
+selftest-stat-carry: $(RESET_X_RTL) tests/stat_carry_tb.sv tests/cases/stat_counter_no_carry.sed
+	rm -rf $(CHECKS)/selftest/stat_carry_rtl
+	mkdir -p $(CHECKS)/selftest/stat_carry_rtl
+	cp $(RESET_X_RTL) $(CHECKS)/selftest/stat_carry_rtl
+	sed -i -f tests/cases/stat_counter_no_carry.sed $(CHECKS)/selftest/stat_carry_rtl/stat_counter.v
+	@if cmp -s rtl/stat_counter.v $(CHECKS)/selftest/stat_carry_rtl/stat_counter.v; then \
+	  echo "FAIL: tests/cases/stat_counter_no_carry.sed changed nothing"; exit 1; fi
+	@if $(call stat_carry,$(addprefix $(CHECKS)/selftest/stat_carry_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/stat_carry); then \
+	  echo "FAIL: the statistics carry check passed a counter without a carry into its high word"; exit 1; \
+	else echo "pass: the statistics carry check fails on a counter without a carry into its high word"; fi
+
 # MACRO SLACK
 # Setup slack at every register-file pin of the routed tile, in func at the slow corner with its SPEF.
 MACRO_SLACK_DB   ?= $(TILE_RESULTS)/6_final.odb
