@@ -2,8 +2,10 @@
 BIST and scan access
 =====================
 
-The flood detector holds 56 SRAM macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
-A memory BIST tests all of them at the core clock from the register port, and 24 scan chains cover the flops.
+The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
+A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
+The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
+This note describes the design as routed in runs lane_tile_hold_1 (tile) and flood_detector_signoff_4 (top).
 
 Memory BIST
 ===========
@@ -11,53 +13,188 @@ Memory BIST
 Running it
 ----------
 
-All registers below are on the register port (``reg_clk``), with the protocol of *Flood detector interface*, section Register port.
+The run needs ``clk`` at speed (889 ps), with ``test_mode`` and ``scan_en`` low and both resets released.
+Every access goes through the register port on ``reg_clk`` with the protocol of *Flood detector interface*, section Register port.
 
-1. Read ``BIST_STATUS`` (0x0024) until bit 0 (busy) is 0. After a core reset the tiles clear their tables for about 130 cycles, and a start in that time is ignored.
-2. Write 1 to ``BIST_CONTROL`` (0x0020). All four tiles start in the same core cycle.
-3. Read ``BIST_STATUS`` until bit 1 (done) is 1. Done is set when all four tiles have finished the test and the table clear that follows it.
-4. Bit 2 of ``BIST_STATUS`` is the OR of all 56 fail bits. Read ``BIST_FAIL0`` (0x0028, lane 0 in bits 15 to 0 and lane 1 in bits 31 to 16) and ``BIST_FAIL1`` (0x002C, lanes 2 and 3 likewise) to find the failing macros.
+1. Read ``BIST_STATUS`` until busy is 0. After a core reset the tiles clear their tables for about 130 cycles, and a start in that time is ignored.
+2. Write 1 to ``BIST_CONTROL``. All four tiles start in the same core cycle.
+3. Read ``BIST_STATUS`` until done is 1. Done is set when all four tiles have finished the test and the table clear that follows it.
+4. If fail is 1, read ``BIST_FAIL0`` and ``BIST_FAIL1`` to find the failing macros.
 
-The run needs ``clk`` at speed and ``test_mode`` and ``scan_en`` low.
-It takes 2,058 core cycles in the tiles from the start to done, about 1.83 us, against a limit of 20,000 cycles.
-The testbench measures 2,093 cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, which adds the register port crossing and the polling.
+A new start clears the fail bits and done, and so does a core reset.
+A start while any tile is busy is ignored.
 Traffic may continue during the run, and every verdict then has a zero lane mask.
-The run erases the drop tables and the sketches.
-A new start clears the fail bits and done, and a core reset clears them too.
-
-Algorithm
----------
-
-Each tile runs March C- on all its macros in lockstep, with a solid 0 background and then a checkerboard, and then a write-mask test on its 128x64 macros.
-A read mismatch sets the macro's sticky fail bit.
-*Flood detector specification*, section Memory BIST, gives the elements.
-
-Fail bit mapping
-----------------
-
-Fail bit *n* = 16 x lane + macro, with ``BIST_FAIL1`` and ``BIST_FAIL0`` read as one 64-bit word.
-Bits 14 and 15 of each lane's field read 0.
-Lanes 0 to 3 are the tiles ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw`` and ``u_tile_se``.
+The run erases the drop tables and the sketches, so the tables start empty afterwards.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 25 35
+   :widths: 12 20 8 60
+
+   * - address
+     - register
+     - access
+     - bits
+   * - 0x0020
+     - ``BIST_CONTROL``
+     - WO
+     - [0] write 1 to start, reads 0
+   * - 0x0024
+     - ``BIST_STATUS``
+     - RO
+     - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 56 fail bits)
+   * - 0x0028
+     - ``BIST_FAIL0``
+     - RO
+     - [13:0] lane 0 (``u_tile_nw``), [29:16] lane 1 (``u_tile_ne``), other bits 0
+   * - 0x002C
+     - ``BIST_FAIL1``
+     - RO
+     - [13:0] lane 2 (``u_tile_sw``), [29:16] lane 3 (``u_tile_se``), other bits 0
+
+Fail bits
+---------
+
+Each macro has a sticky fail bit, set by its first read mismatch.
+The table gives the register bit of every macro of every tile.
+The instance paths are inside ``lane_tile``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 24 11 11 12 12
 
    * - macro
-     - function
-     - macro type
-     - instance in the tile (RTL)
-   * - 0 to 3
-     - drop-table way 0 to 3
-     - ``fakeregfile_64x64``
-     - ``u_table/ways[w].u_way/u_macro``
-   * - 4 + 2r + m
-     - sketch row *r* (0 to 4), macro *m* (0 or 1)
-     - ``fakeregfile_128x64``
-     - ``rows[r].u_row/macros[m].u_ram/u_macro``
+     - function and type
+     - instance in the tile
+     - lane 0, ``BIST_FAIL0``
+     - lane 1, ``BIST_FAIL0``
+     - lane 2, ``BIST_FAIL1``
+     - lane 3, ``BIST_FAIL1``
+   * - 0
+     - drop-table way 0, 64x64
+     - ``u_table.ways[0].u_way.u_macro``
+     - 0
+     - 16
+     - 0
+     - 16
+   * - 1
+     - drop-table way 1, 64x64
+     - ``u_table.ways[1].u_way.u_macro``
+     - 1
+     - 17
+     - 1
+     - 17
+   * - 2
+     - drop-table way 2, 64x64
+     - ``u_table.ways[2].u_way.u_macro``
+     - 2
+     - 18
+     - 2
+     - 18
+   * - 3
+     - drop-table way 3, 64x64
+     - ``u_table.ways[3].u_way.u_macro``
+     - 3
+     - 19
+     - 3
+     - 19
+   * - 4
+     - sketch row 0, macro 0, 128x64
+     - ``rows[0].u_row.macros[0].u_ram.u_macro``
+     - 4
+     - 20
+     - 4
+     - 20
+   * - 5
+     - sketch row 0, macro 1, 128x64
+     - ``rows[0].u_row.macros[1].u_ram.u_macro``
+     - 5
+     - 21
+     - 5
+     - 21
+   * - 6
+     - sketch row 1, macro 0, 128x64
+     - ``rows[1].u_row.macros[0].u_ram.u_macro``
+     - 6
+     - 22
+     - 6
+     - 22
+   * - 7
+     - sketch row 1, macro 1, 128x64
+     - ``rows[1].u_row.macros[1].u_ram.u_macro``
+     - 7
+     - 23
+     - 7
+     - 23
+   * - 8
+     - sketch row 2, macro 0, 128x64
+     - ``rows[2].u_row.macros[0].u_ram.u_macro``
+     - 8
+     - 24
+     - 8
+     - 24
+   * - 9
+     - sketch row 2, macro 1, 128x64
+     - ``rows[2].u_row.macros[1].u_ram.u_macro``
+     - 9
+     - 25
+     - 9
+     - 25
+   * - 10
+     - sketch row 3, macro 0, 128x64
+     - ``rows[3].u_row.macros[0].u_ram.u_macro``
+     - 10
+     - 26
+     - 10
+     - 26
+   * - 11
+     - sketch row 3, macro 1, 128x64
+     - ``rows[3].u_row.macros[1].u_ram.u_macro``
+     - 11
+     - 27
+     - 11
+     - 27
+   * - 12
+     - sketch row 4, macro 0, 128x64
+     - ``rows[4].u_row.macros[0].u_ram.u_macro``
+     - 12
+     - 28
+     - 12
+     - 28
+   * - 13
+     - sketch row 4, macro 1, 128x64
+     - ``rows[4].u_row.macros[1].u_ram.u_macro``
+     - 13
+     - 29
+     - 13
+     - 29
 
-For example, fail bit 34 is lane 2 (``u_tile_sw``), macro 2, which is drop-table way 2.
-Fail bit 29 is lane 1 (``u_tile_ne``), macro 13, which is sketch row 4, macro 1.
+Read as one 64-bit word (``BIST_FAIL1`` above ``BIST_FAIL0``), fail bit *n* is 16 x lane + macro.
+For example, a fault in drop-table way 2 of ``u_tile_sw`` sets bit 2 of ``BIST_FAIL1`` (bit 34 of the word).
+The testbench injects stuck bits into the macro models and finds exactly these bits: bit 34 for way 2 of ``u_tile_sw`` alone, and bits 13, 29, 45 and 61 for sketch row 4, macro 1 of every tile.
+
+Algorithm and run time
+----------------------
+
+Each tile's controller drives all 14 macros in lockstep through the BIST multiplexer in front of their pins, at addresses 0 to 127, and the 64x64 macros stay idle at addresses 64 to 127.
+After a drain of 8 cycles it runs March C- with a solid 0 background and then a checkerboard, then a write-mask test on the 128x64 macros, and then the table clear.
+*Flood detector specification*, section Memory BIST, gives the elements.
+
+::
+
+    start register and start of the run         2
+    drain                                       8
+    March C-, 2 backgrounds x 6 x 128       1,536
+    write-mask elements, 3 x 128              384
+    table clear                               128
+    total in the tile, start to done        2,058 cycles (1.83 us at 889 ps)
+
+The testbench measures 2,093 cycles in its ``+test=bist`` run (sign-off run flood_detector_signoff_5), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
+That span adds the register port crossing both ways and the polling.
+The limit is 20,000 cycles.
+
+Everything of the test runs on ``clk`` at 889 ps: the controller, the multiplexer, the macros with their clock gates, the read data registers and compare, the fail bits and the copies of busy, done and fail in the spine.
+Only the register port transfers that start the run and read its result cross from ``reg_clk``.
+Sign-off times the ``bist`` mode at 889 ps with the same constraints as ``func``.
 
 Scan
 ====
@@ -67,24 +204,23 @@ Shift mode
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 75
 
-   * - setting
+   * - pin
      - value
    * - ``test_mode``
-     - 1, held for the whole test
+     - 1 for the whole test
    * - ``scan_en``
      - 1 to shift, 0 for a capture cycle
    * - ``clk``, ``reg_clk``
-     - 10 ns each
-   * - ``scan_in``
-     - input delay 2 ns
-   * - ``scan_out``
-     - output delay 2 ns
+     - 10 ns each (100 MHz shift)
    * - ``rst_n``, ``reg_rst_n``
-     - held high while shifting
+     - 1 while shifting
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 2 ns of the 10 ns period outside the block, on the south edge
 
-In ``test_mode`` the internal reset of each domain is the AND of its port reset and the synchronizer's last plain stage, which is on a scan chain, so ``rst_n`` and ``reg_rst_n`` reset their domains directly in a capture cycle once that stage is loaded with 1.
+In ``test_mode`` the internal reset of each domain is the AND of its port reset and the synchronizer's last plain stage, which is on a chain.
+A port reset held high therefore leaves the internal reset to the scanned value.
 ``test_mode`` also holds every macro clock gate open.
 The first two flops of each reset synchronizer have an asynchronous clear and are on no chain.
 
@@ -92,49 +228,186 @@ Chains
 ------
 
 Each chain has the clock of its flops, and no chain mixes clocks.
-The tiles' chains enter and leave each tile on its spine edge.
-ASAP7 scan flops have only an inverted output, so a chain may invert its data, and the inversion is listed with each length.
-The lengths are those stitched after global placement (runs lane_tile_place_3 and flood_detector_place_3).
-The inversion of each chain is reported by the scan shift check and is not yet recorded.
+Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
+The spine chains run through the top level alone.
+No chain inverts its data, since every chain has an even number of inverting flop stages.
+The lengths are those of the scan shift check (run own_checks_1), and every chain holds at most 1,600 flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 30 15 15
+   :widths: 8 14 15 15 34 14
 
-   * - chains
+   * - chain
+     - scan in
+     - scan out
      - clock
-     - holds
-     - length
-     - inverts
-   * - 0 to 3
+     - level
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
      - ``clk``
-     - tile ``u_tile_nw`` (lane 0)
-     - 586 each
-     - pending
-   * - 4 to 7
+     - ``lane_tile`` ``u_tile_nw``, tile chain 0
+     - 586
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
      - ``clk``
-     - tile ``u_tile_ne`` (lane 1)
-     - 586 each
-     - pending
-   * - 8 to 11
+     - ``lane_tile`` ``u_tile_nw``, tile chain 1
+     - 586
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
      - ``clk``
-     - tile ``u_tile_sw`` (lane 2)
-     - 586 each
-     - pending
-   * - 12 to 15
+     - ``lane_tile`` ``u_tile_nw``, tile chain 2
+     - 586
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
      - ``clk``
-     - tile ``u_tile_se`` (lane 3)
-     - 586 each
-     - pending
-   * - 16 to 22
+     - ``lane_tile`` ``u_tile_nw``, tile chain 3
+     - 586
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
      - ``clk``
-     - spine flops, stations included
-     - 580 each in 16 to 21, 574 in 22
-     - pending
+     - ``lane_tile`` ``u_tile_ne``, tile chain 0
+     - 586
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_ne``, tile chain 1
+     - 586
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_ne``, tile chain 2
+     - 586
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_ne``, tile chain 3
+     - 586
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_sw``, tile chain 0
+     - 586
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_sw``, tile chain 1
+     - 586
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_sw``, tile chain 2
+     - 586
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_sw``, tile chain 3
+     - 586
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_se``, tile chain 0
+     - 586
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_se``, tile chain 1
+     - 586
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_se``, tile chain 2
+     - 586
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``clk``
+     - ``lane_tile`` ``u_tile_se``, tile chain 3
+     - 586
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 17
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 18
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 19
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 20
+     - ``scan_in[20]``
+     - ``scan_out[20]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 21
+     - ``scan_in[21]``
+     - ``scan_out[21]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 580
+   * - 22
+     - ``scan_in[22]``
+     - ``scan_out[22]``
+     - ``clk``
+     - ``flood_detector`` spine
+     - 574
    * - 23
+     - ``scan_in[23]``
+     - ``scan_out[23]``
      - ``reg_clk``
-     - register side of the register port
+     - ``flood_detector``, register side of the register port
      - 70
-     - pending
 
-Every chain holds at most 1,600 flops.
+The spine's ``clk`` chains hold 4,054 flops, the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
+
+Scan shift simulation
+---------------------
+
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, run own_checks_1) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
+All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
+
+It ran on these netlists:
+
+- the routed tile netlist of lane_tile_hold_1, on its own, for the tile's 4 chains;
+- the routed top netlist of flood_detector_signoff_4, with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
+- the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
+
+The check does not cover:
+
+- capture cycles (``scan_en`` at 0), so the functional paths into the chains and the reset taken through ``test_mode`` are not simulated;
+- shift timing, which the sign-off timing check covers in ``shift`` mode at both corners from the routed layouts and their parasitics;
+- test patterns or fault coverage, since no ATPG has been run;
+- the register-file macros, which only the BIST tests;
+- the two asynchronous flops at the head of each reset synchronizer, which are on no chain;
+- the layouts rebuilt after these runs. The check must be run again on each new routed netlist.
