@@ -24,3 +24,5 @@ flood_detector_signoff_4,2026-12-25,flood_detector,sign-off,94.4,,11.8,0,0,2930.
 own_checks_1,2026-12-25,flood_detector,own checks,89.4,0,4.8,,,,63819,scan shift, four-state reset, SLVT 1.8%, macro slack 253.8 ps, IR split 2.52%, clock lead 36.7 ps, flat timing: all pass
 lane_tile_signoff_3,2026-12-25,lane_tile,sign-off,183.0,0,10.3,0,0,5476.0,10679,first whole run: 26 pass incl. gatesim drc lvs coverage; mutants 18 of 30 (23 with the sharper bench); record open
 flood_detector_signoff_5,2026-12-25,flood_detector,sign-off,94.4,0,11.8,0,25,2930.0,21103,first whole run: 26 pass incl. gatesim lvs; drc 25 M9.W.5 markers from 6 um M9 straps; levels and record open
+flood_detector_grid_1,2026-12-25,flood_detector,sign-off layout,,,,0,0,2930.1,21103,M9 straps 2 um every 7.2 um (was 6 um every 21.6 um); M9.W.5 25 to 0; IR 1.63% VDD 1.65% VSS (was 1.63% and 1.73%) at 234 bump points a rail
+lane_tile_hold_2,2026-12-25,lane_tile,sign-off timing,188.7,0,7.4,0,0,,9928,repair margin 15 to 8 ps after flat timing read the tile as alone; hold buffers 1383 to 632; scan order by clock leaf tried and dropped (setup -65 ps)

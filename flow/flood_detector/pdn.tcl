@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # SPINE AND CHANNEL GRID
 # Rails and the M5 and M6 straps stop at the tiles. M7 straps run over the whole core and carry the tiles' M6 supply
 # pins, and M8 and M9 carry power only, with the block's supply pins on M9. The supplies enter at bumps on M9
-# about 40 um apart, and the tiles draw most of the power, so M8 is at its widest (2 um) and M9 is far wider.
+# about 40 um apart, and the tiles draw most of the power, so M8 and M9 are at the widest strap that the rules
+# allow (2 um), and M9 puts three straps of each rail under every 16 um bump pad.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +16,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 4.8 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
