@@ -53,9 +53,10 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_branches.tcl
 export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
-# Hold inside a block reads a few ps worse in flat timing of the whole chip than alone, so the repair
-# keeps 15 ps in hand.
-export HOLD_SLACK_MARGIN      = 15
+# The repair keeps 8 ps in hand, because sign-off picks its own reference register for the port budgets
+# and can read a port path up to 5 ps below the repair's figure. Flat timing reads hold inside the tile as
+# the tile alone does, so no more is kept for it.
+export HOLD_SLACK_MARGIN      = 8
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/macro_access.tcl
