@@ -26,41 +26,26 @@
     "sync": true
   },
   "bench": {
-    "top": "flood_detector_tb",
+    "top": "lane_tile_tb",
     "files": [
-      "rtl/sync_cell.v",
-      "rtl/reset_sync.v",
-      "rtl/stream_input.v",
-      "rtl/pkt_parser.v",
-      "rtl/window_cutter.v",
-      "rtl/window_station.v",
-      "rtl/verdict_merge.v",
-      "rtl/stat_counter.v",
-      "rtl/csr_block.v",
-      "rtl/reg_bridge.v",
-      "rtl/ptb_station.v",
-      "rtl/flood_detector.v",
-      "model/flood_model.sv",
-      "tb/flood_tb_pkg.sv",
-      "tb/flood_detector_tb.sv"
+      "model/lane_tile_model.sv",
+      "tb/lane_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_tile_nw",
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=bist",
-      "+test=bist_fault +mbist_fault=u_tile_sw,ways[2] +expect_fail=34",
-      "+test=reset_core",
-      "+test=reset_register",
-      "+test=reset_transfer",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers",
+      "+test=sketch",
       "+test=table",
       "+test=wrap",
-      "+test=bist_fault +mbist_fault=rows[4],macros[1] +expect_fail=13,29,45,61"
+      "+test=bist",
+      "+test=bist_fault +mbist_fault=ways[2] +mbist_coupling=rows[1],macros[0] +mbist_neighbour=ways[1] +expect_fail=1,2,6",
+      "+test=bist_fault +mbist_fault=rows[4],macros[1] +mbist_coupling=ways[3] +mbist_neighbour=rows[2],macros[1] +expect_fail=3,9,13",
+      "+test=reset",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },
