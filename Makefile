@@ -17,11 +17,24 @@ all: views-lane_tile views-flood_detector handoff pictures flat-timing
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top,
-# flat timing across both levels, and the project's own checks. One whole sign-off run at a time.
+# flat timing across both levels, and the project's own checks. One whole sign-off run at a time. Each run
+# renews its row of runs/signoff.csv, which the release run then holds the figures to. A failing level does
+# not stop the rest, but fails the target.
+SIGNOFF_RECORD ?= --record
+
+.PHONY: release
+
 signoff: all
-	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-timing checks
+	status=0; \
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) flat-timing checks || status=1; \
+	exit $$status
+
+# The release bars on the layouts that make signoff judged, each level in a folder of its own.
+release:
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/lane_tile_release
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/flood_detector_release
 
 # PICTURES
 # Floorplan pictures of both levels from their GDS, for the README and the documents. The register files' GDS is
@@ -85,11 +98,14 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 	else grep FAIL $(HANDOFF_WORK)/selftest/pin_orders.log; echo "pass: the pin order check fails on two pass-through pins that trade places"; fi
 
 # LANDING CHECKS
-ci: ci-function ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x check-stat-carry selftest-stat-carry selftest-ir-split
+ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x check-stat-carry selftest-stat-carry selftest-ir-split
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-function-lane_tile:
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_lane_tile
 
 check-floorplan: $(TILE_CI_DEF)
 	$(PYTHON) scripts/check_floorplan.py lane_tile $(TILE_CI_DEF) flow/lane_tile/config.mk

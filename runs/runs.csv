@@ -26,3 +26,4 @@ lane_tile_signoff_3,2026-12-25,lane_tile,sign-off,183.0,0,10.3,0,0,5476.0,10679,
 flood_detector_signoff_5,2026-12-25,flood_detector,sign-off,94.4,0,11.8,0,25,2930.0,21103,first whole run: 26 pass incl. gatesim lvs; drc 25 M9.W.5 markers from 6 um M9 straps; levels and record open
 flood_detector_grid_1,2026-12-25,flood_detector,sign-off layout,,,,0,0,2930.1,21103,M9 straps 2 um every 7.2 um (was 6 um every 21.6 um); M9.W.5 25 to 0; IR 1.63% VDD 1.65% VSS (was 1.63% and 1.73%) at 234 bump points a rail
 lane_tile_hold_2,2026-12-25,lane_tile,sign-off timing,188.7,0,7.4,0,0,,9928,repair margin 15 to 8 ps after flat timing read the tile as alone; hold buffers 1383 to 632; scan order by clock leaf tried and dropped (setup -65 ps)
+lane_tile_signoff_4,2026-12-25,lane_tile,sign-off,188.6,0,7.4,0,0,1602.1,9928,whole run of the 8 ps margin layout: all layout deck logic and timing checks pass; mutants 23 of 30 (control 18 of 20) open
