@@ -298,7 +298,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``test_mode``
      - in
      - 1
-     - test enable of every clock gate, reset bypass
+     - test enable of every clock gate (the reset bypass is in the spine's reset synchronizer)
    * - ``scan_en``
      - in
      - 1
