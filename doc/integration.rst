@@ -70,7 +70,7 @@ The chip never places the tile itself, but the spine's side of every tile link i
 
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
 The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist``, and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
-The mean clock arrival at the tile's registers is 228 ps at SS, 168 ps at TT and 134 ps at FF (run lane_tile_signoff_3), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF (run lane_tile_signoff_5), and the top feeds each tile's clock pin that much earlier than the spine's registers.
 
 .. include:: generated/tile_ports.rst
 
@@ -122,19 +122,19 @@ Clocks
      - notes
    * - ``clk``
      - 889 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - 364 / 275 / 225 ps
+     - 341 / 257 / 209 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
      - 4 ns, 10 ns in ``shift``
-     - 71 / 53 / 43 ps
+     - 73 / 54 / 43 ps
      - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The arrivals are from the top's sign-off run flood_detector_signoff_5, and the top rebuilt with its new grid reads them within 1 ps.
+The arrivals are from the top's sign-off run flood_detector_signoff_6.
 The timing views carry this insertion delay from the clock pin, with no source latency of their own.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
-Sign-off holds the registers on port paths within 30 ps of that mean, and they lie within 7.7 ps of it at SS (run flood_detector_signoff_5).
+Sign-off holds the registers on port paths within 30 ps of that mean, and they lie within 10.3 ps of it at SS (run flood_detector_signoff_6).
 
 Resets
 ======
@@ -173,13 +173,12 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-The tile's drop is 0.54% on ``VDD`` and 0.77% on ``VSS`` (run lane_tile_signoff_3).
-The top's figures are read again on its grid as rebuilt for the M9 width rule.
+The tile's drop is 0.53% on ``VDD`` and 0.77% on ``VSS`` (run lane_tile_signoff_5).
+The top's drop is 1.68% on ``VDD`` and 1.70% on ``VSS`` (run flood_detector_signoff_6), so the two levels
+together reach 2.20% and 2.47% of the 3% (run own_checks_2).
 
-IR figures: see the README's status table
-
-The block draws 219.7 mW at TT under the testbench's workload, 51.0 mW of it in each tile (runs flood_detector_signoff_5 and lane_tile_signoff_3).
-The register files take 43.4 mW of each tile's power.
+The block draws 225.5 mW at TT under the testbench's workload, with each tile counted at the 52.4 mW of its own bench's workload (runs flood_detector_signoff_6 and lane_tile_signoff_5).
+The register files take 44.1 mW of each tile's power.
 Their power is the Liberty figure, about 3 mW a macro at full rate, which exceeds the 2.5 mW and 1.2 mW of the requirements' estimates.
 
 Port budgets
@@ -206,8 +205,6 @@ Open
 
 These items are not done and must not be read as results:
 
-- a whole sign-off run of each level that passes (the pending list names each open item with its figure);
-- the top's IR drop and DRC on its rebuilt grid;
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
 - a timing view of the top in ``shift``; until then the chip times scan shift through the block from the netlist, the parasitics and the ``shift`` constraints;
 - the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF.

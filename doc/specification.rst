@@ -500,7 +500,7 @@ Inside the tile the clock port feeds two branches, each balanced on its own:
 The register-file clock pins lead the registers by 38.7 ps worst and 47.0 ps mean at FF after routing (36.7 ps worst after the last hold repair), and by 76.8 ps worst at SS.
 The lead and the launching flop's clock-to-output cover the 50 ps macro hold, so no hold cell was needed at a register-file input, where the plan had budgeted about 1,700 a tile.
 Hold at those inputs is +26.6 ps at FF, and setup is +249.0 ps at SS.
-Hold repair placed 1,383 buffers with a margin of 15 ps, 812 of them on scan hops, 188 at data inputs behind the input ports and none at a register-file input (run lane_tile_hold_1).
+Hold repair placed 632 buffers with a margin of 8 ps, 116 of them on scan hops, most of the rest at data inputs behind the input ports and none at a register-file input (run lane_tile_hold_2).
 These figures are estimates, because the register files have a typical-only timing model.
 
 ``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with about 85 ps of latency at SS.
@@ -540,7 +540,7 @@ The macro pins lie on M4 on the west edge of each macro, so the west macro of a 
 Each band is moved to the height that puts those pins on the M4 tracks, and V4 and M5 are blocked along the pin edges, because the macros' own supply bars end 24 nm from the pins (run lane_tile_route_1).
 The input register, fold and hash logic sit in the strip between the spine edge and the macros, 34 um wide in the middle and south bands and 5.8 um beside the third column.
 All tile pins lie on M4 along the spine edge, which is the west edge of ``lane_tile`` in R0.
-The tile is 59.0% full after routing (run lane_tile_hold_1).
+The tile is 58.4% full after routing (run lane_tile_signoff_5).
 
 The top is 296.30 x 227.88 um, 1.30 times as wide as tall (run flood_detector_place_3).
 The spine is a column 108.6 um wide in the middle, running the full height.
@@ -609,15 +609,15 @@ Cell counts leave out tap and fill cells.
      - run
    * - ``lane_tile`` cells
      - 21,000
-     - 8,171 synthesized, 10,679 placed after routing
-     - lane_tile_synth_1, lane_tile_hold_1
+     - 8,171 synthesized, 9,928 placed after routing
+     - lane_tile_synth_1, lane_tile_signoff_5
    * - spine cells, stations included
      - 15,000
-     - 13,561 synthesized, 21,103 placed after routing
-     - flood_detector_signoff_4
+     - 13,532 synthesized, 20,116 placed after routing
+     - flood_detector_signoff_6
    * - whole design cells
      - 99,000
-     - 46,245 synthesized, 63,819 placed after routing
+     - 46,216 synthesized, 59,828 placed after routing
      - sum of the above
    * - SRAM macros
      - 48
@@ -629,8 +629,8 @@ Cell counts leave out tap and fill cells.
      - lane_tile_place_3
    * - tile utilization
      - 54%
-     - 54% at the floorplan, 59.0% after routing
-     - lane_tile_place_3, lane_tile_hold_1
+     - 54% at the floorplan, 58.4% after routing
+     - lane_tile_place_3, lane_tile_signoff_5
    * - die outline
      - 290 x 222 um
      - 296.30 x 227.88 um
@@ -648,7 +648,7 @@ Cell counts leave out tap and fill cells.
      - 586 in every tile chain, 580 in chains 16 to 21, 574 in chain 22, 70 in chain 23
      - lane_tile_place_3, flood_detector_place_3
 
-The cells placed after routing include the hold buffers, 1,383 in each tile and about 4,100 in the spine.
+The cells placed after routing include the hold buffers, 632 in each tile and 3,538 in the spine (runs lane_tile_hold_2 and flood_detector_hold_1).
 
 RTL freeze
 ----------
@@ -823,7 +823,7 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-As built, SLVT cells are 0.3% of the tile (run lane_tile_place_3) and 2.0% of the spine (run flood_detector_route_1).
+As built, SLVT cells are 2.1% of the tile and 1.7% of the spine (run own_checks_2).
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -835,7 +835,7 @@ Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncert
 The plan gave it a lead of at least 30 ps and one hold cell on each register-file input.
 As built, the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
-The worst setup slack after routing is +183.0 ps in the tile (run lane_tile_hold_1), on the sketch loop, and +111.7 ps at the top (run flood_detector_route_1).
+The worst setup slack after routing is +188.6 ps in the tile (run lane_tile_signoff_5), on the sketch loop, and +71.1 ps at the top (run flood_detector_signoff_6), on the 48-bit statistics counter.
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
@@ -845,7 +845,7 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile under the testbench's workload gives these figures (run lane_tile_power_1):
+Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5, the figures of single macros from run lane_tile_power_1):
 
 .. list-table::
    :header-rows: 1
@@ -855,10 +855,10 @@ Sign-off of the routed tile under the testbench's workload gives these figures (
      - as built
      - requirements' estimate
    * - tile power
-     - 51.4 mW
+     - 52.4 mW
      -
    * - register files of a tile
-     - 43.8 mW
+     - 44.1 mW
      - 29.8 mW
    * - each 128x64 macro
      - 2.8 to 3.5 mW
@@ -870,11 +870,11 @@ Sign-off of the routed tile under the testbench's workload gives these figures (
      - 0.77% (5.4 mV)
      - limit 1%
 
-The register files take 85% of the tile's power.
+The register files take 84% of the tile's power.
 The 64x64 ways draw as much as the sketch macros because every examined window and every scrub slot reads all four ways.
 Free-running macro clocks would double the register-file figure.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
-At the top the tiles draw 206 of 222 mW.
-The top's power and IR drop were read only in partial sign-off runs, where the widened grid gave 1.65% on VDD and 1.75% on VSS against the top's 2% (runs flood_detector_signoff_3 and flood_detector_signoff_4).
-A complete sign-off of the top's power and IR is still to run.
+The block draws 225.5 mW under the workload, the four tiles 209.7 mW of it (run flood_detector_signoff_6).
+The top's static drop is 1.68% on VDD and 1.70% on VSS against its 2%, with 2 um M9 straps every 7.2 um fed at 39 bump pads a rail (runs flood_detector_grid_1 and flood_detector_signoff_6).
+With the tile's share the drop reaches 2.20% and 2.47% of the 3% (run own_checks_2).

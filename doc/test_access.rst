@@ -5,7 +5,7 @@ BIST and scan access
 The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
-This note describes the design as routed in runs lane_tile_hold_1 (tile) and flood_detector_signoff_4 (top).
+This note describes release 1.0, as routed and signed off in runs lane_tile_signoff_5 (tile) and flood_detector_signoff_6 (top).
 
 Memory BIST
 ===========
@@ -188,7 +188,7 @@ After a drain of 8 cycles it runs March C- with a solid 0 background and then a 
     table clear                               128
     total in the tile, start to done        2,058 cycles (1.83 us at 889 ps)
 
-The testbench measures 2,093 cycles in its ``+test=bist`` run (sign-off run flood_detector_signoff_5), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
+The testbench measures 2,093 cycles in its ``+test=bist`` run (sign-off run flood_detector_signoff_6), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
 That span adds the register port crossing both ways and the polling.
 The limit is 20,000 cycles.
 
@@ -231,7 +231,7 @@ Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
 No chain inverts its data, since every chain has an even number of inverting flop stages.
-The lengths are those of the scan shift check (run own_checks_1), and every chain holds at most 1,600 flops.
+The lengths are those of the scan shift check (run own_checks_2), and every chain holds at most 1,600 flops.
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +393,14 @@ The spine's ``clk`` chains hold 4,054 flops, the two pass-through stations (1,08
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, run own_checks_1) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, run own_checks_2) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
 It ran on these netlists:
 
-- the routed tile netlist of lane_tile_hold_1, on its own, for the tile's 4 chains;
-- the routed top netlist of flood_detector_signoff_4, with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
+- the routed tile netlist of lane_tile_signoff_5, on its own, for the tile's 4 chains;
+- the routed top netlist of flood_detector_signoff_6, with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:

@@ -41,4 +41,7 @@ tile's new views):
    PASS flat func fast: setup WNS 271.1 ps TNS 0.0 ps, hold WNS 7.4 ps TNS 0.0 ps, hold through the tiles' scan pins 32.0 ps
    PASS flat shift fast: setup WNS 550.3 ps TNS 0.0 ps, hold WNS 7.4 ps TNS 0.0 ps, hold through the tiles' scan pins 32.0 ps
 
+The release layout, built from a clean checkout (flood_detector_signoff_6), holds 3,538 hold cells, with
+the same causes; it was not broken down path by path.
+
 Unchecked: a trial of a lower top margin or of a later first-station clock.

@@ -27,3 +27,7 @@ flood_detector_signoff_5,2026-12-25,flood_detector,sign-off,94.4,0,11.8,0,25,293
 flood_detector_grid_1,2026-12-25,flood_detector,sign-off layout,,,,0,0,2930.1,21103,M9 straps 2 um every 7.2 um (was 6 um every 21.6 um); M9.W.5 25 to 0; IR 1.63% VDD 1.65% VSS (was 1.63% and 1.73%) at 234 bump points a rail
 lane_tile_hold_2,2026-12-25,lane_tile,sign-off timing,188.7,0,7.4,0,0,,9928,repair margin 15 to 8 ps after flat timing read the tile as alone; hold buffers 1383 to 632; scan order by clock leaf tried and dropped (setup -65 ps)
 lane_tile_signoff_4,2026-12-25,lane_tile,sign-off,188.6,0,7.4,0,0,1602.1,9928,whole run of the 8 ps margin layout: all layout deck logic and timing checks pass; mutants 23 of 30 (control 18 of 20) open
+flood_detector_hold_1,2026-12-25,flood_detector,analysis,,,,,,,,4433 hold cells read by path: 3112 on input ports (port budget with derates on both clock paths) and 905 on scan hops at the 12 ps margin; no change
+lane_tile_signoff_5,2026-12-25,lane_tile,sign-off,188.6,0,7.4,0,0,1602.1,9928,make signoff on a fresh clone with the tile's own bench: SIGNOFF PASS 28 checks; mutants 27 of 30 and 18 of 20; IR 0.53% 0.77%; 52.4 mW
+flood_detector_signoff_6,2026-12-25,flood_detector,sign-off,71.1,0,9.1,0,0,2875.0,20116,make signoff on a fresh clone: SIGNOFF PASS 29 checks; IR 1.68% 1.70%; 225.5 mW; mutants 27 of 30 and 14 of 20
+own_checks_2,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59828,flat timing in func bist and shift at SS and FF; scan shift 24 chains; four-state reset; SLVT 2.0%; macro slack 249.0 ps; IR split 2.20% and 2.47%; clock; bump sites; pin orders; statistics carry: all pass

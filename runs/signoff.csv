@@ -1,0 +1,34 @@
+name,figure,value
+flood_detector,bench_bist_cycles,2093
+flood_detector,bench_packets_per_cycle,1
+flood_detector,bench_ptb_latency,2
+flood_detector,bench_verdict_latency,11
+flood_detector,bench_windows_unexamined,0
+flood_detector,cell_area_um2,2875.03
+flood_detector,core_area_um2,65274.6
+flood_detector,die_area_um2,67520.4
+flood_detector,excepted_endpoints,3888
+flood_detector,exceptions,12
+flood_detector,hold_slack_ns,0.009076
+flood_detector,max_delays_ns,14.889
+flood_detector,period_ns,0.889
+flood_detector,power_mw,225.463
+flood_detector,setup_slack_ns,0.071119
+flood_detector,synth_cells,13532
+flood_detector,timed_endpoints,28591
+flood_detector,wire_length_um,313253
+lane_tile,bench_bist_cycles,2058
+lane_tile,bench_cycles,6000
+lane_tile,bench_packets_per_cycle,1
+lane_tile,cell_area_um2,1602.08
+lane_tile,core_area_um2,9282.68
+lane_tile,die_area_um2,9704.68
+lane_tile,excepted_endpoints,0
+lane_tile,exceptions,2
+lane_tile,hold_slack_ns,0.007373
+lane_tile,period_ns,0.889
+lane_tile,power_mw,52.4236
+lane_tile,setup_slack_ns,0.188649
+lane_tile,synth_cells,8157
+lane_tile,timed_endpoints,19473
+lane_tile,wire_length_um,73289.4
