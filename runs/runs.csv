@@ -31,3 +31,5 @@ flood_detector_hold_1,2026-12-25,flood_detector,analysis,,,,,,,,4433 hold cells 
 lane_tile_signoff_5,2026-12-25,lane_tile,sign-off,188.6,0,7.4,0,0,1602.1,9928,make signoff on a fresh clone with the tile's own bench: SIGNOFF PASS 28 checks; mutants 27 of 30 and 18 of 20; IR 0.53% 0.77%; 52.4 mW
 flood_detector_signoff_6,2026-12-25,flood_detector,sign-off,71.1,0,9.1,0,0,2875.0,20116,make signoff on a fresh clone: SIGNOFF PASS 29 checks; IR 1.68% 1.70%; 225.5 mW; mutants 27 of 30 and 14 of 20
 own_checks_2,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59828,flat timing in func bist and shift at SS and FF; scan shift 24 chains; four-state reset; SLVT 2.0%; macro slack 249.0 ps; IR split 2.20% and 2.47%; clock; bump sites; pin orders; statistics carry: all pass
+lane_tile_release_1,2026-12-25,lane_tile,release,188.6,0,7.4,0,0,1602.1,9928,release 1.0 at bfcc7ec: SIGNOFF PASS 29 checks with record
+flood_detector_release_1,2026-12-25,flood_detector,release,71.1,0,9.1,0,0,2875.0,20116,release 1.0 at bfcc7ec: SIGNOFF PASS 30 checks with levels and record
