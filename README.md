@@ -113,7 +113,7 @@ folder's note.
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant checks on the top and on the
 tile, the tile's flow through placement with its placement checks and an equivalence proof of that netlist
 against the RTL, the early sign-off of both levels, a script that holds the placed tile to the floorplan
-and scan targets, and the own checks that need only the sources. It took 16.5 minutes on 15 cores.
+and scan targets, and the own checks that need only the sources. It took 12.3 minutes on a clean clone on 15 cores, with eight sign-off jobs.
 
 Build results go to build/, which may be a link to a cache folder.
 
