@@ -91,11 +91,11 @@ module reset_x_tb;
   always @(negedge clk)
     if (core_watched) begin
       core_cycles++;
-      if ($isunknown(verdict_valid) || $isunknown(tile_controls)) begin
+      if ($isunknown({verdict_valid, verdict_drop}) || $isunknown(tile_controls)) begin
         unknown++;
         if (unknown <= 10)
-          $display("unknown control output %0d cycles after reset: verdict_valid %b, tiles %b (valid insert busy done)",
-                   core_cycles, verdict_valid, tile_controls);
+          $display("unknown control output %0d cycles after reset: verdict_valid %b, verdict_drop %b, tiles %b (valid insert busy done)",
+                   core_cycles, verdict_valid, verdict_drop, tile_controls);
       end
       if (verdict_valid === 1'b1)
         verdicts++;
@@ -121,6 +121,10 @@ module reset_x_tb;
     reg_addr = address;
     reg_wdata = data;
     do @(negedge reg_clk); while (reg_ack !== 1'b1);
+    if (!write && $isunknown(reg_rdata)) begin
+      unknown++;
+      $display("unknown read data %h at address %h", reg_rdata, address);
+    end
     reg_req = 1'b0;
     @(negedge reg_clk);
   endtask
@@ -173,6 +177,8 @@ module reset_x_tb;
         s_axis_tlast = 1'b0;
         repeat (100) @(posedge clk);
         register_access(1'b0, 16'h0100, 32'h0);
+        // MODE in release 1.1, an unmapped word in 1.0
+        register_access(1'b0, 16'h0018, 32'h0);
       end
       begin
         #20000;

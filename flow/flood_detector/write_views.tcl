@@ -1,7 +1,7 @@
 # DESIGN
 # One corner a session: LIBERTY holds that corner's views alone, tile view included, because with several
 # corners loaded every model takes the slow corner's clock-to-output. TIMING_VIEW keeps drivers out of the
-# constraints. The models are written in the func mode.
+# constraints. The models are written in the mode that SIGNOFF_MODE names, func if none.
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
