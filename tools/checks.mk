@@ -14,7 +14,7 @@ POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
 # ones; a placed netlist can be given instead.
 SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
-SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(SIGNED_RESULTS)/6_final.v
 SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
 SCAN_CHAINS_lane_tile       := 4
 SCAN_CHAINS_flood_detector  := 24
@@ -53,9 +53,9 @@ selftest-scan: $(SCAN_NETLIST_lane_tile)
 # and a burst of packets. No control output may be unknown after its domain's reset.
 RESET_X_RTL := $(sort $(wildcard rtl/*.v))
 
-# $(1) RTL files, $(2) work folder
+# $(1) RTL or netlist files, $(2) work folder, $(3) options of the cell models
 reset_x = rm -rf $(2) && mkdir -p $(2) \
-  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(1) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) $(3) --out $(2)/cells.v $(1) \
   && { $(POPPY) sim $(POPPY_OPTIONS) --top reset_x_tb $(2)/cells.v $(MACRO_MODELS) $(1) tests/reset_x_tb.sv \
          > $(2)/reset_x.log 2>&1; status=$$?; \
        grep -h 'unknown\|RESET X' $(2)/reset_x.log; \
@@ -63,6 +63,26 @@ reset_x = rm -rf $(2) && mkdir -p $(2) \
 
 check-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	@$(call reset_x,$(RESET_X_RTL),$(CHECKS)/reset_x)
+
+# The same on the signed top's routed netlist, its tiles on the tile's netlist. As in the scan check, every flop
+# gets 10 ps of clock-to-output, so that the clock tree's buffers race nothing.
+RESET_X_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
+RESET_X_GATES    = $(RESET_X_NETLIST) $(TILE_VIEWS)/lane_tile.v
+
+.PHONY: check-reset-x-netlist selftest-reset-x-netlist
+
+check-reset-x-netlist: $(RESET_X_GATES) tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_GATES),$(CHECKS)/reset_x_netlist,--clock-to-q 0.01)
+
+# The MODE register of release 1.1 loses its reset, so verdict_drop is unknown after reset.
+selftest-reset-x-netlist: $(RESET_X_GATES) tests/reset_x_tb.sv tests/cases/mode_without_reset.sed
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/mode_without_reset.sed $(RESET_X_NETLIST) > $(CHECKS)/selftest/mode_without_reset.v
+	@if cmp -s $(RESET_X_NETLIST) $(CHECKS)/selftest/mode_without_reset.v; then \
+	  echo "FAIL: tests/cases/mode_without_reset.sed changed nothing"; exit 1; fi
+	@if $(call reset_x,$(CHECKS)/selftest/mode_without_reset.v $(TILE_VIEWS)/lane_tile.v,$(CHECKS)/selftest/reset_x_netlist,--clock-to-q 0.01); then \
+	  echo "FAIL: the four-state check passed a MODE register without reset"; exit 1; \
+	else echo "pass: the four-state check fails on a MODE register without reset"; fi
 
 # The packet delay line of the verdict merge loses its reset, so verdict_valid is unknown for its length.
 selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
@@ -130,8 +150,8 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 # The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
 # The tile's insertion delay comes from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
-CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_TOP_DB      ?= $(SIGNED_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(SIGNED_RESULTS)/6_final.spef
 CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
 
 check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \

@@ -153,7 +153,8 @@ $(TILE_BUILD)/clock_report.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_fi
 TILE_LIBS_slow    := $(call corner_libs,SS)
 TILE_LIBS_typical := $(call corner_libs,TT)
 TILE_LIBS_fast    := $(call corner_libs,FF)
-TILE_VIEW_FILES   := $(addprefix $(TILE_BUILD)/lane_tile,_slow.lib _typical.lib _fast.lib .lef .gds .v .spef .sdc)
+TILE_VIEW_FILES   := $(addprefix $(TILE_BUILD)/lane_tile,_slow.lib _typical.lib _fast.lib _shift_slow.lib \
+  _shift_typical.lib _shift_fast.lib .lef .gds .v .spef .sdc)
 
 views-lane_tile: $(TILE_VIEW_FILES)
 
@@ -165,6 +166,15 @@ $(TILE_BUILD)/lane_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_fin
 	VIEW_NAME=lane_tile_$* VIEW_LIB=$@.tmp $(if $(filter slow,$*),VIEW_LEF=$(TILE_BUILD)/lane_tile.lef) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(TILE_FLOW)/write_views.tcl > $(TILE_BUILD)/views_$*.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/views_$*.log; exit 1)
+	mv $@.tmp $@
+
+# The shift-mode models, with test_mode and scan_en held high, for the chip's timing of scan shift.
+$(TILE_BUILD)/lane_tile_shift_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
+  $(TILE_FLOW)/write_views.tcl
+	VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef TILE_SDC=$(CURDIR)/$(TILE_SDC) LIBERTY="$(TILE_LIBS_$*)" \
+	SIGNOFF_MODE=shift VIEW_NAME=lane_tile_shift_$* VIEW_LIB=$@.tmp \
+	  $(LAYPNR) -threads $(THREADS) -exit $(TILE_FLOW)/write_views.tcl > $(TILE_BUILD)/views_shift_$*.log 2>&1 \
+	  || (tail -20 $(TILE_BUILD)/views_shift_$*.log; exit 1)
 	mv $@.tmp $@
 
 $(TILE_BUILD)/lane_tile.gds: $(TILE_FINAL)/lane_tile.gds

@@ -6,12 +6,14 @@ HANDOFF       := $(CURDIR)/build/handoff
 HANDOFF_WORK  := $(CURDIR)/build/handoff_work
 HANDOFF_MODES := func bist shift
 HANDOFF_VIEWS := _slow.lib _typical.lib _fast.lib .lef .gds .v .spef
+SHIFT_VIEWS   := _shift_slow.lib _shift_typical.lib _shift_fast.lib
 
 TILE_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lane_tile,$(HANDOFF_VIEWS))
-TOP_HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/flood_detector,$(HANDOFF_VIEWS))
+TILE_HANDOFF_SHIFT := $(addprefix $(HANDOFF)/lane_tile,$(SHIFT_VIEWS))
+TOP_HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/flood_detector,$(HANDOFF_VIEWS) $(SHIFT_VIEWS))
 TILE_HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lane_tile_$(mode).sdc)
 TOP_HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/flood_detector_$(mode).sdc)
-HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC)
+HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SHIFT) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC)
 
 .PHONY: handoff handoff-sdc
 
@@ -26,7 +28,12 @@ $(TILE_HANDOFF_VIEWS): $(HANDOFF)/%: $(TILE_BUILD)/%
 	@cmp -s $< $(TILE_VIEWS)/$* || { echo "FAIL: $< differs from the copy that the top was built with"; exit 1; }
 	cp $< $@
 
-$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/%
+$(TILE_HANDOFF_SHIFT): $(HANDOFF)/%: $(TILE_BUILD)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's views are the signed top's (SIGNED_TOP).
+$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(SIGNED_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -47,7 +54,7 @@ endef
 export handoff_sdc_script
 
 # $(1) level, $(2) mode, $(3) database, $(4) parasitics, $(5) constraints, $(6) libraries, $(7) output
-write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs \
+write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs $(dir $(7)) \
   && { echo "$$handoff_sdc_script" | SIGNOFF_MODE=$(2) LIBERTY="$(6)" HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
        HANDOFF_SDC=$(CURDIR)/$(5) HANDOFF_OUT=$(7).tmp $(LAYPNR) -threads $(THREADS) -exit /dev/stdin \
        > $(HANDOFF_WORK)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2).log; exit 1; }; } \
@@ -58,9 +65,9 @@ write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs \
 $(TILE_HANDOFF_SDC): $(HANDOFF)/lane_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
 	@$(call write_mode_sdc,lane_tile,$*,$<,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(TILE_LIBS_slow),$@)
 
-$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
+$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final.spef $(TOP_SDC) \
   $(TILE_VIEWS)/lane_tile_slow.lib
-	@$(call write_mode_sdc,flood_detector,$*,$<,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
+	@$(call write_mode_sdc,flood_detector,$*,$<,$(SIGNED_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
 
 # MANIFEST
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)

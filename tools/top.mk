@@ -137,11 +137,13 @@ $(TOP_FINAL)/flood_detector.def: $(TOP_RESULTS)/6_final.odb
 
 # VIEWS
 # The abstract and one timing model a corner, each in a session of its own (the slow session writes the
-# abstract too), and the netlist, parasitics, constraints and GDS under stable names.
+# abstract too), and the netlist, parasitics, constraints and GDS under stable names. The shift-mode models
+# hold the scan arcs, which the func models lose to the case analysis on scan_en.
 TOP_LIBS_slow    := $(call corner_libs,SS) $(TILE_VIEWS)/lane_tile_slow.lib
 TOP_LIBS_typical := $(call corner_libs,TT) $(TILE_VIEWS)/lane_tile_typical.lib
 TOP_LIBS_fast    := $(call corner_libs,FF) $(TILE_VIEWS)/lane_tile_fast.lib
-TOP_VIEW_FILES   := $(addprefix $(TOP_BUILD)/flood_detector,_slow.lib _typical.lib _fast.lib .lef .gds .v .spef .sdc)
+TOP_VIEW_FILES   := $(addprefix $(TOP_BUILD)/flood_detector,_slow.lib _typical.lib _fast.lib _shift_slow.lib \
+  _shift_typical.lib _shift_fast.lib .lef .gds .v .spef .sdc)
 
 views-flood_detector: $(TOP_VIEW_FILES)
 
@@ -155,6 +157,14 @@ $(TOP_BUILD)/flood_detector_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  || (tail -20 $(TOP_BUILD)/views_$*.log; exit 1)
 	mv $@.tmp $@
 
+$(TOP_BUILD)/flood_detector_shift_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
+  $(TOP_FLOW)/write_views.tcl
+	VIEW_DB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=$(CURDIR)/$(TOP_SDC) LIBERTY="$(TOP_LIBS_$*)" \
+	SIGNOFF_MODE=shift VIEW_NAME=flood_detector_shift_$* VIEW_LIB=$@.tmp \
+	  $(LAYPNR) -threads $(THREADS) -exit $(TOP_FLOW)/write_views.tcl > $(TOP_BUILD)/views_shift_$*.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/views_shift_$*.log; exit 1)
+	mv $@.tmp $@
+
 $(TOP_BUILD)/flood_detector.gds: $(TOP_FINAL)/flood_detector.gds
 	cp $< $@
 
@@ -163,20 +173,21 @@ $(TOP_BUILD)/flood_detector.%: $(TOP_RESULTS)/6_final.%
 
 # FLAT TIMING
 # Both levels from their routed netlists and extracted parasitics, one session for each mode and corner:
-# setup at the slow corner, hold at the slow and the fast one. Any negative slack fails the target.
-FLAT_TIMING := $(TOP_BUILD)/flat_timing
+# setup at the slow corner, hold at the slow and the fast one. Any negative slack fails the target. The top
+# is the signed one (SIGNED_TOP).
+FLAT_TIMING := $(SIGNED_BUILD)/flat_timing
 FLAT_MODES  ?= func bist shift
 
 flat-timing: $(FLAT_TIMING)/summary.txt
 
-$(FLAT_TIMING)/summary.txt: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_VIEWS)/lane_tile.v \
+$(FLAT_TIMING)/summary.txt: $(SIGNED_RESULTS)/6_final.v $(SIGNED_RESULTS)/6_final.spef $(TILE_VIEWS)/lane_tile.v \
   $(TILE_VIEWS)/lane_tile.spef $(TOP_SDC) $(TOP_FLOW)/flat_timing.tcl
 	rm -rf $(FLAT_TIMING)
 	mkdir -p $(FLAT_TIMING)
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  SIGNOFF_MODE=$$mode CORNER_NAME=$$corner LIBERTY_slow="$(call corner_libs,SS)" LIBERTY_fast="$(call corner_libs,FF)" \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef TILE_NETLIST=$(TILE_VIEWS)/lane_tile.v \
+	  TOP_NETLIST=$(SIGNED_RESULTS)/6_final.v TOP_SPEF=$(SIGNED_RESULTS)/6_final.spef TILE_NETLIST=$(TILE_VIEWS)/lane_tile.v \
 	  TILE_SPEF=$(TILE_VIEWS)/lane_tile.spef TOP_SDC=$(CURDIR)/$(TOP_SDC) REPORT_DIR=$(FLAT_TIMING) \
 	    $(LAYPNR) -threads $(THREADS) -exit $(TOP_FLOW)/flat_timing.tcl > $(FLAT_TIMING)/$${mode}_$$corner.log 2>&1 \
 	    || status=1; \
