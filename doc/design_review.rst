@@ -96,3 +96,109 @@ Findings
      - medium
      - Way choice takes the lowest-numbered way that is not live, and in a full set the way with the fewest epochs remaining, ties to the lowest number. Claimed ways count as live.
      - ``table``: review case 5, five signatures of one set crossing on consecutive cycles, and a set of four live entries with different remaining life, against the model's choice of victim.
+
+Release 1.1
+===========
+
+Release 1.1 adds a detect-only mode as a functional ECO on the routed 1.0 top (*Flood detector specification*, section Release 1.1).
+The plan's section on the change already carried the fixes of its own reading of the change, E1 to E5.
+The change was then reviewed against the requirements by one reviewer who had no part in it and was given only the requirements and the plan, by reading; nothing was simulated or laid out for the review.
+Its findings are E6 to E17.
+
+Bench runs are those of release 1.1's patched bench (``+test=detect_only``, and ``+detect_only`` added to the ``mixed`` and ``table`` runs, in which every configuration also sets ``MODE``), and the case that covers a finding is the one that the run prints with the finding's id.
+Layout runs are named by their run records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the mode bit in ``CONTROL`` bit 4, which 1.0 ignores, software for 1.0 that writes ``CONTROL`` = 0xFFFF_FFF5 to enable lanes 0 and 2 would turn enforcement off with no sign of it, and a driver matching ``ID`` exactly would refuse release 1.1.
+     - high
+     - ``MODE`` at 0x0018 (bit 0 ``DETECT_ONLY``) and ``VERSION`` at 0x001C, both unmapped in 1.0. ``ID`` and ``CONTROL`` are unchanged.
+     - ``detect_only``: the 1.0 register sequence with masked writes gives 1.0's verdicts, every hit dropped, in lanes 0 and 2 only. ``registers``: ``MODE`` and ``VERSION`` with masked writes, address bits [1:0] and writes to read-only addresses.
+   * - E2
+     - Gating the input of the ``verdict_drop`` register leaves the verdict in cycle C+1 at the old mode, while the first take-effect rule gave it the new one.
+     - medium
+     - The bit gates the register's input. The verdict in C+1 keeps the old mode and every later one has the new.
+     - ``detect_only``: ``MODE`` set and cleared ten times under a hit verdict in every cycle, checking the verdicts in C+1 and C+2, and a lone hit in each cycle from C-2 to C+3 of a write that sets and of one that clears it.
+   * - E3
+     - The spine chain nearest the new flop is the ``reg_clk`` chain 23, whose hop to a ``clk`` flop no hold check sees, and one more QN-to-SI flop flips a chain's polarity.
+     - medium
+     - The flop joins a ``clk`` chain (16 to 22) beside a flop on the same clock leaf, with an inverter on the hop.
+     - Run flood_detector_eco_1: chain 16 beside a flop on the same leaf, and the scan shift simulation through all 24 chains of the ECO netlist with no chain inverting. Run flood_detector_eco_signoff_1: flat timing in shift at SS and FF.
+   * - E4
+     - With ``DROPPED`` following the gated drop bit, it stayed 0 in detect-only mode, and ``HITS`` counts lanes, so no register gave the packets that would have been dropped.
+     - medium
+     - ``DROPPED`` counts verdicts with a non-zero lane mask in both modes, 1.0's count.
+     - ``detect_only``: packets hitting in lanes 0 and 2, in lanes 1 and 3 and in all four, each counted once in ``DROPPED``, with ``MODE`` 0 and 1, and every statistic equal in both modes.
+   * - E5
+     - The routed 1.0 top is filled, so placing the ECO's cells needs fill removed, which a freeze of every placed cell fails, and a general legalization after hold repair can move cells of 1.0.
+     - low
+     - Fill is removed only where new cells go and refilled after; new cells are placed without a legalization pass; the targets are no cell of 1.0 moved, removed or resized.
+     - Run flood_detector_eco_signoff_1: the ``frozen`` check and its figures, and the goals on them. ``make check-eco-fill``: the removed cells are fill only.
+   * - E6
+     - 0x0018 and 0x001C had to be shown free in 1.0, or software for 1.0 could see a change there.
+     - medium
+     - Both read 0 and ignore writes in 1.0 (*Flood detector interface*, register map).
+     - 1.0 bench, ``registers``: both addresses in the unmapped list. Release 1.1 bench, ``registers``: the remaining unmapped list.
+   * - E7
+     - The rule ``verdict_drop`` = OR of the lane mask no longer holds, and a bench that checks only the count of drops would miss a drop in the wrong mode.
+     - medium
+     - ``verdict_drop`` is specified as the OR of the lane mask when ``DETECT_ONLY`` was 0 for that verdict, else 0.
+     - Every run of the release 1.1 bench checks ``verdict_drop`` of each verdict against the mode that the model holds for it; ``mixed`` and ``table`` run with ``+detect_only``.
+   * - E8
+     - The take-effect rule counts from the core cycle of the access, which cannot be seen at the ports.
+     - medium
+     - The interface places the access in one core cycle between the rise of ``reg_req`` and ``reg_ack``, and the write takes effect at the ``clk`` edge that ends it.
+     - ``detect_only``: the bench derives C from the two clocks and checks it by ``PACKETS`` reads against a verdict in every cycle before it checks C+1 and C+2.
+   * - E9
+     - The gate ahead of the ``verdict_drop`` register lengthens a path from the tiles' lane masks.
+     - low
+     - The ECO reports the slack of each net that it touches, before and after, and repairs what timing asks for.
+     - Run flood_detector_eco_1: slack of the touched nets. Run flood_detector_eco_signoff_1: slack and flat timing.
+   * - E10
+     - ``MODE`` is a new endpoint of the register-clock crossing.
+     - low
+     - The write crosses like every other configuration register: the bridge's request and data are held through the handshake, and the constraints bound every path between the two clocks.
+     - Run flood_detector_eco_signoff_1: ``crossings`` and ``exceptions``.
+   * - E11
+     - A flop on a gated or macro branch of the core tree would be clocked apart from ``csr_block``'s registers.
+     - medium
+     - The flop goes on an ungated leaf of the register tree that already clocks ``csr_block``'s registers.
+     - Run flood_detector_eco_1: the leaf chosen and its sinks. Run flood_detector_eco_signoff_1: ``clocks``, and ``make check-clock-flood_detector`` on the ECO'd top.
+   * - E12
+     - New cells may find no room in the filled rows near their logic without moving cells.
+     - low
+     - Each new cell goes in the nearest stretch of fill wide enough for it; nothing is legalized.
+     - Run flood_detector_eco_signoff_1: ``frozen`` and ``placement``.
+   * - E13
+     - One more flop changes chain 16's length and the hand-off's scan description.
+     - low
+     - *Flood detector test access* gives chain 16 at 581 flops and the inverter on the new hop.
+     - ``make check-scan-flood_detector`` on the ECO netlist.
+   * - E14
+     - Which reset clears ``MODE`` was not stated: a core reset alone must return the detector to enforcing, and a register-port reset must not.
+     - medium
+     - ``rst_n`` clears ``MODE``; ``reg_rst_n`` does not. Software writes ``MODE`` again after each core reset.
+     - ``detect_only``: ``rst_n`` alone with ``MODE`` 1 in mid-traffic, ``MODE`` read and written in the first core cycles after ``rst_n``, and ``reg_rst_n`` alone with ``MODE`` 1 followed by a read and a write in the first cycle after it. ``make check-reset-x-netlist``: the four-state reset simulation on the ECO netlist.
+   * - E15
+     - The ECO's start is the 1.0 top rebuilt by make, which must be the layout that release 1.0 signed off.
+     - medium
+     - The rebuilt start's DEF is held to the fingerprint of the DEF built from release 1.0's commit.
+     - ``make check-eco-start``.
+   * - E16
+     - The hand-off, the levels check and the flat timing must read the ECO'd top, not the 1.0 one.
+     - low
+     - make's signed top selects the ECO'd top's netlist, views, DEF and GDS for every step after the ECO.
+     - Run flood_detector_eco_signoff_1: ``levels``; flat timing on the ECO'd top.
+   * - E17
+     - Equivalence in functional mode does not cover the new scan hop.
+     - low
+     - Equivalence holds scan enable and test mode at 0; the scan hop is covered by the shift simulation.
+     - Run flood_detector_eco_signoff_1: ``equiv`` and ``rtl``. ``make check-scan-flood_detector``.

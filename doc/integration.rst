@@ -9,6 +9,9 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
+The hand-off is that of release 1.1: the top is the detect-only ECO on the routed top of release 1.0, and the tile is release 1.0's, unchanged.
+The ECO keeps the top's outline, pins, pin order and every placed cell of release 1.0, so the chip's floorplan and the top's abstract are unchanged; the netlist, parasitics, GDS and timing views of the top are new (section Release 1.1).
+
 Hand-off views
 ==============
 
@@ -30,7 +33,10 @@ It also checks that the tile's views are the files that the top was built with.
      - outline, signal and supply pins, obstructions (see Tile abstract for the tile)
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C, in ``func``
+   * - timing in shift
+     - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typical.lib``, ``LEVEL_shift_fast.lib``
+     - the same corners in ``shift``
    * - netlist
      - ``LEVEL.v``
      - final netlist with scan, the top's tiles as ``lane_tile`` instances
@@ -45,8 +51,9 @@ Times are in ps and capacitances in fF in the Liberty views and the constraints,
 
 Each timing view is written in a session of its own with only that corner's libraries loaded, because with several corners loaded every view would take the slow corner's clock-to-output.
 The views are written from the constraints without their driving cells, or every arc would carry the driver of the clock port.
-The top's views are written in ``func``, so ``test_mode`` and ``scan_en`` have no arcs in them.
-The tile's views leave the test pins free and keep the scan arcs.
+The ``func`` views hold ``test_mode`` and ``scan_en`` at 0, so that the top's have no arcs from them; the tile's leave the test pins free and keep the scan arcs.
+The ``shift`` views of both levels are written from the ``shift`` constraints, at 10 ns with ``test_mode`` and ``scan_en`` at 1, one corner a session, so that the chip can time scan shift through the block from views as well as flat.
+``bist`` needs no views of its own: its constraints are those of ``func`` at both levels.
 
 The project's constraint files choose their mode from the environment and take their port delays from a helper of the sign-off tool, which the chip team does not have.
 The hand-off constraints are therefore read once for each mode on the routed layout with its parasitics at the slow corner, and written out again with plain values.
@@ -158,6 +165,7 @@ Both are synchronized inside the block.
 The pass-through bus has no reset and keeps running through both.
 In ``shift`` (``test_mode`` high) each port reset reaches its domain past the synchronizer, so both must be held high while the chains shift.
 The outcome of a transfer in flight at each reset is given in *Flood detector interface*, section Resets at the ports.
+``rst_n`` returns ``MODE`` to 0, so the block enforces after every core reset: software that runs in detect-only mode writes ``MODE`` again after each core reset. ``reg_rst_n`` alone leaves ``MODE`` as it was.
 
 Power
 =====
@@ -206,5 +214,18 @@ Open
 These items are not done and must not be read as results:
 
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
-- a timing view of the top in ``shift``; until then the chip times scan shift through the block from the netlist, the parasitics and the ``shift`` constraints;
 - the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF.
+
+Release 1.1
+===========
+
+Release 1.1 adds the registers ``MODE`` and ``VERSION`` and the detect-only mode (*Flood detector interface*, section Release 1.1).
+Software written for release 1.0 needs no change and sees release 1.0's verdicts and statistics; new software tells the releases apart by ``VERSION`` (0x0000_0101), which reads 0 in release 1.0.
+
+For the chip, release 1.1 differs from release 1.0 only in the top's netlist, parasitics, GDS and views:
+
+- outline, pins, pin order, abstract, supply grid and bump sites are those of release 1.0, and the tile's views are unchanged;
+- the ECO added 22 cells in the spine (the ``MODE`` flop, its logic, the scan inverter and one hold delay cell) in place of fill, and moved, resized or removed no other cell;
+- scan chain 16 is one flop longer (581), and still does not invert (*BIST and scan access*, section Chains);
+- port budgets and constraints are those of release 1.0.
+

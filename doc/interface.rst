@@ -3,7 +3,8 @@ Flood detector interface
 ========================
 
 The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
-This document gives everything that can be seen at its ports and registers.
+This document gives everything that can be seen at its ports and registers, for release 1.1.
+Release 1.1 adds a detect-only mode to release 1.0 (section Release 1.1), and the text marks each place where the two differ.
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -386,7 +387,7 @@ Back-to-back packets give back-to-back verdicts.
    * - ``verdict_lane_mask[i]``
      - hit of lane *i* for this packet, 0 when the lane had no window, was disabled or its tile was busy
    * - ``verdict_drop``
-     - OR of ``verdict_lane_mask``
+     - OR of ``verdict_lane_mask``, and 0 in the detect-only mode of release 1.1
 
 ``verdict_tag``, ``verdict_drop`` and ``verdict_lane_mask`` are defined only while ``verdict_valid`` is high.
 A framing error found after beat 1 does not change a verdict.
@@ -417,102 +418,134 @@ A write to a read-only or unmapped address is ignored and acknowledged.
 The transfer crosses into the core domain by a four-phase handshake through two-flop synchronizers, so its latency depends on the phase of the two clocks.
 It is about five ``reg_clk`` cycles from the request to ``reg_ack`` while the core runs.
 The access itself takes place in a single core cycle between the rise of ``reg_req`` and ``reg_ack``.
+The core performs it at the ``clk`` edge that ends that cycle: a write changes its register at that edge, and a read returns the values held during the cycle.
 
 Register map
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 8 14 48
+   :widths: 11 17 7 13 42 10
 
    * - address
      - name
      - access
      - reset
      - bits
+     - release
    * - 0x0000
      - ``ID``
      - RO
      - 0x464C_4431
      - "FLD1"
+     - 1.0
    * - 0x0004
      - ``CONTROL``
      - RW
      - 0
      - [3:0] lane enable, bit *i* is ``cfg_enable`` of lane *i*
+     - 1.0
    * - 0x0008
      - ``THRESHOLD``
      - RW
      - 16
      - [11:0] insert threshold
+     - 1.0
    * - 0x000C
      - ``TTL``
      - RW
      - 8
      - [6:0] entry lifetime in epochs, bits 31:7 read 0
+     - 1.0
    * - 0x0010
      - ``EPOCH``
      - RW
      - 0
      - [7:0] current epoch
+     - 1.0
    * - 0x0014
      - ``OFFSETS``
      - RW
      - 0
      - [4i+3:4i] window offset of lane *i* in 4-byte steps, 13 to 15 give no window
+     - 1.0
+   * - 0x0018
+     - ``MODE``
+     - RW
+     - 0
+     - [0] ``DETECT_ONLY``, bits 31:1 read 0 and ignore writes
+     - 1.1
+   * - 0x001C
+     - ``VERSION``
+     - RO
+     - 0x0000_0101
+     - constant, identifies release 1.1
+     - 1.1
    * - 0x0020
      - ``BIST_CONTROL``
      - WO
      -
      - writing 1 to bit 0 starts BIST on all four tiles, ignored while any tile is busy, reads 0
+     - 1.0
    * - 0x0024
      - ``BIST_STATUS``
      - RO
      - 0
      - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 56 fail bits)
+     - 1.0
    * - 0x0028
      - ``BIST_FAIL0``
      - RO
      - 0
      - [15:0] lane 0, [31:16] lane 1
+     - 1.0
    * - 0x002C
      - ``BIST_FAIL1``
      - RO
      - 0
      - [15:0] lane 2, [31:16] lane 3
+     - 1.0
    * - 0x0100
      - ``PACKETS``
      - RO
      - 0
      - verdicts issued
+     - 1.0
    * - 0x0108
      - ``EXAMINED``
      - RO
      - 0
      - packets with at least one window
+     - 1.0
    * - 0x0110
      - ``DROPPED``
      - RO
      - 0
-     - verdicts with ``verdict_drop`` high
+     - verdicts with a non-zero ``verdict_lane_mask``, in both modes
+     - 1.0
    * - 0x0118
      - ``FRAMING_ERRORS``
      - RO
      - 0
      - packets with a verdict that were ended by ``tvalid`` low without ``tlast``
+     - 1.0
    * - 0x0120 + 8i
      - ``HITS`` of lane *i*
      - RO
      - 0
      - windows of lane *i* that hit
+     - 1.0
    * - 0x0140 + 8i
      - ``INSERTS`` of lane *i*
      - RO
      - 0
      - inserts made by lane *i*
+     - 1.0
 
 Fail bit 16 x lane + macro, counted over ``BIST_FAIL1`` and ``BIST_FAIL0`` as one 64-bit word, belongs to macro *macro* of tile *lane*, with the macros numbered as under Tile ports.
 Each lane's field is 16 bits wide and holds its 14 fail bits in bits 13 to 0, and bits 15 and 14 read 0.
+The last column gives the release that added each register.
+In release 1.0, 0x0018 and 0x001C are unmapped, so they read 0 and ignore writes.
 The reset values are those after ``rst_n``, since every register lives in the core domain.
 ``BIST_STATUS`` shows busy while the tiles clear their tables after the reset.
 
@@ -610,7 +643,10 @@ Statistic read during an increment
    The read returns the value before the increment of the same core cycle. Nothing is lost.
 
 Configuration write during traffic
-   A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register. Packets further away use the value in force. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
+   A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register except ``MODE``. Packets further away use the value in force. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
+
+``MODE`` write during traffic (1.1)
+   The mode changes between two consecutive verdicts, at the verdict given in section Release 1.1, never within one. The lane masks and the statistics do not depend on the mode, so no count is lost or doubled.
 
 BIST start while busy
    A start while any tile is busy is ignored, and the status and fail bits stay as they are. This includes the table clear after a core reset, so software waits for ``BIST_STATUS`` busy to fall before a start. A start during traffic is allowed, and verdicts continue with a zero mask until the run ends.
@@ -638,3 +674,65 @@ A full set
 
 Repeated updates of one counter
    Each update of a sketch counter sees every earlier one, at any spacing, and an epoch change between two updates decays the counter as if it had been read from memory.
+
+Release 1.1
+===========
+
+Release 1.1 adds a detect-only mode, in which the block finds floods and reports them as before but never asserts ``verdict_drop``.
+An operator can then watch what the detector would drop before enforcement is turned on.
+It is made as an ECO on the layout of release 1.0, and the tile is unchanged.
+The ports, their budgets, the verdict latency and every register of release 1.0 are unchanged.
+
+Detect-only mode
+----------------
+
+``MODE`` bit 0 (``DETECT_ONLY``) selects the mode.
+At 0 the block enforces, exactly as release 1.0 does.
+At 1, ``verdict_drop`` is 0 in every verdict, and all else is as in enforcing mode (section Mode change gives the verdict from which a change applies):
+
+- ``verdict_valid``, ``verdict_tag`` and ``verdict_lane_mask``;
+- the lookups, sketch updates and inserts in every tile, and so the hits of later packets;
+- ``PACKETS``, ``EXAMINED``, ``DROPPED``, ``FRAMING_ERRORS``, ``HITS`` and ``INSERTS``.
+
+A packet's lane mask is therefore the same in both modes, and in detect-only mode it names the lanes that would have dropped the packet.
+``DROPPED`` counts the verdicts with a non-zero lane mask in both modes.
+In enforcing mode these are the verdicts with ``verdict_drop`` high, as in release 1.0, and in detect-only mode they are the packets that would have been dropped.
+
+Mode change
+-----------
+
+Let C be the core cycle of the access of a write to ``MODE`` (section Transfer), and W the ``clk`` edge that ends it, at which the core performs the write.
+
+- The verdict on ``verdict_*`` in cycle C+1, which the consumer samples at edge W+1, keeps the old mode.
+- Every verdict from cycle C+2 on, sampled at edge W+2 or later, has the new mode.
+
+In the terms of section Verdict, the packets whose first beat was sampled at edge W-10 or earlier take the old mode, and those sampled at W-9 or later the new one.
+This timing is exact, unlike the freedom that the other configuration registers have (section Collisions and order).
+Seen from the register port, the change lands between the rise of ``reg_req`` and ``reg_ack`` of the write.
+A write of the value already held changes nothing.
+
+Resets
+------
+
+- ``rst_n`` clears ``MODE`` to 0 with the rest of the configuration. The reset changes no verdict sampled at edge A+2 or earlier (section Core reset), and every verdict after the reset is made in enforcing mode until a write to ``MODE`` takes effect as above.
+- A write to ``MODE`` in flight at ``rst_n`` has the outcome of any write (section Collisions and order). If the core performed it at edge A+1 or earlier, the reset undoes it.
+- ``reg_rst_n`` alone does not change ``MODE``.
+- ``VERSION`` is a constant and has no reset.
+
+Software for release 1.0
+------------------------
+
+Software written for release 1.0 runs unchanged on release 1.1:
+
+- ``MODE`` resets to 0, and only a write to ``MODE`` sets it, so software that never writes there sees the verdicts and statistics of release 1.0;
+- ``ID`` reads 0x464C_4431 in both releases, and no bit that release 1.0 ignores in its registers gains a meaning, so a write of 0xFFFF_FFF5 to ``CONTROL`` still enables lanes 0 and 2 and nothing else;
+- reads of 0x0018 and 0x001C return ``MODE`` and ``VERSION`` where release 1.0 returns 0.
+
+Software tells the releases apart by ``VERSION``, which reads 0 on release 1.0 and 0x0000_0101 on release 1.1.
+
+Test
+----
+
+The ``MODE`` register is a scan flop on ``clk`` and sits in one of the chains 16 to 22, which is therefore one flop longer than in release 1.0.
+That chain still does not invert its data.
+The other chains are unchanged.

@@ -49,6 +49,8 @@ No number of rows within the range reaches it.
 
 Everything visible at the ports and registers, including the exact parsing rules and the reset timing at the ports, is given in *Flood detector interface*.
 This document covers the function behind the ports and the implementation.
+Release 1.1 adds a detect-only mode to release 1.0, made as an ECO on its layout (section Release 1.1).
+The rest of this document holds for both releases, and its figures are those of release 1.0.
 
 Normal operation
 ================
@@ -214,7 +216,7 @@ The verdict carries:
 
 - ``verdict_tag``, the first beat's ``s_axis_tuser``;
 - ``verdict_lane_mask[i]``, the hit of lane *i* (0 when the lane had no window, or its tile was busy);
-- ``verdict_drop``, the OR of the mask.
+- ``verdict_drop``, the OR of the mask, held at 0 in the detect-only mode of release 1.1.
 
 The spine captures each tile's ``mbist_busy`` with its ``res_*`` at edge B+9 and forces the mask bit of a busy lane to 0.
 A window that entered its tile just before a BIST start therefore gives no hit in the verdict.
@@ -376,6 +378,7 @@ Configuration lives in ``csr_block`` and is registered again in each tile.
 As built, a window takes ``cfg_epoch`` from the tile pins in its own cycle, and ``cfg_threshold`` and ``cfg_ttl`` four cycles later, at the decision stage.
 The port rule is looser, so that the pipeline may change.
 A window within 16 cycles of a configuration change may use the old or the new value.
+``MODE`` of release 1.1 is the exception, and its change applies from an exact verdict (section Release 1.1).
 The testbench therefore keeps traffic away from configuration writes, except in a test of this freedom.
 *Flood detector interface*, section Collisions and order, states the rule at the ports.
 
@@ -878,3 +881,46 @@ These figures are estimates, because the register-file power also rests on the t
 The block draws 225.5 mW under the workload, the four tiles 209.7 mW of it (run flood_detector_signoff_6).
 The top's static drop is 1.68% on VDD and 1.70% on VSS against its 2%, with 2 um M9 straps every 7.2 um fed at 39 bump pads a rail (runs flood_detector_grid_1 and flood_detector_signoff_6).
 With the tile's share the drop reaches 2.20% and 2.47% of the 3% (run own_checks_2).
+
+Release 1.1
+===========
+
+Release 1.1 adds a detect-only mode, so that an operator can watch what the detector would drop before enforcement is turned on in a network.
+In that mode the tiles look up, count and insert as before, and every hit shows in the lane mask and the statistics, but ``verdict_drop`` stays 0.
+The registers ``MODE`` and ``VERSION``, the verdict from which a mode change applies and the compatibility with software for release 1.0 are given in *Flood detector interface*, section Release 1.1.
+
+Function
+--------
+
+The change lies in two spine units, ``csr_block`` and ``verdict_merge``.
+The tile and every other unit are unchanged.
+
+- ``csr_block`` holds ``detect_only``, a ``clk`` register that a write to word 6 (0x0018) loads from write data bit 0. It is reset with the rest of the configuration. ``VERSION`` (word 7) is a constant in the read-back.
+- ``verdict_merge`` gates the input of the ``verdict_drop`` register. The drop bit loaded at edge B+10 is the OR of the lane mask, forced to 0 when ``detect_only`` was 1 before that edge.
+- The ``DROPPED`` counter increments on the OR of the registered ``verdict_lane_mask`` instead of on ``verdict_drop``. The two are equal in enforcing mode, so the count is that of release 1.0, and it keeps counting in detect-only mode.
+
+A write that the core performs at edge W loads ``detect_only`` at W.
+The verdict registers that load at W still see the old value, and those that load at W+1 or later see the new one.
+The verdict loaded at W, which belongs to the packet with B = W-10, is on ``verdict_*`` in the cycle after W, so that verdict keeps the old mode and every later one has the new mode.
+We gate the register's input rather than its output so that ``verdict_drop`` still leaves the block straight from a register, as its 355 ps output budget assumes, and no path from ``csr_block`` reaches the port.
+The cost is one verdict of delay against a gate on the output.
+
+``detect_only`` is reset synchronously from the core's internal reset, so it clears at edge A+2 with the spine's other registers.
+``reg_rst_n`` does not reach it.
+
+The new register is a scan flop on ``clk``.
+It joins one of the spine's ``clk`` chains (16 to 22) beside a flop on the same clock leaf, so chains still never mix clocks.
+Each scan flop inverts from SI to QN, and every chain of release 1.0 holds an even number of them, so none inverts its data.
+An inverter on the hop out of the new flop keeps that true for the chain that gains it.
+
+ECO on the layout of release 1.0
+--------------------------------
+
+Release 1.1 is made as an ECO on the routed top database of release 1.0, not by a new run of the flow.
+The tile, the floorplan and the clock tree of release 1.0 stay as they are, and the tile's GDS, abstract and budgets are those of release 1.0.
+
+- rtl/ stays at the frozen release 1.0, so make still rebuilds the databases of release 1.0, which are the ECO's start. The RTL change is a patch in eco/ that make applies to a copy of rtl/.
+- The ECO removes filler only where the new cells go and refills afterwards. It places the new cells without a general legalization pass and moves no other cell, reroutes only the touched nets and repairs what timing then asks for.
+- The ECO finds the objects that it changes by the RTL's register and port names, not by instance names of one run.
+- The ECO's netlist must be proved equal to the patched RTL, and the scan shift and four-state simulations run on it.
+- Its sign-off uses the top's limits, with the routed database of release 1.0 as the frozen start. Its own targets are that cells are only added, none is moved and only fill is removed.

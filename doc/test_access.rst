@@ -230,8 +230,9 @@ Chains
 Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
-No chain inverts its data, since every chain has an even number of inverting flop stages.
-The lengths are those of the scan shift check (run own_checks_2), and every chain holds at most 1,600 flops.
+No chain inverts its data, since every chain has an even number of inverting stages.
+The lengths are those of release 1.1, from the scan shift check on its ECO netlist (run own_checks_3), and every chain holds at most 1,600 flops.
+Release 1.1 adds one flop, the ``MODE`` register, to chain 16, beside a ``csr_block`` flop on the same clock leaf, with an inverter on the hop into it so that the chain keeps its polarity: chain 16 holds 581 flops, against 580 in release 1.0, and every other chain is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +345,7 @@ The lengths are those of the scan shift check (run own_checks_2), and every chai
      - ``scan_out[16]``
      - ``clk``
      - ``flood_detector`` spine
-     - 580
+     - 581 (580 in release 1.0)
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
@@ -388,19 +389,20 @@ The lengths are those of the scan shift check (run own_checks_2), and every chai
      - ``flood_detector``, register side of the register port
      - 70
 
-The spine's ``clk`` chains hold 4,054 flops, the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
+The spine's ``clk`` chains hold 4,055 flops (4,054 in release 1.0), the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
 
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, run own_checks_2) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0 and own_checks_3 for release 1.1) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
 It ran on these netlists:
 
 - the routed tile netlist of lane_tile_signoff_5, on its own, for the tile's 4 chains;
-- the routed top netlist of flood_detector_signoff_6, with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
+- the routed top netlist of flood_detector_signoff_6 (release 1.0), with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
+- the ECO'd top netlist of flood_detector_eco_signoff_1 (release 1.1), in the same way, for all 24 chains (own_checks_3);
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:
