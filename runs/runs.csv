@@ -1,19 +1,19 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-lane_tile_synth_1,2026-12-25,lane_tile,synthesis,8,,,,,4242.9,7188,a third of the planned 21000 cells with SKETCH_ROWS = 4; slack by the synthesis estimate
+lane_tile_synth_1,2026-12-25,lane_tile,synthesis,8,,,,,1059.4,7188,a third of the planned 21000 cells with SKETCH_ROWS = 4; slack by the synthesis estimate
 lane_tile_place_1,2026-12-25,lane_tile,placement,57.2,0,-12.7,0.099,,,,first placement; scan swap lost the clock pins and the column gap blockage caught taps; both mended
 lane_tile_ci_1,2026-12-25,lane_tile,global placement,,,,0.099,,,,landing check rejected dangling scan_en repeaters and an early grid check; mended; passes in 41 s
-lane_tile_place_2,2026-12-25,lane_tile,placement,122.3,0,-12.1,0.0995,,4537.0,8164,SS func with ideal clock; worst path the sketch read-modify-write loop
-lane_tile_place_3,2026-12-25,lane_tile,placement,118.0,0,-11.1,0.0995,,5267.3,9209,five sketch rows in three macro columns; SS func with ideal clock
+lane_tile_place_2,2026-12-25,lane_tile,placement,122.3,0,-12.1,0.0995,,,8164,SS func with ideal clock; worst path the sketch read-modify-write loop
+lane_tile_place_3,2026-12-25,lane_tile,placement,118.0,0,-11.1,0.0995,,,9209,five sketch rows in three macro columns; SS func with ideal clock
 flood_detector_synth_1,2026-12-25,flood_detector,synthesis,4,,,,,2022.0,13489,spine with the four tiles as Liberty black boxes; 4120 registers against the planned 15000 cells; slack by the synthesis estimate
 flood_detector_place_1,2026-12-25,flood_detector,placement,79.6,0,9.5,0.0948,,,,estimated 112 x 100 um tile abstract; bus cells held in the station region and bus wires left unbuffered (from -159.2 ps)
 flood_detector_place_2,2026-12-25,flood_detector,placement,47.4,0,9.4,0.0964,,2660.6,17120,views of the placed tile (79.11 x 105.84 um); SS func with ideal clocks; worst path the 48-bit statistics counter
 flood_detector_place_3,2026-12-25,flood_detector,placement,56.9,0,9.4,0.0958,,2572.0,16243,five sketch rows (91.69 x 105.84 um tile); scan ports keep 40% of the period in func; SS func with ideal clocks; worst path the 48-bit statistics counter
-lane_tile_cts_1,2026-12-25,lane_tile,clock tree,150.5,0,6.9,,,5371.3,9370,register-file clock pins lead the registers by 36.1 ps worst at FF (first tree -9.3); no hold cell at register-file inputs; 524 hold buffers; placement parasitics
-lane_tile_route_1,2026-12-25,lane_tile,detailed route,183.4,0,7.4,0,0,5424.8,9928,register-file pins put on M4 tracks and V4/M5 blocked along their pin edges (first route 2205 violations); GRT 5 edges over the derated capacity only; lead 38.7 ps worst at FF
-lane_tile_signoff_1,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,5424.8,9928,timing/layout/decks/logic; 7 checks stopped on a delay buffer and its net of one name; renamed
-lane_tile_signoff_2,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,5424.8,9928,timing/layout/decks/logic all 21 pass (PARTIAL); function group not run
-lane_tile_power_1,2026-12-25,lane_tile,signoff power,,,,,,5424.8,9928,51.4 mW of which register files 43.8 mW (85%); static IR drop 0.77% against the tile's 1%
-lane_tile_hold_1,2026-12-25,lane_tile,signoff,183.0,0,10.3,0,0,5476.0,10679,hold margin 8 to 15 ps for flat timing; 1383 hold buffers (632) mostly on scan hops; all 21 timing/layout/decks/logic checks pass (PARTIAL)
+lane_tile_cts_1,2026-12-25,lane_tile,clock tree,150.5,0,6.9,,,,9370,register-file clock pins lead the registers by 36.1 ps worst at FF (first tree -9.3); no hold cell at register-file inputs; 524 hold buffers; placement parasitics
+lane_tile_route_1,2026-12-25,lane_tile,detailed route,183.4,0,7.4,0,0,1602.1,9928,register-file pins put on M4 tracks and V4/M5 blocked along their pin edges (first route 2205 violations); GRT 5 edges over the derated capacity only; lead 38.7 ps worst at FF
+lane_tile_signoff_1,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,1602.1,9928,timing/layout/decks/logic; 7 checks stopped on a delay buffer and its net of one name; renamed
+lane_tile_signoff_2,2026-12-25,lane_tile,signoff,188.6,0,7.4,,0,1602.1,9928,timing/layout/decks/logic all 21 pass (PARTIAL); function group not run
+lane_tile_power_1,2026-12-25,lane_tile,signoff power,,,,,,1602.1,9928,51.4 mW of which register files 43.8 mW (85%); static IR drop 0.77% against the tile's 1%
+lane_tile_hold_1,2026-12-25,lane_tile,signoff,183.0,0,10.3,0,0,1653.3,10679,hold margin 8 to 15 ps for flat timing; 1383 hold buffers (632) mostly on scan hops; all 21 timing/layout/decks/logic checks pass (PARTIAL)
 flood_detector_place_4,2026-12-25,flood_detector,placement,56.2,0,9.5,0.0966,,2569.0,16296,views of the routed tile (clock insertion 231 ps SS and 137 ps FF); HB delay cells free for repair; SS func with ideal clocks
 flood_detector_cts_1,2026-12-25,flood_detector,clock tree,96.8,0,11.3,,,2801.5,18715,station leaves built in the channel and the tree built from the port (a trunk to the die centre took 64 ps more latency and 800 more hold buffers); 2094 hold buffers; hold at FF; placement parasitics
 flood_detector_route_1,2026-12-25,flood_detector,detailed route,111.7,0,10.6,0,0,2932.1,20735,extracted; crosstalk buffering off (3138 buffers); repair on extracted wires; hold at FF; flat timing setup +111.7 SS and hold +34.9 SS +9.4 FF
@@ -21,8 +21,8 @@ flood_detector_signoff_1,2026-12-25,flood_detector,sign-off,80.8,,4.1,0,0,3019.5
 flood_detector_signoff_2,2026-12-25,flood_detector,sign-off,108.9,,9.5,0,0,2959.7,21112,IR 4.97% VDD 5.03% VSS against 2% with 1.6 um M8 and M9 straps (grid widened); structure and crossings lack entries
 flood_detector_signoff_3,2026-12-25,flood_detector,sign-off,117.0,,11.8,0,0,2932.1,20735,M8 and M9 straps widened and M7 doubled over the east tiles: IR 1.65% VDD 1.75% VSS; 17 checks pass; structure and crossings lack entries
 flood_detector_signoff_4,2026-12-25,flood_detector,sign-off,94.4,,11.8,0,0,2930.0,21103,reset bypass as an AND; crossing and unread-input entries; timing layout and logic all 19 pass
-own_checks_1,2026-12-25,flood_detector,own checks,89.4,0,4.8,,,,63819,scan shift, four-state reset, SLVT 1.8%, macro slack 253.8 ps, IR split 2.52%, clock lead 36.7 ps, flat timing: all pass
-lane_tile_signoff_3,2026-12-25,lane_tile,sign-off,183.0,0,10.3,0,0,5476.0,10679,first whole run: 26 pass incl. gatesim drc lvs coverage; mutants 18 of 30 (23 with the sharper bench); record open
+own_checks_1,2026-12-25,flood_detector,own checks,89.4,0,4.8,,,,63819,scan shift; four-state reset; SLVT 1.8%; macro slack 253.8 ps; IR split 2.52%; clock lead 36.7 ps; flat timing: all pass
+lane_tile_signoff_3,2026-12-25,lane_tile,sign-off,183.0,0,10.3,0,0,1653.3,10679,first whole run: 26 pass incl. gatesim drc lvs coverage; mutants 18 of 30 (23 with the sharper bench); record open
 flood_detector_signoff_5,2026-12-25,flood_detector,sign-off,94.4,0,11.8,0,25,2930.0,21103,first whole run: 26 pass incl. gatesim lvs; drc 25 M9.W.5 markers from 6 um M9 straps; levels and record open
 flood_detector_grid_1,2026-12-25,flood_detector,sign-off layout,,,,0,0,2930.1,21103,M9 straps 2 um every 7.2 um (was 6 um every 21.6 um); M9.W.5 25 to 0; IR 1.63% VDD 1.65% VSS (was 1.63% and 1.73%) at 234 bump points a rail
 lane_tile_hold_2,2026-12-25,lane_tile,sign-off timing,188.7,0,7.4,0,0,,9928,repair margin 15 to 8 ps after flat timing read the tile as alone; hold buffers 1383 to 632; scan order by clock leaf tried and dropped (setup -65 ps)
