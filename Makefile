@@ -100,13 +100,20 @@ PICTURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64
 
 .PHONY: pictures
 
-pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png
+pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png $(if $(filter eco,$(SIGNED_TOP)),$(PICTURES)/eco_cells.png)
 	cp $(PICTURES)/flood_detector.png doc/flood_detector_layout.png
 	cp $(PICTURES)/lane_tile.png doc/lane_tile_layout.png
+	$(if $(filter eco,$(SIGNED_TOP)),cp $(PICTURES)/eco_cells.png doc/flood_detector_eco_cells.png)
 
 $(PICTURES)/flood_detector.png: $(SIGNED_FINAL)/flood_detector.gds scripts/layout_picture.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --straps --macro-lef $(PICTURE_LEFS)
+
+# The ECO's added cells in green on the ECO'd top, cut to the area that they take.
+$(PICTURES)/eco_cells.png: $(SIGNED_FINAL)/flood_detector.gds $(SIGNED_FINAL)/flood_detector.def scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 360 --highlight $(ECO_REPORTS)/added_cells.txt \
+	  --highlight-def $(SIGNED_FINAL)/flood_detector.def --margin 4
 
 $(PICTURES)/lane_tile.png: $(TILE_BUILD)/lane_tile.gds scripts/layout_picture.py
 	mkdir -p $(@D)
