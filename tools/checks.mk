@@ -164,3 +164,28 @@ check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK
 	  || { tail -5 $(TOP_CLOCK)/$(corner).log; exit 1; };)
 	grep -h '^\(slow\|fast\):' $(TOP_CLOCK)/slow.log $(TOP_CLOCK)/fast.log > $(TOP_CLOCK)/arrivals.txt
 	$(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report $(TOP_CLOCK)/arrivals.txt
+
+# MUTANTS OF THE RELEASE 1.1 CHANGE
+# The sign-off command draws its mutants over the whole design. These are the changed logic's own: each sed
+# script in tests/eco_mutants changes one thing in the patched copy, and the patched bench's runs that touch
+# MODE, VERSION and DROPPED must catch it. The simulator runs the RTL with the clock gate's cell model and
+# the register-file models.
+ECO_MUTANT_RUNS := +test=detect_only|+test=registers|+test=reset_register,reset_transfer|+test=workload|+test=mixed +detect_only
+
+.PHONY: check-eco-mutants selftest-eco-mutants
+
+# $(1) folder of mutants, $(2) work folder
+eco_mutants = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(ECO_RTL) > $(2)/cells.log \
+  && $(PYTHON) scripts/eco_mutants.py --design designs/flood_detector_eco.json --mutants $(1) --work $(2)/runs \
+       --sim "$(POPPY) sim $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb" \
+       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(ECO_MUTANT_RUNS)" --period-ns 0.889
+
+check-eco-mutants: eco-sources
+	@$(call eco_mutants,tests/eco_mutants,$(CHECKS)/eco_mutants)
+
+# A mutant that changes no function survives every run, so the check fails.
+selftest-eco-mutants: eco-sources
+	@if $(call eco_mutants,tests/cases/eco_mutant_equivalent,$(CHECKS)/selftest/eco_mutants); then \
+	  echo "FAIL: the ECO mutant check passed a mutant that no run catches"; exit 1; \
+	else echo "pass: the ECO mutant check fails on a mutant that no run catches"; fi
