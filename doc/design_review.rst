@@ -107,6 +107,7 @@ Its findings are E6 to E17.
 
 Bench runs are those of release 1.1's patched bench (``+test=detect_only``, and ``+detect_only`` added to the ``mixed`` and ``table`` runs, in which every configuration also sets ``MODE``), and the case that covers a finding is the one that the run prints with the finding's id.
 Layout runs are named by their run records in runs/.
+Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, write, data and read-back, ``VERSION``, the ``DROPPED`` event, the drop gate and a gate one cycle late) are each caught by ``detect_only`` (``make check-eco-mutants``).
 
 .. list-table::
    :header-rows: 1
