@@ -1,4 +1,4 @@
-diff -ruN eco_a/rtl/csr_block.v eco_b/rtl/csr_block.v
+diff -ruN a/rtl/csr_block.v b/rtl/csr_block.v
 --- a/rtl/csr_block.v
 +++ b/rtl/csr_block.v
 @@ -18,6 +18,7 @@
@@ -62,7 +62,7 @@ diff -ruN eco_a/rtl/csr_block.v eco_b/rtl/csr_block.v
          WORD_BIST_STATUS: read_data = {29'd0, |fail, &done, |busy};
          WORD_BIST_FAIL0:  read_data = fail_map[31:0];
          WORD_BIST_FAIL1:  read_data = fail_map[63:32];
-diff -ruN eco_a/rtl/flood_detector.v eco_b/rtl/flood_detector.v
+diff -ruN a/rtl/flood_detector.v b/rtl/flood_detector.v
 --- a/rtl/flood_detector.v
 +++ b/rtl/flood_detector.v
 @@ -269,6 +269,7 @@
@@ -97,7 +97,7 @@ diff -ruN eco_a/rtl/flood_detector.v eco_b/rtl/flood_detector.v
        .verdict_lane_mask (verdict_lane_mask),
        .lane_insert       (lane_insert),
        .framing_error     (framing_error)
-diff -ruN eco_a/rtl/verdict_merge.v eco_b/rtl/verdict_merge.v
+diff -ruN a/rtl/verdict_merge.v b/rtl/verdict_merge.v
 --- a/rtl/verdict_merge.v
 +++ b/rtl/verdict_merge.v
 @@ -9,6 +9,7 @@
