@@ -33,3 +33,9 @@ flood_detector_signoff_6,2026-12-25,flood_detector,sign-off,71.1,0,9.1,0,0,2875.
 own_checks_2,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59828,flat timing in func bist and shift at SS and FF; scan shift 24 chains; four-state reset; SLVT 2.0%; macro slack 249.0 ps; IR split 2.20% and 2.47%; clock; bump sites; pin orders; statistics carry: all pass
 lane_tile_release_1,2026-12-25,lane_tile,release,188.6,0,7.4,0,0,1602.1,9928,release 1.0 at bfcc7ec: SIGNOFF PASS 29 checks with record
 flood_detector_release_1,2026-12-25,flood_detector,release,71.1,0,9.1,0,0,2875.0,20116,release 1.0 at bfcc7ec: SIGNOFF PASS 30 checks with levels and record
+flood_detector_eco_1,2026-12-25,flood_detector,ECO,66.6,,7.6,,,2877.1,20138,detect-only ECO on the routed 1.0 top: 22 cells added in place of 35 fill cells; none moved removed or resized; 53 nets rerouted by the script and one more by the router; slack from the ECO session's own estimate
+lane_tile_signoff_6,2026-12-25,lane_tile,sign-off,188.6,0,7.4,0,0,1602.1,9928,make signoff on a fresh clone of release 1.1: SIGNOFF PASS 27 checks (lock not compared there; signoff lock PASS); figures equal lane_tile_signoff_5
+flood_detector_eco_signoff_1,2026-12-25,flood_detector,sign-off,71.0,0,8.6,0,0,2877.1,20138,make signoff on a fresh clone of release 1.1: ECO'd top SIGNOFF PASS 29 checks with frozen and ECO goals; 22 cells added; 54 nets rerouted; IR 1.68% 1.70%; 225.4 mW; mutants 28 of 30 and 14 of 20
+own_checks_3,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59850,release 1.1: flat timing in func bist and shift at SS and FF; scan shift 24 chains; four-state reset on RTL and ECO netlist; SLVT 2.0%; macro slack 249.0 ps; IR split 2.20% and 2.47%; clock; bump sites; pin orders; statistics carry; ECO fill; ECO start; 14 of 14 ECO mutants: all pass
+lane_tile_release_2,2026-12-25,lane_tile,release,188.6,0,7.4,0,0,1602.1,9928,release 1.1 at 6f1875f: SIGNOFF PASS 28 checks with record
+flood_detector_eco_release_1,2026-12-25,flood_detector,release,71.0,0,8.6,0,0,2877.1,20138,release 1.1 at 6f1875f: ECO'd top SIGNOFF PASS 30 checks with frozen; goals; levels and record
