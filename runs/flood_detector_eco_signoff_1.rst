@@ -23,7 +23,7 @@ against the synthesis of the patched RTL, and the bench is the patched one.
    PASS  ir           2 of 2 items passed
    PASS  levels       1 of 1 items passed
    PASS  goals        10 of 10 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone had no locked limits beside it to compare)
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS flood_detector_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 

@@ -13,7 +13,7 @@ rebuilt from them and judged with ``--record``.
    PASS  mutants      2 of 2 items passed
    PASS  coverage     3 of 3 items passed
    PASS  ir           2 of 2 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone had no locked limits beside it to compare)
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lane_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 

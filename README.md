@@ -137,10 +137,10 @@ Open, and what was not done (signoff/pending is empty):
 - the top's control mutants meet their bar exactly (14 of 20); the survivors are a statistics counter's
   high bit, which no bench run reaches (the carry has its own test, `make check-stat-carry`), a statistics
   read decode, one bit of a tile's scrub pointer and three BIST state decodes in two tiles;
-- the deck judges a fifth of the top's windows, as the sign-off command does at this size;
+- the deck judges a fifth of the top's windows (138 of 690), as the sign-off command does at this size;
 - the traffic manager's pin order and x positions are interim (*Integration notes*, section Open);
-- the top holds 3,538 hold cells, most on input ports, where the port budget's minimum delay of 0 meets
-  derates on both clock paths (runs/flood_detector_hold_1.rst);
+- the top holds 3,538 hold cells from its flow and one from the ECO, most on input ports, where the
+  port budget's minimum delay of 0 meets derates on both clock paths (runs/flood_detector_hold_1.rst);
 - weaknesses: flat hold is +7.4 ps at FF, on a scan hop inside each tile; in the workload's main phase only
   windows that should hit are visible at the ports, so the unexamined-window figure rests on its closing
   burst at threshold 1; the scan shift and four-state simulations run without cell delays; software that
