@@ -39,3 +39,4 @@ flood_detector_eco_signoff_1,2026-12-25,flood_detector,sign-off,71.0,0,8.6,0,0,2
 own_checks_3,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59850,release 1.1: flat timing in func bist and shift at SS and FF; scan shift 24 chains; four-state reset on RTL and ECO netlist; SLVT 2.0%; macro slack 249.0 ps; IR split 2.20% and 2.47%; clock; bump sites; pin orders; statistics carry; ECO fill; ECO start; 14 of 14 ECO mutants: all pass
 lane_tile_release_2,2026-12-25,lane_tile,release,188.6,0,7.4,0,0,1602.1,9928,release 1.1 at 6f1875f: SIGNOFF PASS 28 checks with record
 flood_detector_eco_release_1,2026-12-25,flood_detector,release,71.0,0,8.6,0,0,2877.1,20138,release 1.1 at 6f1875f: ECO'd top SIGNOFF PASS 30 checks with frozen; goals; levels and record
+flood_detector_signoff_7,2026-12-25,flood_detector,sign-off,71.1,0,9.1,0,0,2875.0,20116,make signoff-1.0 on the release 1.1 clone: release 1.0's top SIGNOFF PASS 28 checks (lock not compared); figures equal flood_detector_signoff_6; own checks pass

@@ -72,7 +72,9 @@ the fingerprint of the 1.0 top built from release 1.0's commit.
 
 The patched copy's lock, design, bench, coverage and mutant checks run in `make ci`, with the mutants of
 the changed logic (`make check-eco-mutants`, 14 of 14 caught); the sign-off command's own mutant draw does
-not fall on the changed lines. `make signoff-1.0` signs off release 1.0's top instead of the ECO'd one.
+not fall on the changed lines. `make signoff-1.0` signs off release 1.0's top instead of the ECO'd one: on
+the same clone it gave SIGNOFF PASS for both levels with release 1.0's figures
+(runs/flood_detector_signoff_7.rst).
 
 ## Release 1.0
 
