@@ -132,7 +132,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - The spine chain nearest the new flop is the ``reg_clk`` chain 23, whose hop to a ``clk`` flop no hold check sees, and one more QN-to-SI flop flips a chain's polarity.
      - medium
      - The flop joins a ``clk`` chain (16 to 22) beside a flop on the same clock leaf, with an inverter on the hop.
-     - Run flood_detector_eco_1: chain 16 beside a flop on the same leaf, and the scan shift simulation through all 24 chains of the ECO netlist with no chain inverting. Run flood_detector_eco_signoff_1: flat timing in shift at SS and FF.
+     - Run flood_detector_eco_1: chain 16 beside a flop on the same leaf. Run own_checks_3: the scan shift simulation through all 24 chains of the ECO netlist with no chain inverting, and flat timing in shift at SS and FF.
    * - E4
      - With ``DROPPED`` following the gated drop bit, it stayed 0 in detect-only mode, and ``HITS`` counts lanes, so no register gave the packets that would have been dropped.
      - medium
@@ -162,7 +162,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - The gate ahead of the ``verdict_drop`` register lengthens a path from the tiles' lane masks.
      - low
      - The ECO reports the slack of each net that it touches, before and after, and repairs what timing asks for.
-     - Run flood_detector_eco_1: slack of the touched nets. Run flood_detector_eco_signoff_1: slack and flat timing.
+     - Run flood_detector_eco_1: slack of the touched nets, before and after. Run flood_detector_eco_signoff_1: slack. Run own_checks_3: flat timing.
    * - E10
      - ``MODE`` is a new endpoint of the register-clock crossing.
      - low
@@ -172,7 +172,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - A flop on a gated or macro branch of the core tree would be clocked apart from ``csr_block``'s registers.
      - medium
      - The flop goes on an ungated leaf of the register tree that already clocks ``csr_block``'s registers.
-     - Run flood_detector_eco_1: the leaf chosen and its sinks. Run flood_detector_eco_signoff_1: ``clocks``, and ``make check-clock-flood_detector`` on the ECO'd top.
+     - Run flood_detector_eco_1: the leaf chosen and its sinks. Run flood_detector_eco_signoff_1: ``clocks``. Run own_checks_3: the clock checks on the ECO'd top.
    * - E12
      - New cells may find no room in the filled rows near their logic without moving cells.
      - low
@@ -182,7 +182,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - One more flop changes chain 16's length and the hand-off's scan description.
      - low
      - *Flood detector test access* gives chain 16 at 581 flops and the inverter on the new hop.
-     - ``make check-scan-flood_detector`` on the ECO netlist.
+     - Run own_checks_3: ``make check-scan-flood_detector`` on the ECO netlist, chain 16 at 581 flops.
    * - E14
      - Which reset clears ``MODE`` was not stated: a core reset alone must return the detector to enforcing, and a register-port reset must not.
      - medium
@@ -192,14 +192,14 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - The ECO's start is the 1.0 top rebuilt by make, which must be the layout that release 1.0 signed off.
      - medium
      - The rebuilt start's DEF is held to the fingerprint of the DEF built from release 1.0's commit.
-     - ``make check-eco-start``.
+     - Run own_checks_3: ``make check-eco-start``; the fingerprint equals that of the DEF built from release 1.0's commit.
    * - E16
      - The hand-off, the levels check and the flat timing must read the ECO'd top, not the 1.0 one.
      - low
      - make's signed top selects the ECO'd top's netlist, views, DEF and GDS for every step after the ECO.
-     - Run flood_detector_eco_signoff_1: ``levels``; flat timing on the ECO'd top.
+     - Run flood_detector_eco_signoff_1: ``levels``. Run own_checks_3: flat timing, scan, clock and pin-order checks on the ECO'd top.
    * - E17
      - Equivalence in functional mode does not cover the new scan hop.
      - low
      - Equivalence holds scan enable and test mode at 0; the scan hop is covered by the shift simulation.
-     - Run flood_detector_eco_signoff_1: ``equiv`` and ``rtl``. ``make check-scan-flood_detector``.
+     - Run flood_detector_eco_signoff_1: ``equiv`` and ``rtl``. Run own_checks_3: ``make check-scan-flood_detector``.
