@@ -269,6 +269,7 @@ module flood_detector (
   // VERDICT
   wire verdict_examined;
   wire [3:0] lane_insert;
+  wire detect_only;
 
   verdict_merge u_verdict_merge (
       .clk               (clk),
@@ -280,6 +281,7 @@ module flood_detector (
       .res_hit           (res_hit),
       .res_insert        (res_insert),
       .lane_busy         (lane_busy),
+      .detect_only       (detect_only),
       .verdict_valid     (verdict_valid),
       .verdict_tag       (verdict_tag),
       .verdict_drop      (verdict_drop),
@@ -326,6 +328,7 @@ module flood_detector (
       .cfg_ttl           (cfg_ttl),
       .cfg_epoch         (cfg_epoch),
       .cfg_offsets       (cfg_offsets),
+      .detect_only       (detect_only),
       .mbist_start       (mbist_start),
       .mbist_busy        (mbist_busy),
       .mbist_done        (mbist_done),
@@ -333,7 +336,6 @@ module flood_detector (
       .lane_busy         (lane_busy),
       .verdict_valid     (verdict_valid),
       .verdict_examined  (verdict_examined),
-      .verdict_drop      (verdict_drop),
       .verdict_lane_mask (verdict_lane_mask),
       .lane_insert       (lane_insert),
       .framing_error     (framing_error)

@@ -9,6 +9,7 @@ module verdict_merge (
     input  wire [3:0]  res_hit,
     input  wire [3:0]  res_insert,
     input  wire [3:0]  lane_busy,         // registered tile busy, same edge as the results
+    input  wire        detect_only,
     output reg         verdict_valid,
     output reg  [15:0] verdict_tag,
     output reg         verdict_drop,
@@ -66,7 +67,7 @@ module verdict_merge (
       verdict_examined <= 1'b0;
     end else begin
       verdict_valid <= line_packet;
-      verdict_drop <= |lane_mask;
+      verdict_drop <= |lane_mask & ~detect_only;
       verdict_lane_mask <= lane_mask;
       verdict_examined <= line_packet & delay_examined[DEPTH-1];
     end
