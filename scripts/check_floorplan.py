@@ -209,6 +209,29 @@ def check_tile(design, settings, sizes, classes, report, stage):
     report.check(len(drop) == 4, "four drop-table macros (found %d)" % len(drop))
     report.check(len(sketch) >= 6 and len(sketch) % 2 == 0, "sketch macros in pairs (found %d)" % len(sketch))
 
+    core = core_box(design)
+    rows = int(settings.get("TILE_CORE_ROWS", "0") or 0)
+    report.check(rows > 0 and abs((core[3] - core[1]) - rows * 0.27) < 0.01,
+                 "core %.2f um tall, %d rows (TILE_CORE_ROWS = %s)" % (core[3] - core[1], round((core[3] - core[1]) / 0.27), settings.get("TILE_CORE_ROWS")))
+    die_area = (urx - llx) * (ury - lly)
+    report.check(die_area <= 9705.0, "die %.1f um2, within the tile goal of 9,705 um2" % die_area)
+
+    # Two bands of macros at the north and south edges of the core, with the logic strip between them.
+    band = {}
+    for name, (master, x0, y0, x1, y1, orient) in list(sketch.items()) + list(drop.items()):
+        if core[3] - 1.0 <= y1 <= core[3] + 0.01:
+            band[name] = "north"
+        elif core[1] - 0.01 <= y0 <= core[1] + 1.0:
+            band[name] = "south"
+    off_band = sorted((set(sketch) | set(drop)) - set(band))
+    report.check(not off_band, "every macro in the north or south band%s" % ("" if not off_band else ": " + ", ".join(off_band[:4])))
+    north_bottom = min((box[2] for name, box in list(sketch.items()) + list(drop.items()) if band.get(name) == "north"), default=core[3])
+    south_top = max((box[4] for name, box in list(sketch.items()) + list(drop.items()) if band.get(name) == "south"), default=core[1])
+    report.check(north_bottom - south_top >= 10.0, "a logic strip of %.2f um between the bands (at least 10)" % (north_bottom - south_top))
+
+    # Macros face a partner across a channel, but for one sketch macro a band that stands alone at the spine
+    # end, facing the spine edge with its own channel of rows.
+    singles = []
     for group, label in ((sketch, "sketch"), (drop, "drop-table")):
         unpaired = []
         for name, (master, x0, y0, x1, y1, orient) in group.items():
@@ -223,9 +246,18 @@ def check_tile(design, settings, sizes, classes, report, stage):
                     partner = other
                 if orient == "N" and other_orient == "FN" and 6.0 <= x0 - u1 <= 14.0:
                     partner = other
-            if partner is None:
+            if partner is not None:
+                continue
+            westward = [box for other, box in list(sketch.items()) + list(drop.items())
+                        if other != name and box[3] <= x0 and min(y1, box[4]) - max(y0, box[2]) > 0]
+            if label == "sketch" and orient == "N" and not westward and x0 - core[0] >= 4.0:
+                singles.append(name)
+            else:
                 unpaired.append(name)
         report.check(not unpaired, "%s macros face a partner across a 6 to 14 um channel%s" % (label, "" if not unpaired else ": " + ", ".join(unpaired[:4])))
+    single_bands = sorted(band.get(name, "none") for name in singles)
+    report.check(single_bands == ["north", "south"],
+                 "one single sketch macro in each band facing the spine edge with at least 4 um of rows (%s)" % (", ".join(singles) or "none"))
 
     inside = all(llx <= box[1] and box[3] <= urx and lly <= box[2] and box[4] <= ury for box in list(sketch.values()) + list(drop.values()))
     report.check(inside, "macros inside the die")
@@ -244,7 +276,6 @@ def check_tile(design, settings, sizes, classes, report, stage):
                 break
     report.check(violations == 0, "no standard cell inside a macro keep-out of %.2f um (%d inside)" % (halo, violations))
 
-    core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = std_cell_area(design, sizes, classes)
     macros = sum((b[3] - b[1]) * (b[4] - b[2]) for b in boxes)

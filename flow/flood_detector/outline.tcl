@@ -15,10 +15,11 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 # CORE
 # Two tiles side by side with the spine column between them, and two tiles stacked with a channel between them.
 # The channel holds the pass-through stations and must stay within 12 um, so it is rounded down to whole rows. The
-# spine takes what width brings the outline to 1.3 times as wide as tall, and never less than 50 um.
+# spine takes what width brings the outline to 1.3 times as wide as tall, and never less than the 40 um that its
+# stream pins need on M5 and M7 (specification, "Floorplan study of release 2.0").
 set channel_height 12.0
 set aspect 1.3
-set minimum_spine 50.0
+set minimum_spine 40.0
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set core_height [expr {floor((2 * $tile_height + $channel_height) / $row_height) * $row_height}]

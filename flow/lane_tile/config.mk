@@ -28,8 +28,10 @@ export TILE_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # FLOORPLAN
-# Cells and macros over the core at the floorplan, in percent; outline.tcl sizes the core from it.
+# Cells and macros over the core at the floorplan, in percent; outline.tcl sizes the core from it. The row
+# count is the floorplan study's (specification, "Floorplan study of release 2.0").
 export TILE_UTILIZATION     = 54
+export TILE_CORE_ROWS       = 329
 export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl

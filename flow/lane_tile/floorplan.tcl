@@ -16,8 +16,8 @@ proc snap {value step} {
 }
 
 # MACROS
-# Each sketch row, and each pair of drop-table ways, is a column slot of two macros that face each other
-# across a channel. Their pins are on the west edge, so the west macro of a pair is MY and the east one R0.
+# Each sketch row, and each pair of drop-table ways, is a pair of macros that face each other across a
+# channel. Their pins are on the west edge, so the west macro of a pair is MY and the east one R0.
 # The database keeps the backslashes of escaped names (rows\[0\].u_row...).
 set sketch {}
 set drop {}
@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[dict size $drop] != 2 || [llength $macros] != 4 + 2 * [dict size $sketch]} {
-  error "floorplan.tcl: expected four drop-table ways and two macros a sketch row"
+if {[dict size $drop] != 2 || [dict size $sketch] != 5 || [llength $macros] != 14} {
+  error "floorplan.tcl: expected four drop-table ways and five sketch rows of two macros"
 }
 
 set macro_width [[[dict get $drop 0 0] getMaster] getWidth]
@@ -44,17 +44,12 @@ set channel [snap [expr {10.0 * $dbu}] $site_width]
 set back_gap [snap [expr {1.95 * $dbu}] $site_width]
 set column_width [expr {2 * $macro_width + $channel}]
 
-# COLUMNS
-# Column 0 is flush with the east edge and column 1 lies west of it, back to back, so that only the
-# channels carry macro pins. Rows 0 and 1 run along the north edge and rows 2 and 3 along the south
-# edge; a fifth row takes a third column in the north. The drop-table pairs fill the middle band.
-set north [expr {$core_bottom + [snap [expr {$core_top - $core_bottom - $sketch_height}] $row_height]}]
-set south $core_bottom
-set middle [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $drop_height) / 2}] $row_height]}]
-
+# BANDS
+# The north band is flush with the core's top edge and the south band with its bottom edge, and the logic
+# strip lies between them. Drop-table macros are shorter and keep their band's outer edge too.
 # The router reaches a macro pin only where it lies on a track of its layer. The register-file pins are
-# M4 bars on a 48 nm pitch, so each band moves to the nearest height that puts them on the M4 tracks
-# (down in the north, up elsewhere).
+# M4 bars on a 48 nm pitch, so each macro moves to the nearest height that puts them on the M4 tracks
+# (down in the north, up in the south).
 set pin_layer [[ord::get_db_tech] findLayer M4]
 lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
 foreach mterm [[[dict get $drop 0 0] getMaster] getMTerms] {
@@ -70,38 +65,49 @@ proc on_track {y direction} {
   set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
   expr {$track_origin - $pin_offset + int($steps) * $track_step}
 }
-set north [on_track $north down]
-set south [on_track $south up]
-set middle [on_track $middle up]
+set north_sketch [on_track [expr {$core_top - $sketch_height}] down]
+set north_drop [on_track [expr {$core_top - $drop_height}] down]
+set south [on_track $core_bottom up]
 
+# COLUMNS
+# Each band holds three pair columns back to back from the east edge, so that only the channels carry macro
+# pins: sketch rows 0 and 1 in the north, rows 2 and 3 in the south, and a drop-table pair third. A fourth
+# pair column would not fit the width, so row 4 is split. Its two macros stand alone at the spine end of
+# the bands, one in each, back to back with the third column and facing the spine edge, and the rows
+# between them and the edge are their channel.
 proc column_left {column} {
   global core_right column_width back_gap
   expr {$core_right - ($column + 1) * $column_width - $column * $back_gap}
 }
 
-proc place_pair {west east x y} {
-  global macro_width channel
-  $west setOrient MY
-  $west setLocation $x $y
-  $west setPlacementStatus FIRM
-  $east setOrient R0
-  $east setLocation [expr {$x + $macro_width + $channel}] $y
-  $east setPlacementStatus FIRM
+proc place_macro_at {inst orient x y} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
 }
 
-set columns 2
-dict for {index pair} $sketch {
-  set column [expr {$index < 4 ? 1 - $index % 2 : 2}]
-  set y [expr {$index in {2 3} ? $south : $north}]
-  place_pair [dict get $pair 0] [dict get $pair 1] [column_left $column] $y
-  set columns [expr {max($columns, $column + 1)}]
+proc place_pair {west east x y} {
+  global macro_width channel
+  place_macro_at $west MY $x $y
+  place_macro_at $east R0 [expr {$x + $macro_width + $channel}] $y
 }
-dict for {index pair} $drop {
-  place_pair [dict get $pair 0] [dict get $pair 1] [column_left [expr {1 - $index}]] $middle
+
+foreach index {0 1 2 3} {
+  set pair [dict get $sketch $index]
+  set y [expr {$index < 2 ? $north_sketch : $south}]
+  place_pair [dict get $pair 0] [dict get $pair 1] [column_left [expr {1 - $index % 2}]] $y
 }
-if {[column_left [expr {$columns - 1}]] - $core_left < 4 * $dbu} {
-  error "floorplan.tcl: the macro columns leave under 4 um of core on the spine side"
+place_pair [dict get $drop 0 0] [dict get $drop 0 1] [column_left 2] $north_drop
+place_pair [dict get $drop 1 0] [dict get $drop 1 1] [column_left 2] $south
+
+set single_x [expr {[column_left 2] - $back_gap - $macro_width}]
+place_macro_at [dict get $sketch 4 0] R0 $single_x $north_sketch
+place_macro_at [dict get $sketch 4 1] R0 $single_x $south
+if {$single_x - $core_left < 4 * $dbu} {
+  error "floorplan.tcl: the macros leave under 4 um of core on the spine side"
 }
+puts [format "Macro bands: %.2f um of logic strip between them, %.2f um of channel on the spine side" \
+  [expr {double($north_sketch - $south - $sketch_height) / $dbu}] [expr {double($single_x - $core_left) / $dbu}]]
 
 # HALOS
 # Rows are cut 1 um round each macro (MACRO_ROWS_HALO_X and _Y), and the placer keeps the same halo.

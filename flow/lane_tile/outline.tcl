@@ -25,15 +25,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # CORE
-# The height holds the north sketch band, the drop-table band and the south sketch band, with a routing
-# gap of 4 um between bands. The width then gives the starting utilization of cells and macros together.
+# The row count comes from the floorplan study: the lowest tile within the area goal whose outline leaves the
+# spine its floor. The macros stand in a north and a south band with the logic strip between them, and the
+# width then gives the starting utilization of cells and macros together.
 set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set band_gap 4.0
 set sketch_height [dict get $macro_height fakeregfile_128x64]
-set drop_height [dict get $macro_height fakeregfile_64x64]
-set stack [expr {2 * $sketch_height + $drop_height + 2 * $band_gap}]
-set rows [expr {2 * int(ceil($stack / $row_height / 2.0))}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$::env(TILE_CORE_ROWS) * $row_height}]
+set strip [expr {$core_height - 2 * $sketch_height}]
+if {$strip < 10.0} {
+  error "outline.tcl: $::env(TILE_CORE_ROWS) rows leave a logic strip of [format %.2f $strip] um between the bands"
+}
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
