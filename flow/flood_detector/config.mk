@@ -60,10 +60,13 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_tree.tcl
 CLOCK_BUFFERS = $(foreach drive,4 4f 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_L)
 export CTS_ARGS               = -clk_nets {clk reg_clk} -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN      = 12
 
 # ROUTING
+# No repair at global route: hold is repaired on extracted wires after detailed routing (clock_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 # The hooks of global and detailed routing hold commands of the layout tool's own, so they are set with
 # the tool, in tools/.
 

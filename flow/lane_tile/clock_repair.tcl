@@ -1,3 +1,6 @@
+# SCAN ORDER
+source $::env(SCAN_REORDER_TCL)
+
 # PORT BUDGETS
 # The constraints count port delays from the mean clock arrival at the registers, which exists only now
 # that the tree is built, so they are read again before the timing repair.

@@ -54,6 +54,7 @@ export TNS_END_PERCENT       = 100
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_branches.tcl
 export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
 # The repair keeps 8 ps in hand, because sign-off picks its own reference register for the port budgets
 # and can read a port path up to 5 ps below the repair's figure. Flat timing reads hold inside the tile as
