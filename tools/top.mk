@@ -98,7 +98,7 @@ $(TOP_RESULTS)/3_place.odb: $(call top_digest,place) | $(TOP_RESULTS)/1_2_yosys.
 	  || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 
 $(call top_digest,cts): $(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) \
-  $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_repair.tcl)
+  $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_repair.tcl) flow/common/scan_reorder.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(call top_digest,cts)
 	$(call top_orfs,base) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
