@@ -5,92 +5,40 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 
-# SIGNED-OFF TOP
-# make signs off release 1.1, the detect-only ECO on the routed 1.0 top (SIGNED_TOP = eco). With
-# SIGNED_TOP = base the same targets build and judge release 1.0, which stays the ECO's start.
-SIGNED_TOP ?= eco
-ifeq ($(SIGNED_TOP),eco)
-SIGNED_NAME := flood_detector_eco
-else ifeq ($(SIGNED_TOP),base)
-SIGNED_NAME := flood_detector
-else
-$(error SIGNED_TOP must be eco or base)
-endif
-SIGNED_CONFIG  := signoff/$(SIGNED_NAME).toml
-SIGNED_BUILD   := $(CURDIR)/build/$(SIGNED_NAME)
-SIGNED_RESULTS := $(CURDIR)/build/flood_detector/results/asap7/flood_detector/$(SIGNED_TOP)
-SIGNED_FINAL   := $(SIGNED_BUILD)/final
-
-# RELEASE 1.1 SOURCES
-# The detect-only mode is a patch on a copy of the 1.0 RTL, bench and model, so that rtl/ and tb/ keep
-# building the 1.0 databases that the ECO starts from. The copy is made again when the content of a source
-# or a patch changes.
-ECO_PATCHES := eco/detect_only_rtl.patch eco/detect_only_tb.patch
-ECO_SRC     := build/eco/src
-ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv model/*.v))
-
-.PHONY: eco-sources eco-inputs-changed
-
-eco-sources: $(ECO_SRC)/applied
-
-build/eco/sources.sha256: eco-inputs-changed
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sources of release 1.1 changed"; fi
-
-eco-inputs-changed: ;
-
-$(ECO_SRC)/applied: build/eco/sources.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
 include tools/flow.mk
 include tools/top.mk
-include tools/eco.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/handoff.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: views-lane_tile gds-flood_detector gds-signed views-signed handoff pictures flat-timing
+all: views-lane_tile gds-flood_detector views-flood_detector handoff pictures flat-timing
 
 # SIGN-OFF
-# Every level from its committed sources to GDS, the sign-off command on the tile and then on the signed
-# top, flat timing across both levels, and the project's own checks. One whole sign-off run at a time. Each
-# run renews its row of runs/signoff.csv, which the release run then holds the figures to. A failing level
-# does not stop the rest, but fails the target. signoff-1.0 does the same for release 1.0's top.
+# Every level from its committed sources to GDS, the sign-off command on the tile and then on the top, flat
+# timing across both levels, and the project's own checks. One whole sign-off run at a time. Each run renews
+# its row of runs/signoff.csv, which the release run then holds the figures to. A failing level does not stop
+# the rest, but fails the target.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_FAILED := build/signoff/failed
 
-.PHONY: release signoff-1.0
+.PHONY: release
 
+# make -n runs every line that calls make, so the sub-make stands on a line of its own, away from the sign-off
+# runs, which would otherwise run and record their figures in a dry run.
 signoff: all
-	status=0; \
-	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run $(SIGNED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) flat-timing checks || status=1; \
-	exit $$status
-
-signoff-1.0:
-	$(MAKE) signoff SIGNED_TOP=base
-
-# The signed top's GDS, DEF and views.
-SIGNED_VIEW_FILES := $(addprefix $(SIGNED_BUILD)/flood_detector,_slow.lib _typical.lib _fast.lib _shift_slow.lib \
-  _shift_typical.lib _shift_fast.lib .lef .gds .v .spef .sdc)
-
-.PHONY: gds-signed views-signed
-
-gds-signed: $(SIGNED_FINAL)/flood_detector.gds $(SIGNED_FINAL)/flood_detector.def $(if $(filter eco,$(SIGNED_TOP)),$(ECO_NETLIST))
-
-views-signed: $(SIGNED_VIEW_FILES)
+	mkdir -p $(dir $(SIGNOFF_FAILED))
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || touch $(SIGNOFF_FAILED)
+	$(MAKE) flat-timing checks || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 # The release bars on the layouts that make signoff judged, each level in a folder of its own.
 release:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/lane_tile_release
-	$(SIGNOFF) run $(SIGNED_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(SIGNED_NAME)_release
+	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/flood_detector_release
 
 # PICTURES
 # Floorplan pictures of both levels from their GDS, for the README and the documents. The register files' GDS is
@@ -100,20 +48,13 @@ PICTURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64
 
 .PHONY: pictures
 
-pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png $(if $(filter eco,$(SIGNED_TOP)),$(PICTURES)/eco_cells.png)
+pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png
 	cp $(PICTURES)/flood_detector.png doc/flood_detector_layout.png
 	cp $(PICTURES)/lane_tile.png doc/lane_tile_layout.png
-	$(if $(filter eco,$(SIGNED_TOP)),cp $(PICTURES)/eco_cells.png doc/flood_detector_eco_cells.png)
 
-$(PICTURES)/flood_detector.png: $(SIGNED_FINAL)/flood_detector.gds scripts/layout_picture.py
+$(PICTURES)/flood_detector.png: $(TOP_FINAL)/flood_detector.gds scripts/layout_picture.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --straps --macro-lef $(PICTURE_LEFS)
-
-# The ECO's added cells in green on the ECO'd top, cut to the area that they take.
-$(PICTURES)/eco_cells.png: $(SIGNED_FINAL)/flood_detector.gds $(SIGNED_FINAL)/flood_detector.def scripts/layout_picture.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/layout_picture.py $< $@ --width 360 --highlight $(ECO_REPORTS)/added_cells.txt \
-	  --highlight-def $(SIGNED_FINAL)/flood_detector.def --margin 4
 
 $(PICTURES)/lane_tile.png: $(TILE_BUILD)/lane_tile.gds scripts/layout_picture.py
 	mkdir -p $(@D)
@@ -124,7 +65,7 @@ $(PICTURES)/lane_tile.png: $(TILE_BUILD)/lane_tile.gds scripts/layout_picture.py
 # integration notes. Both read the final DEFs, which may be given as copies; the tile's table also reads the
 # constraints of each mode as written for the hand-off.
 TILE_PORT_DEF  ?= $(TILE_FINAL)/lane_tile.def
-PIN_ORDER_DEF  ?= $(SIGNED_FINAL)/flood_detector.def
+PIN_ORDER_DEF  ?= $(TOP_FINAL)/flood_detector.def
 HANDOFF_TABLES := doc/generated
 
 .PHONY: tile-ports check-pin-orders selftest-tile-ports selftest-pin-orders
@@ -161,15 +102,12 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 	else grep FAIL $(HANDOFF_WORK)/selftest/pin_orders.log; echo "pass: the pin order check fails on two pass-through pins that trade places"; fi
 
 # LANDING CHECKS
-ci: ci-function ci-function-eco ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x check-stat-carry selftest-stat-carry selftest-ir-split check-eco-mutants selftest-eco-mutants
+ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
+  check-stat-carry selftest-stat-carry selftest-ir-split check-eco-mutants selftest-eco-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# Release 1.1's patched copy of the RTL, bench and model.
-ci-function-eco: eco-sources
-	$(SIGNOFF) run signoff/flood_detector_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco
 
 ci-function-lane_tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_lane_tile
@@ -188,20 +126,20 @@ check-selftest: $(TILE_CI_DEF)
 # simulator or the router are in tools/checks.mk. checks-selftest shows every check failing on its bad
 # input from tests/cases.
 VT_DEF_lane_tile         ?= $(TILE_FINAL)/lane_tile.def
-VT_DEF_flood_detector    ?= $(SIGNED_FINAL)/flood_detector.def
+VT_DEF_flood_detector    ?= $(TOP_FINAL)/flood_detector.def
 IR_REPORT_lane_tile      ?= build/signoff/lane_tile/report.json
-IR_REPORT_flood_detector ?= build/signoff/$(SIGNED_NAME)/report.json
+IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 .PHONY: checks checks-selftest check-vt-mix check-ir-split check-clock-lane_tile selftest-vt-mix selftest-ir-split \
   selftest-clock check-bump-sites selftest-bump-sites
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry $(if $(filter eco,$(SIGNED_TOP)),check-eco-fill check-eco-start check-eco-mutants)
+  check-stat-carry check-eco-mutants
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-eco-fill selftest-eco-start selftest-eco-mutants
+  selftest-eco-mutants
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -244,52 +182,3 @@ selftest-clock: $(CLOCK_TILE_REPORT)
 	@if $(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report tests/cases/clock_tile_late.txt; then \
 	  echo "FAIL: the clock check passed a tile clock pin 42 ps late"; exit 1; \
 	else echo "pass: the clock check fails on a tile clock pin 42 ps late"; fi
-
-# ECO FILL
-# eco/removed_fill.txt lists the fill that the ECO removed. It is generated from the ECO's report and must
-# equal it, and the check also fails on any removed cell that is not fill.
-ECO_REMOVED_FILL := build/flood_detector_eco/reports/removed_fill.txt
-
-.PHONY: check-eco-fill selftest-eco-fill
-
-check-eco-fill: $(ECO_REMOVED_FILL)
-	$(PYTHON) scripts/eco_fill.py $< --check eco/removed_fill.txt
-
-$(ECO_REMOVED_FILL): $(ECO_RESULTS)/5_route.odb ;
-
-# A logic cell joins the list of removed fill.
-selftest-eco-fill: $(ECO_REMOVED_FILL)
-	mkdir -p build/checks/selftest
-	{ cat $<; echo "_13031_"; } > build/checks/selftest/removed_logic_cell.txt
-	@if $(PYTHON) scripts/eco_fill.py build/checks/selftest/removed_logic_cell.txt --check eco/removed_fill.txt; then \
-	  echo "FAIL: the ECO fill check passed a removed logic cell"; exit 1; \
-	else echo "pass: the ECO fill check fails on a removed logic cell"; fi
-
-# ECO START
-# The ECO starts from the 1.0 top that make rebuilds, which must be the layout that release 1.0 signed off.
-# eco/start_def.sha256 holds the fingerprint of that top's final DEF, written by make eco-start-fingerprint
-# from a build of release 1.0's commit; the check holds the rebuilt start to it.
-ECO_START_DEF := build/flood_detector/final/flood_detector.def
-
-.PHONY: eco-start-fingerprint check-eco-start selftest-eco-start
-
-check_fingerprint = expected=$$(grep -v '^\#' eco/start_def.sha256); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
-  if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then echo "ECO START PASS: $(1) is release 1.0's top"; \
-  else echo "ECO START FAIL: $(1) has fingerprint $$actual, release 1.0's top has $${expected:-none}"; exit 1; fi
-
-eco-start-fingerprint: $(ECO_START_DEF)
-	{ echo "# Generated by make eco-start-fingerprint: SHA-256 of the final DEF of the 1.0 top, built from release 1.0's commit."; \
-	  sha256sum < $< | cut -d' ' -f1; } > eco/start_def.sha256
-
-check-eco-start: $(ECO_START_DEF)
-	@$(call check_fingerprint,$<)
-
-# One cell of the start moved by one site.
-selftest-eco-start: $(ECO_START_DEF)
-	mkdir -p build/checks/selftest
-	sed -f tests/cases/move_start_cell.sed $< > build/checks/selftest/moved_start_cell.def
-	@if cmp -s $< build/checks/selftest/moved_start_cell.def; then \
-	  echo "FAIL: tests/cases/move_start_cell.sed changed nothing"; exit 1; fi
-	@if ( $(call check_fingerprint,build/checks/selftest/moved_start_cell.def) ); then \
-	  echo "FAIL: the ECO start check passed a start with a moved cell"; exit 1; \
-	else echo "pass: the ECO start check fails on a start with a moved cell"; fi

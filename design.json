@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=mixed +detect_only",
       "+test=bist",
       "+test=bist_fault +mbist_fault=u_tile_sw,ways[2] +expect_fail=34",
       "+test=reset_core",
-      "+test=reset_register",
-      "+test=reset_transfer",
+      "+test=reset_register,reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
-      "+test=table",
+      "+test=table +detect_only",
       "+test=wrap",
-      "+test=bist_fault +mbist_fault=rows[4],macros[1] +expect_fail=13,29,45,61"
+      "+test=bist_fault +mbist_fault=rows[4],macros[1] +expect_fail=13,29,45,61",
+      "+test=detect_only"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,1 +1,12 @@
-/ eco_mode_next (/,/;/s/\.A([^)]*)/.A(1'b0)/
+# The MODE flop takes its own output as its next state, so no reset reaches it.
+/ \\u_csr_block\.detect_only\$/,/;/{
+  /\.QN(/{
+    h
+    s/.*\.QN(\([^)]*\)).*/\1/
+    x
+  }
+  /\.D(/{
+    G
+    s/\.D([^)]*)\(.*\)\n\(.*\)/.D(\2)\1/
+  }
+}
