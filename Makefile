@@ -153,11 +153,11 @@ check-clock-lane_tile: $(CLOCK_TILE_REPORT)
 
 # The IR sources of the top must stand on the M9 straps of the layout that is signed off.
 check-bump-sites: $(VT_DEF_flood_detector)
-	$(PYTHON) scripts/bump_sites.py $< --check signoff/flood_detector.common.toml
+	$(PYTHON) scripts/bump_sites.py $< --check signoff/flood_detector.toml
 
 selftest-bump-sites: $(VT_DEF_flood_detector)
 	mkdir -p $(CHECKS)/selftest
-	sed -f tests/cases/bump_site_off_strap.sed signoff/flood_detector.common.toml > $(CHECKS)/selftest/bump_site_off_strap.toml
+	sed -f tests/cases/bump_site_off_strap.sed signoff/flood_detector.toml > $(CHECKS)/selftest/bump_site_off_strap.toml
 	@if $(PYTHON) scripts/bump_sites.py $< --check $(CHECKS)/selftest/bump_site_off_strap.toml; then \
 	  echo "FAIL: the bump site check passed a source point off its strap"; exit 1; \
 	else echo "pass: the bump site check fails on a source point off its strap"; fi
