@@ -103,7 +103,7 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 
 # LANDING CHECKS
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
-  check-stat-carry selftest-stat-carry selftest-ir-split check-eco-mutants selftest-eco-mutants
+  check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -135,11 +135,11 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry check-eco-mutants
+  check-stat-carry check-detect-only-mutants
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-eco-mutants
+  selftest-detect-only-mutants
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of the logic that release 1.1 changed, each run against the patched bench.
-
-Each mutant is a sed script in a folder (tests/eco_mutants); its first line names the RTL file that it
-changes and says what it does: '# rtl/csr_block.v: MODE loses its reset'. The script copies the patched
-sources, applies one mutant, checks that the file changed, and runs the bench's runs in turn until one
-fails. A mutant is caught when a run fails; it survives when every run ends in BENCH PASS. The sources
-without a mutant must pass every run first. A run that cannot be built (a compile error) fails the check
-rather than counting as a catch. The simulator's command line comes from the caller, which appends the
-source files and the run's plusargs.
-"""
+"""Mutants of the detect-only logic, each run against the top's bench until one of its runs fails."""
 
 import argparse
 import json
@@ -54,7 +45,7 @@ def run_bench(sim, files, plusargs, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design description whose files and bench are run")
-    parser.add_argument("--mutants", required=True, help="folder of sed scripts")
+    parser.add_argument("--mutants", required=True, help="folder of sed scripts, each starting '# FILE: what the mutant does'")
     parser.add_argument("--work", required=True, help="work folder, emptied first")
     parser.add_argument("--sim", required=True, help="simulator command line before the files")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models put before the sources")
@@ -65,9 +56,7 @@ def main():
     with open(arguments.design) as handle:
         design = json.load(handle)
     rtl = design["files"]
-    bench = design["bench"]["files"]
-    source_root = os.path.commonpath([os.path.dirname(path) for path in rtl])
-    source_root = os.path.dirname(source_root)
+    sources = rtl + design["bench"]["files"]
     runs = [f"{run.strip()} +period_ns={arguments.period_ns}" for run in arguments.runs.split("|") if run.strip()]
     mutants = read_mutants(arguments.mutants)
 
@@ -75,26 +64,30 @@ def main():
     os.makedirs(arguments.work)
 
     def files_in(root):
-        return arguments.models + [os.path.join(root, os.path.relpath(path, source_root)) for path in rtl + bench]
+        return arguments.models + [os.path.join(root, path) for path in sources]
 
-    # No mutant: every run passes.
+    # SOURCES WITHOUT A MUTANT
     for index, run in enumerate(runs):
-        result = run_bench(arguments.sim, files_in(source_root), run,
-                           os.path.join(arguments.work, f"original_{index}.log"))
+        result = run_bench(arguments.sim, files_in("."), run, os.path.join(arguments.work, f"original_{index}.log"))
         if result != "pass":
             print(f"FAIL: the sources without a mutant give '{result}' in the run {run}")
             return 1
     print(f"the sources without a mutant pass {len(runs)} runs")
 
+    # MUTANTS
+    # Each mutant runs on a copy of the design's files. A run that does not build fails the check rather than
+    # counting as a catch.
     survivors = []
     errors = []
     for name, script, target, what in mutants:
-        root = os.path.join(arguments.work, name)
-        shutil.copytree(source_root, root)
-        path = os.path.join(root, target)
-        if not os.path.isfile(path):
-            errors.append(f"{name}: no file {target}")
+        if target not in rtl:
+            errors.append(f"{name}: {target} is not a source of {arguments.design}")
             continue
+        root = os.path.join(arguments.work, name)
+        for path in sources:
+            os.makedirs(os.path.join(root, os.path.dirname(path)), exist_ok=True)
+            shutil.copyfile(path, os.path.join(root, path))
+        path = os.path.join(root, target)
         with open(path) as handle:
             before = handle.read()
         after = subprocess.run(["sed", "-f", script, path], capture_output=True, text=True, check=True).stdout
@@ -121,9 +114,9 @@ def main():
     for error in errors:
         print(f"FAIL: {error}")
     if survivors or errors:
-        print(f"ECO MUTANTS FAIL: {caught} of {len(mutants)} caught, survivors: {', '.join(survivors) or 'none'}")
+        print(f"DETECT-ONLY MUTANTS FAIL: {caught} of {len(mutants)} caught, survivors: {', '.join(survivors) or 'none'}")
         return 1
-    print(f"ECO MUTANTS PASS: {caught} of {len(mutants)} mutants of the changed logic caught")
+    print(f"DETECT-ONLY MUTANTS PASS: {caught} of {len(mutants)} mutants of the detect-only logic caught")
     return 0
 
 
