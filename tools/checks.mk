@@ -14,7 +14,7 @@ POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
 # ones; a placed netlist can be given instead.
 SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
-SCAN_NETLIST_flood_detector ?= $(SIGNED_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
 SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
 SCAN_CHAINS_lane_tile       := 4
 SCAN_CHAINS_flood_detector  := 24
@@ -64,9 +64,9 @@ reset_x = rm -rf $(2) && mkdir -p $(2) \
 check-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	@$(call reset_x,$(RESET_X_RTL),$(CHECKS)/reset_x)
 
-# The same on the signed top's routed netlist, its tiles on the tile's netlist. As in the scan check, every flop
-# gets 10 ps of clock-to-output, so that the clock tree's buffers race nothing.
-RESET_X_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
+# The same on the top's routed netlist, its tiles on the tile's netlist. As in the scan check, every flop gets
+# 10 ps of clock-to-output, so that the clock tree's buffers race nothing.
+RESET_X_NETLIST ?= $(TOP_RESULTS)/6_final.v
 RESET_X_GATES    = $(RESET_X_NETLIST) $(TILE_VIEWS)/lane_tile.v
 
 .PHONY: check-reset-x-netlist selftest-reset-x-netlist
@@ -74,7 +74,8 @@ RESET_X_GATES    = $(RESET_X_NETLIST) $(TILE_VIEWS)/lane_tile.v
 check-reset-x-netlist: $(RESET_X_GATES) tests/reset_x_tb.sv
 	@$(call reset_x,$(RESET_X_GATES),$(CHECKS)/reset_x_netlist,--clock-to-q 0.01)
 
-# The MODE register of release 1.1 loses its reset, so verdict_drop is unknown after reset.
+# The MODE flop takes its own output as its next state, so it stays unknown after reset, and with it the read
+# data of MODE and verdict_drop.
 selftest-reset-x-netlist: $(RESET_X_GATES) tests/reset_x_tb.sv tests/cases/mode_without_reset.sed
 	mkdir -p $(CHECKS)/selftest
 	sed -f tests/cases/mode_without_reset.sed $(RESET_X_NETLIST) > $(CHECKS)/selftest/mode_without_reset.v
@@ -150,8 +151,8 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 # The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
 # The tile's insertion delay comes from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
-CLOCK_TOP_DB      ?= $(SIGNED_RESULTS)/6_final.odb
-CLOCK_TOP_SPEF    ?= $(SIGNED_RESULTS)/6_final.spef
+CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
 CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
 
 check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \
@@ -165,27 +166,27 @@ check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK
 	grep -h '^\(slow\|fast\):' $(TOP_CLOCK)/slow.log $(TOP_CLOCK)/fast.log > $(TOP_CLOCK)/arrivals.txt
 	$(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report $(TOP_CLOCK)/arrivals.txt
 
-# MUTANTS OF THE RELEASE 1.1 CHANGE
-# The sign-off command draws its mutants over the whole design. These are the changed logic's own: each sed
-# script in tests/eco_mutants changes one thing in the patched copy, and the patched bench's runs that touch
-# MODE, VERSION and DROPPED must catch it. The simulator runs the RTL with the clock gate's cell model and
-# the register-file models.
-ECO_MUTANT_RUNS := +test=detect_only|+test=registers|+test=reset_register,reset_transfer|+test=workload|+test=mixed +detect_only
+# DETECT-ONLY MUTANTS
+# The sign-off command draws its mutants over the whole design. These are the detect-only logic's own: each
+# sed script in tests/detect_only_mutants changes one thing in a copy of the RTL, and the bench's runs that
+# touch MODE, VERSION and DROPPED must catch it. The simulator runs the RTL with the clock gate's cell model
+# and the register-file models.
+DETECT_ONLY_RUNS := +test=detect_only|+test=registers|+test=reset_register,reset_transfer|+test=workload|+test=mixed +detect_only
 
-.PHONY: check-eco-mutants selftest-eco-mutants
+.PHONY: check-detect-only-mutants selftest-detect-only-mutants
 
 # $(1) folder of mutants, $(2) work folder
-eco_mutants = rm -rf $(2) && mkdir -p $(2) \
-  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(ECO_RTL) > $(2)/cells.log \
-  && $(PYTHON) scripts/eco_mutants.py --design designs/flood_detector_eco.json --mutants $(1) --work $(2)/runs \
+detect_only_mutants = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(TOP_RTL) > $(2)/cells.log \
+  && $(PYTHON) scripts/detect_only_mutants.py --design design.json --mutants $(1) --work $(2)/runs \
        --sim "$(POPPY) sim $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb" \
-       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(ECO_MUTANT_RUNS)" --period-ns 0.889
+       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(DETECT_ONLY_RUNS)" --period-ns 0.889
 
-check-eco-mutants: eco-sources
-	@$(call eco_mutants,tests/eco_mutants,$(CHECKS)/eco_mutants)
+check-detect-only-mutants: $(TOP_RTL) design.json
+	@$(call detect_only_mutants,tests/detect_only_mutants,$(CHECKS)/detect_only_mutants)
 
 # A mutant that changes no function survives every run, so the check fails.
-selftest-eco-mutants: eco-sources
-	@if $(call eco_mutants,tests/cases/eco_mutant_equivalent,$(CHECKS)/selftest/eco_mutants); then \
-	  echo "FAIL: the ECO mutant check passed a mutant that no run catches"; exit 1; \
-	else echo "pass: the ECO mutant check fails on a mutant that no run catches"; fi
+selftest-detect-only-mutants: $(TOP_RTL) design.json
+	@if $(call detect_only_mutants,tests/cases/detect_only_mutant_equivalent,$(CHECKS)/selftest/detect_only_mutants); then \
+	  echo "FAIL: the detect-only mutant check passed a mutant that no run catches"; exit 1; \
+	else echo "pass: the detect-only mutant check fails on a mutant that no run catches"; fi

@@ -32,8 +32,7 @@ $(TILE_HANDOFF_SHIFT): $(HANDOFF)/%: $(TILE_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The top's views are the signed top's (SIGNED_TOP).
-$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(SIGNED_BUILD)/%
+$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -65,9 +64,9 @@ write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs $(dir $(7)) \
 $(TILE_HANDOFF_SDC): $(HANDOFF)/lane_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
 	@$(call write_mode_sdc,lane_tile,$*,$<,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(TILE_LIBS_slow),$@)
 
-$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final.spef $(TOP_SDC) \
+$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
   $(TILE_VIEWS)/lane_tile_slow.lib
-	@$(call write_mode_sdc,flood_detector,$*,$<,$(SIGNED_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
+	@$(call write_mode_sdc,flood_detector,$*,$<,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
 
 # MANIFEST
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
