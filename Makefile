@@ -13,7 +13,7 @@ include tools/handoff.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: views-lane_tile gds-flood_detector views-flood_detector handoff pictures flat-timing
+all: views-lane_tile gds-flood_detector views-flood_detector handoff pictures floorplan-study hold-cells flat-timing
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top, flat
@@ -41,24 +41,40 @@ release:
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/flood_detector_release
 
 # PICTURES
-# Floorplan pictures of both levels from their GDS, for the README and the documents. The register files' GDS is
-# empty, so their LEF sizes give the outlines.
+# Placement pictures of both levels from their final DEFs, the tiles drawn into the top from the tile's own,
+# for the README and the documents. The floorplan study's picture and table follow from the kit and the
+# flow's scripts alone.
 PICTURES      := build/pictures
 PICTURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64.lef fakeregfile_128x64.lef)
 
-.PHONY: pictures
+.PHONY: pictures floorplan-study
 
 pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png
 	cp $(PICTURES)/flood_detector.png doc/flood_detector_layout.png
 	cp $(PICTURES)/lane_tile.png doc/lane_tile_layout.png
 
-$(PICTURES)/flood_detector.png: $(TOP_FINAL)/flood_detector.gds scripts/layout_picture.py
+$(PICTURES)/flood_detector.png: $(TOP_FINAL)/flood_detector.def $(TILE_FINAL)/lane_tile.def $(TILE_BUILD)/lane_tile.lef \
+  scripts/layout_picture.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --straps --macro-lef $(PICTURE_LEFS)
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --tile-def $(TILE_FINAL)/lane_tile.def \
+	  --macro-lef $(PICTURE_LEFS) $(TILE_BUILD)/lane_tile.lef
 
-$(PICTURES)/lane_tile.png: $(TILE_BUILD)/lane_tile.gds scripts/layout_picture.py
+$(PICTURES)/lane_tile.png: $(TILE_FINAL)/lane_tile.def scripts/layout_picture.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $< $@ --width 500 --macro-lef $(PICTURE_LEFS)
+
+floorplan-study:
+	$(PYTHON) scripts/floorplan_study.py --png doc/floorplan_study.png --table doc/generated/floorplan_study.rst
+
+# HOLD CELLS
+# The hold-repair cells of both routed levels, counted by the path that each one pads.
+.PHONY: hold-cells
+
+hold-cells: $(TILE_FINAL)/lane_tile.def $(TOP_FINAL)/flood_detector.def scripts/hold_causes.py
+	mkdir -p build/reports
+	{ $(PYTHON) scripts/hold_causes.py $(TILE_FINAL)/lane_tile.def --label lane_tile && \
+	  $(PYTHON) scripts/hold_causes.py $(TOP_FINAL)/flood_detector.def --label flood_detector; } > build/reports/hold_cells.txt
+	cat build/reports/hold_cells.txt
 
 # HAND-OFF TABLES
 # The tile's abstract and port budgets, and the pin orders of the three neighbours, as tables for the
