@@ -62,10 +62,12 @@ export CTS_ARGS               = -clk_nets {clk reg_clk} -max_skew 20 -buf_list {
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
-export HOLD_SLACK_MARGIN      = 12
 
 # ROUTING
-# No repair at global route: hold is repaired on extracted wires after detailed routing (clock_repair.tcl).
+# No repair at global route: hold is repaired on extracted wires after detailed routing (clock_repair.tcl). Its
+# margin is set against the worst flat hold, which read 2 ps under the repair's own figure (+8.0 ps flat at a
+# margin of 10 ps), and each picosecond of margin costs hold cells on some 1,100 input port paths.
+export ROUTED_HOLD_MARGIN     = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 # The hooks of global and detailed routing hold commands of the layout tool's own, so they are set with
 # the tool, in tools/.

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# Setup only: hold is repaired after detailed routing.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -56,10 +56,12 @@ export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
-# The repair keeps 8 ps in hand, because sign-off picks its own reference register for the port budgets
-# and can read a port path up to 5 ps below the repair's figure. Flat timing reads hold inside the tile as
-# the tile alone does, so no more is kept for it.
-export HOLD_SLACK_MARGIN      = 8
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/macro_access.tcl
+# No repair at global route: hold is repaired once, on extracted wires after detailed routing, by a hook set
+# with the tool in tools/. On estimated wires, after the tree and again at global route, it left the input
+# port paths about 9 ps over its margin at the fast corner. Sign-off picks its own reference register for the
+# port budgets and has read a port path up to 5 ps below the repair's figure, so the margin is 5 ps.
+export PRE_GLOBAL_ROUTE_TCL    = $(DESIGN_DIR)/macro_access.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTED_HOLD_MARGIN      = 5
