@@ -33,9 +33,11 @@ TILE_FINAL   := $(TILE_BUILD)/final
 # The layout flow keeps one set of results a variant: base for the full run, ci for the landing check.
 tile_results = $(TILE_BUILD)/results/asap7/lane_tile/$(1)
 tile_logs = $(TILE_BUILD)/logs/asap7/lane_tile/$(1)
+TILE_HOOKS := $(CURDIR)/tools/hooks
 tile_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=$(1) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TILE_NETLIST) NUM_CORES=$(THREADS) \
+  POST_DETAIL_ROUTE_TCL=$(TILE_HOOKS)/lane_tile_route_repair.tcl \
   -o $(call tile_results,$(1))/1_2_yosys.v -o $(call tile_results,$(1))/1_2_yosys.sdc
 TILE_RESULTS := $(call tile_results,base)
 TILE_LOGS    := $(call tile_logs,base)
@@ -108,7 +110,8 @@ $(TILE_RESULTS)/4_cts.odb: $(call tile_digest,cts)
 	grep -h 'Clock branches\|CTS-0901\|RSZ-0032' $(TILE_LOGS)/4_1_cts.log
 
 # Global and detailed routing, then filler cells. The detailed route must end clean.
-$(call tile_digest,route): $(TILE_RESULTS)/4_cts.odb $(TILE_SETTINGS) $(TILE_FLOW)/macro_access.tcl
+$(call tile_digest,route): $(TILE_RESULTS)/4_cts.odb $(TILE_SETTINGS) $(TILE_FLOW)/macro_access.tcl \
+  $(TILE_HOOKS)/lane_tile_route_repair.tcl
 
 $(TILE_RESULTS)/5_route.odb: $(call tile_digest,route)
 	$(call tile_orfs,base) do-route > $(TILE_BUILD)/route.log 2>&1 || (tail -30 $(TILE_BUILD)/route.log; exit 1)
