@@ -6,12 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 under every row, M5 straps down to them, and M6 straps across that are also the
-# supply pins, which the parent's M7 straps land on.
+# supply pins, which the parent's M7 straps land on. The parent's drop analysis takes the tile's current
+# into each M6 pin at one point, under the tile's centre, and leads it along the pin to the nearest M7
+# straps, so the pins' resistance sets most of what the top reads at the tiles: at 0.288 um wide that was
+# 3.14% of VDD, over the top's 2%. The M6 straps are therefore twice as wide.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
