@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Mutants of the detect-only logic, each run against the top's bench until one of its runs fails."""
-
 import argparse
 import json
 import os
@@ -43,7 +41,7 @@ def run_bench(sim, files, plusargs, log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design description whose files and bench are run")
     parser.add_argument("--mutants", required=True, help="folder of sed scripts, each starting '# FILE: what the mutant does'")
     parser.add_argument("--work", required=True, help="work folder, emptied first")

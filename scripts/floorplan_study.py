@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan study of release 2.0: the outline of the tile and the top, derived from the kit, the grid and the RTL."""
-
 import argparse
 import glob
 import math
@@ -372,7 +370,7 @@ def draw(path, width, study):
 
 # STUDY
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--png", required=True, help="picture of the planned floorplans")
     parser.add_argument("--table", required=True, help="reStructuredText fragment of the study's figures")
     parser.add_argument("--width", type=int, default=900, help="picture width in px")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the hold-repair cells of a routed DEF by the path that each one pads."""
-
 import argparse
 import collections
 import re
@@ -105,7 +103,7 @@ def classify(masters, driver, sinks, pin_net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--label", default="")
     arguments = parser.parse_args()

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Placement picture of a level from its final DEF: standard cells coloured by unit, register files, tiles."""
-
 import argparse
 import glob
 import os
@@ -385,7 +383,7 @@ class Picture:
 
 def main():
     started = time.time()
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="def", help="final DEF of the level")
     parser.add_argument("png")
     parser.add_argument("--cell-lef", nargs="*", help="standard-cell LEFs "
