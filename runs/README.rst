@@ -13,6 +13,9 @@ It also leaves out tap and fill cells.
 For a synthesis run it is the synthesized cell area, before any taps are placed.
 An empty cell means that the run gave no such figure.
 
+The column keeps this meaning for release 2.0, whose tile has the same 14 register files.
+Its tiles are 106.650 x 90.990 um, so the four that the top's rows leave out come to 38,816.3 um2 from release 2.0 on.
+
 The tile's rows from lane_tile_synth_1 to lane_tile_signoff_3 first held the area of cells and macros as the flow reports it, with the taps once they are placed.
 We replaced every figure that a record or a sign-off report of the same database gives:
 
