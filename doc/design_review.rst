@@ -107,7 +107,8 @@ Its findings are E6 to E17.
 
 Bench runs are those of release 1.1's patched bench (``+test=detect_only``, and ``+detect_only`` added to the ``mixed`` and ``table`` runs, in which every configuration also sets ``MODE``), and the case that covers a finding is the one that the run prints with the finding's id.
 Layout runs are named by their run records in runs/.
-Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, write, data and read-back, ``VERSION``, the ``DROPPED`` event, the drop gate and a gate one cycle late) are each caught by ``detect_only`` (``make check-eco-mutants``).
+Fourteen mutants of the changed logic (``MODE``'s reset, write, data and read-back, ``VERSION``, the ``DROPPED`` event, the drop gate and a gate one cycle late) are each caught by ``detect_only``.
+In release 1.1 (commit ``6f1875f``) they were ``tests/eco_mutants``, run on the patched copy by ``make check-eco-mutants``, and from release 2.0 on they are ``tests/detect_only_mutants``, run on rtl/ by ``make check-detect-only-mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - The routed 1.0 top is filled, so placing the ECO's cells needs fill removed, which a freeze of every placed cell fails, and a general legalization after hold repair can move cells of 1.0.
      - low
      - Fill is removed only where new cells go and refilled after; new cells are placed without a legalization pass; the targets are no cell of 1.0 moved, removed or resized.
-     - Run flood_detector_eco_signoff_1: the ``frozen`` check and its figures, and the goals on them. ``make check-eco-fill``: the removed cells are fill only.
+     - Run flood_detector_eco_signoff_1: the ``frozen`` check and its figures, and the goals on them. ``make check-eco-fill`` of release 1.1 (commit ``6f1875f``): the removed cells are fill only.
    * - E6
      - 0x0018 and 0x001C had to be shown free in 1.0, or software for 1.0 could see a change there.
      - medium
@@ -192,7 +193,7 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - The ECO's start is the 1.0 top rebuilt by make, which must be the layout that release 1.0 signed off.
      - medium
      - The rebuilt start's DEF is held to the fingerprint of the DEF built from release 1.0's commit.
-     - Run own_checks_3: ``make check-eco-start``; the fingerprint equals that of the DEF built from release 1.0's commit.
+     - Run own_checks_3: ``make check-eco-start`` of release 1.1 (commit ``6f1875f``) found the fingerprint equal to that of the DEF built from release 1.0's commit.
    * - E16
      - The hand-off, the levels check and the flat timing must read the ECO'd top, not the 1.0 one.
      - low
@@ -203,3 +204,49 @@ Fourteen mutants of the changed logic (``tests/eco_mutants``: ``MODE``'s reset, 
      - low
      - Equivalence holds scan enable and test mode at 0; the scan hop is covered by the shift simulation.
      - Run flood_detector_eco_signoff_1: ``equiv`` and ``rtl``. Run own_checks_3: ``make check-scan-flood_detector``.
+
+Release 2.0
+===========
+
+Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline (*Flood detector specification*, section Floorplan study of release 2.0).
+The change was reviewed against the requirements and the whole plan by one reviewer who had no part in it, by reading only, for faults in ordinary operation, at limits and mode changes, and against the budgets.
+Nothing was simulated or laid out for the review, and the plan carries each fix.
+Its findings are A1 to A5.
+
+The runs that cover them are those of ``make signoff`` on commit ``002b117``: the sign-off runs of the tile and of the top, flat timing, the own checks and the flow's own logs of the same build.
+A testbench run is named by its ``+test`` argument, and the sign-off command ran each one on the RTL (``bench``) and on the synthesized and the routed netlist (``gatesim``) of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The early sections of the plan sized the BIST for 12 macros a tile (12 fail bits a tile, 48 in all, and a clear of 12 macros), while the study of release 2.0 counts 14. With five sketch rows, the two macros of row 4 in each tile would have had no fail bit and no clear.
+     - high
+     - The plan states the build as it stands since release 1.0: ``SKETCH_ROWS`` is 5, with 14 macros a tile and 56 in all, and the fail map, both status registers and the clear are sized from 4 + 2 x ``SKETCH_ROWS``. Fail bit 16 x lane + macro belongs to each macro (*BIST and scan access*, section Fail bits).
+     - ``bist``: a run over all 56 macros with every fail bit read 0 at the register port. ``bist_fault``: a stuck bit in sketch row 4, macro 1 of every tile gives exactly bits 13, 29, 45 and 61, and one in way 2 of ``u_tile_sw`` gives bit 34 alone, read per macro in ``BIST_FAIL0`` and ``BIST_FAIL1``. The tile's own bench adds stuck, coupling and neighbour faults in ways 1 to 3 and in macros of rows 1, 2 and 4 (bits 1, 2, 6 and 3, 9, 13 at the tile's ports). All pass on the RTL and on both netlists of each level. Not run: a fault in every macro of every tile, and no run faults macro 0 of row 4 (bit 12).
+   * - A2
+     - The rule that the tile is the lowest whose channels hold their logic never binds, because a lower tile is wider and has more room. A tile of 114.2 x 85 um meets it and leaves a spine of 9.5 um (a die of 45,100 um2), which holds neither the 159 south pins (15.3 um at every other M5 track) nor the spine's 2,170 um2 of cells.
+     - medium
+     - The study first derives the narrowest spine from its pins and from its cells at a stated utilization, and then takes the lowest tile that leaves at least that spine.
+     - *Flood detector specification*, section Floorplan study of release 2.0: a spine floor of 38.68 um and the tile of 329 rows. The top's floorplan: a spine column of 40.01 um and channels of 11.92 um, with the spine's cells at 28.0% of the column (*Flood detector specification*, section Die outline and channels). The top's pin step places the 594 stream pins on 367 M5 and 259 M7 tracks over the spine, and the 159 south pins lie under it on M5. The pin order check did not run (``make checks`` stopped at the IR split).
+   * - A3
+     - A stream pin over the NE tile can reach the spine only on M7, which runs north to south over the tile, and the 2.16 um die margin holds about 78 east-west tracks. About 200 stream bits would then run some 89 um south and back, about 215 um of extra wire on a port with a 400 ps budget.
+     - medium
+     - Every stream pin stands over the spine, on every other free track of M5 and M7, which takes about 33 um for the 594 pins before the straps' share. That sets a spine floor near 40 um, a tile near 107 x 91 um and a die near 51,000 um2.
+     - The top's pin step reports "Stream pins: 594 on 367 M5 and 259 M7 tracks over the spine", and in the top's final DEF every ``s_axis_*`` pin lies between x 109.84 and 147.80 um, within the spine's 108.81 to 148.82 um. In the top's sign-off timing the worst setup slack from an ``s_axis_*`` port at SS in ``func`` is +216.3 ps (``s_axis_tdata[301]``), against +57.7 ps for the whole top.
+   * - A4
+     - The locked tb/pending holds the single row ``*``, which would let any failing check stand as pending.
+     - medium
+     - No change. The lock holds the locked testbench's files equal to their copies whatever the pending list holds, and a failing test stays in as a listed miss with its figure, as every open item must. The row lets the project keep its one open list in tb/pending.
+     - The lock check in ``make ci`` (``signoff run --only lock,design,bench,coverage,mutants``) on every landing. In ``make signoff`` both levels' lock checks found 0 of 9 locked files changed and 0 pending rows off the locked list, with tb/pending empty.
+   * - A5
+     - The plan's four pair columns taking 112.6 um did not follow from its own figures, since 4 x 26.7 um is 106.9 um.
+     - low
+     - The plan states the 1.94 um between back-to-back columns that the built figure includes: 4 x 26.7 + 3 x 1.94 = 112.6 um.
+     - *Flood detector specification*, section Floorplan study of release 2.0, Tile floorplan: four pair columns take 112.67 um, over the core's 104.49 um, so each band holds three pair columns and one single macro (94.32 um). The tile's floorplan in ``make signoff`` leaves the 10.17 um strip on the spine edge that the study gives.

@@ -9,8 +9,9 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 1.1: the top is the detect-only ECO on the routed top of release 1.0, and the tile is release 1.0's, unchanged.
-The ECO keeps the top's outline, pins, pin order and every placed cell of release 1.0, so the chip's floorplan and the top's abstract are unchanged; the netlist, parasitics, GDS and timing views of the top are new (section Release 1.1).
+The hand-off is that of release 2.0, which has the function, ports, budgets and registers of release 1.1 on a smaller outline.
+Both levels are new layouts, so every view of both levels changes, and with the outline the chip's floorplan around the block (section Release 2.0).
+The figures of release 2.0 in these notes come from ``make signoff`` on commit ``002b117``.
 
 Hand-off views
 ==============
@@ -77,7 +78,7 @@ The chip never places the tile itself, but the spine's side of every tile link i
 
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
 The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist``, and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
-The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF (run lane_tile_signoff_5), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (the tile's sign-off in release 2.0), and the top feeds each tile's clock pin that much earlier than the spine's registers.
 
 .. include:: generated/tile_ports.rst
 
@@ -85,8 +86,8 @@ Pin orders
 ==========
 
 Pins are listed from west to east.
-The stream and the south pins under the spine lie on M5, and the pass-through bus on M7.
-Each group is spread evenly over the free tracks of its layer, one pitch clear of the supply straps.
+The stream pins lie over the spine on M5 and M7, the south pins under the spine on M5, and the pass-through bus on M7.
+Each group is spread evenly over the free tracks of its layers, one pitch clear of the supply straps.
 
 The tables of the three neighbours' pins, with their layer and the x and y of each pin shape's centre, are generated from the routed top DEF by ``make check-pin-orders`` into doc/generated/.
 They are *Parser pins*, *Traffic manager pins* and *Verdict, register and test pins*.
@@ -101,7 +102,7 @@ The same script checks every pin against the order below, its edge, its layer an
      - edge and layer
      - order, west to east
    * - parser
-     - north over the spine, M5
+     - north over the spine, M5 and M7
      - ``s_axis_tdata[0]`` to ``[511]``, ``s_axis_tkeep[0]`` to ``[63]``, ``s_axis_tuser[0]`` to ``[15]``, ``s_axis_tlast``, ``s_axis_tvalid``
    * - traffic manager
      - north over the NW tile in, south over the SW tile out, M7
@@ -115,6 +116,8 @@ The clocks and resets stand in the middle of the south edge, where the clock tru
 The pass-through order and x positions belong to the traffic manager.
 Neither the specification nor the interface fixes them bit by bit, since that neighbour's pin file is not yet available.
 Until it is, we place ``ptb_in_data`` and then ``ptb_in_side`` on every other free M7 track over the NW tile, and the check holds the layout to that order.
+These x positions move with the outline.
+Over the wider NW tile of release 2.0 the bus spans x 2.19 to 108.75 um, where it spanned x 2.19 to 93.84 um in releases 1.0 and 1.1, so the traffic manager's pins must follow the layout of release 2.0.
 
 Clocks
 ======
@@ -129,19 +132,19 @@ Clocks
      - notes
    * - ``clk``
      - 889 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - 341 / 257 / 209 ps
+     - 331 / 246 / 198 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
      - 4 ns, 10 ns in ``shift``
-     - 73 / 54 / 43 ps
+     - 57 / 42 / 34 ps
      - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The arrivals are from the top's sign-off run flood_detector_signoff_6.
+The arrivals are from the top's sign-off in release 2.0 (341 / 257 / 209 ps and 73 / 54 / 43 ps in release 1.0, run flood_detector_signoff_6).
 The timing views carry this insertion delay from the clock pin, with no source latency of their own.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
-Sign-off holds the registers on port paths within 30 ps of that mean, and they lie within 10.3 ps of it at SS (run flood_detector_signoff_6).
+Sign-off holds the registers on port paths within 30 ps of that mean, and in release 2.0 they lie within 7.6 ps of it at SS.
 
 Resets
 ======
@@ -181,11 +184,12 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-The tile's drop is 0.53% on ``VDD`` and 0.77% on ``VSS`` (run lane_tile_signoff_5).
-The top's drop is 1.68% on ``VDD`` and 1.70% on ``VSS`` (run flood_detector_signoff_6), so the two levels
-together reach 2.20% and 2.47% of the 3% (run own_checks_2).
+In release 2.0 the tile's drop is 0.64% on ``VDD`` and 0.67% on ``VSS``.
+The top's drop is 3.14% on ``VDD`` and 2.87% on ``VSS``, over its 2%, so the two levels together reach 3.78% and 3.54%, over the 3%.
+The smaller die holds 30 bump pads a rail against 39.
+In release 1.0 the drops were 0.53% and 0.77% in the tile and 1.68% and 1.70% at the top (runs lane_tile_signoff_5 and flood_detector_signoff_6).
 
-The block draws 225.5 mW at TT under the testbench's workload, with each tile counted at the 52.4 mW of its own bench's workload (runs flood_detector_signoff_6 and lane_tile_signoff_5).
+The block draws 224.3 mW at TT under the testbench's workload, with each tile counted at the 52.3 mW of its own bench's workload (225.5 mW and 52.4 mW in release 1.0).
 The register files take 44.1 mW of each tile's power.
 Their power is the Liberty figure, about 3 mW a macro at full rate, which exceeds the 2.5 mW and 1.2 mW of the requirements' estimates.
 
@@ -213,6 +217,8 @@ Open
 
 These items are not done and must not be read as results:
 
+- the top's static IR drop of release 2.0, 3.14% and 2.87% against its 2%, which fails its sign-off;
+- the tables of doc/generated for the tile's abstract and the neighbours' pins, which are still those of the release 1.1 layout: ``make signoff`` does not run ``make tile-ports``, and on commit ``002b117`` its checks stopped at the IR split before ``make check-pin-orders``;
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
 - the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF.
 
@@ -229,3 +235,18 @@ For the chip, release 1.1 differs from release 1.0 only in the top's netlist, pa
 - scan chain 16 is one flop longer (581), and still does not invert (*BIST and scan access*, section Chains);
 - port budgets and constraints are those of release 1.0.
 
+Release 2.0
+===========
+
+Release 2.0 has the function, ports, budgets and registers of release 1.1, and ``VERSION`` still reads 0x0000_0101.
+Every view of both levels is new, and these are the changes that the chip sees:
+
+- the block's outline is 257.634 x 198.180 um (51,058 um2), against 296.298 x 227.880 um, with the same pin sides and the west tiles mirrored;
+- the tile's abstract is 106.650 x 90.990 um, with its 190 signal pins on M4 on the spine edge, its west edge in R0, which is now the shorter edge (y 1.98 to 89.00 um);
+- the 594 stream pins stand over the 40.01 um spine on every other free track of M5 and M7 (x 109.84 to 147.80 um), and the 159 south pins under it on M5 (x 109.93 to 147.71 um);
+- the pass-through bus keeps every other free M7 track over the west tiles, now x 2.19 to 108.75 um, with each output at the x of its input, so the traffic manager's x positions move with the outline;
+- the top's grid keeps its straps and pitches, and the bump sites are generated again for the outline, 30 pads a rail;
+- the scan chains keep their ports and flop groups and are ordered by clock leaf in the layout, and chain 22 now inverts its data (*BIST and scan access*, section Chains).
+
+The tables of doc/generated are generated by make from the final layout: the tile's abstract and budgets by ``make tile-ports`` and the three neighbours' pins by ``make check-pin-orders``.
+The notes on ``MODE`` above (section Resets) and in section Release 1.1 hold for release 2.0.

@@ -3,8 +3,9 @@ Flood detector interface
 ========================
 
 The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
-This document gives everything that can be seen at its ports and registers, for release 1.1.
+This document gives everything that can be seen at its ports and registers, for releases 1.1 and 2.0.
 Release 1.1 adds a detect-only mode to release 1.0 (section Release 1.1), and the text marks each place where the two differ.
+Release 2.0 has the function and register map of release 1.1 on a smaller layout, so it changes no port, budget or register, and ``VERSION`` still reads 0x0000_0101.
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -479,7 +480,7 @@ Register map
      - ``VERSION``
      - RO
      - 0x0000_0101
-     - constant, identifies release 1.1
+     - constant, identifies the register map of release 1.1, which release 2.0 keeps
      - 1.1
    * - 0x0020
      - ``BIST_CONTROL``
@@ -680,7 +681,7 @@ Release 1.1
 
 Release 1.1 adds a detect-only mode, in which the block finds floods and reports them as before but never asserts ``verdict_drop``.
 An operator can then watch what the detector would drop before enforcement is turned on.
-It is made as an ECO on the layout of release 1.0, and the tile is unchanged.
+Release 1.1 made it as an ECO on the layout of release 1.0, and release 2.0 builds it from the RTL.
 The ports, their budgets, the verdict latency and every register of release 1.0 are unchanged.
 
 Detect-only mode
@@ -722,17 +723,18 @@ Resets
 Software for release 1.0
 ------------------------
 
-Software written for release 1.0 runs unchanged on release 1.1:
+Software written for release 1.0 runs unchanged on releases 1.1 and 2.0:
 
 - ``MODE`` resets to 0, and only a write to ``MODE`` sets it, so software that never writes there sees the verdicts and statistics of release 1.0;
 - ``ID`` reads 0x464C_4431 in both releases, and no bit that release 1.0 ignores in its registers gains a meaning, so a write of 0xFFFF_FFF5 to ``CONTROL`` still enables lanes 0 and 2 and nothing else;
 - reads of 0x0018 and 0x001C return ``MODE`` and ``VERSION`` where release 1.0 returns 0.
 
-Software tells the releases apart by ``VERSION``, which reads 0 on release 1.0 and 0x0000_0101 on release 1.1.
+Software tells release 1.0 from the later releases by ``VERSION``, which reads 0 on release 1.0 and 0x0000_0101 on releases 1.1 and 2.0.
+Releases 1.1 and 2.0 have the same registers and function, so software has no need to tell them apart.
 
 Test
 ----
 
-The ``MODE`` register is a scan flop on ``clk`` and sits in one of the chains 16 to 22, which is therefore one flop longer than in release 1.0.
-That chain still does not invert its data.
-The other chains are unchanged.
+The ``MODE`` register is a scan flop on ``clk`` and sits in one of the chains 16 to 22.
+In release 1.1 that chain is one flop longer than in release 1.0 and still does not invert its data.
+Release 2.0 stitches its chains again from its own layout (*BIST and scan access*, section Chains).

@@ -52,7 +52,8 @@ This document covers the function behind the ports and the implementation.
 Release 1.1 adds a detect-only mode to release 1.0, made as an ECO on its layout (section Release 1.1).
 Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline, which section Floorplan study of release 2.0 derives.
 The function described in the rest of this document holds for all three releases.
-Its floorplan and figures are those of release 1.0 until the layout of release 2.0 replaces them.
+Section Sizes and margins gives the sizes of the release 2.0 layout beside those of release 1.0.
+Section Implementation describes the floorplan, clock tree and grid as built for release 1.0, and its figures are release 1.0's, while release 2.0's tile and top floorplans are those of section Floorplan study of release 2.0.
 
 Normal operation
 ================
@@ -534,6 +535,9 @@ Sign-off takes the Liberty figure, so IR is judged at that higher figure and no 
 Floorplan
 ---------
 
+This is the floorplan of releases 1.0 and 1.1.
+Release 2.0 keeps its data flow, pin sides and mirroring, and places its macros and pins as section Floorplan study of release 2.0 gives, with the sizes of section Sizes and margins.
+
 The tile is 91.692 x 105.840 um and starts from 54% utilization (run lane_tile_place_3).
 Its macros stand in three bands along the east side, each sketch row's two macros and each pair of drop-table ways facing each other across a channel of 10 um that holds their logic:
 
@@ -601,102 +605,123 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures from the runs named.
+The plan's estimates are replaced by these figures.
 Cell counts leave out tap and fill cells.
+Releases 1.0 and 1.1 have the figures of runs lane_tile_synth_1, lane_tile_place_3, lane_tile_signoff_5, flood_detector_place_3 and flood_detector_signoff_6.
+Release 2.0 has those of ``make signoff`` on commit ``002b117``: the tile's and the top's sign-off reports, the own checks and the flow's logs of that build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 34 24
+   :widths: 24 14 31 31
 
    * - figure
      - plan
-     - as built
-     - run
+     - releases 1.0 and 1.1
+     - release 2.0
    * - ``lane_tile`` cells
      - 21,000
      - 8,171 synthesized, 9,928 placed after routing
-     - lane_tile_synth_1, lane_tile_signoff_5
+     - 8,157 synthesized, 9,670 placed after routing
    * - spine cells, stations included
      - 15,000
      - 13,532 synthesized, 20,116 placed after routing
-     - flood_detector_signoff_6
+     - 13,402 synthesized, 19,118 placed after routing
    * - whole design cells
      - 99,000
      - 46,216 synthesized, 59,828 placed after routing
-     - sum of the above
+     - 46,030 synthesized, 57,798 placed after routing
    * - SRAM macros
      - 48
      - 56 (14 a tile)
-     - lane_tile_place_3
+     - 56 (14 a tile)
    * - tile outline
      - 112 x 100 um
      - 91.692 x 105.840 um
-     - lane_tile_place_3
+     - 106.650 x 90.990 um
    * - tile utilization
      - 54%
      - 54% at the floorplan, 58.4% after routing
-     - lane_tile_place_3, lane_tile_signoff_5
+     - 54% at the floorplan, 58.1% after routing
    * - die outline
      - 290 x 222 um
      - 296.30 x 227.88 um
-     - flood_detector_place_3
+     - 257.634 x 198.180 um
    * - spine column
      - 50 um
      - 108.6 um
-     - flood_detector_place_3
+     - 40.01 um
    * - channels
      - 12 um
      - 11.90 um
-     - flood_detector_place_3
+     - 11.92 um
    * - flops per chain
      -
-     - 586 in every tile chain, 580 in chains 16 to 21, 574 in chain 22, 70 in chain 23
-     - lane_tile_place_3, flood_detector_place_3
+     - 586 in every tile chain, 580 in chains 16 to 21 (581 in chain 16 of release 1.1), 574 in chain 22, 70 in chain 23
+     - 586 in every tile chain, 580 in chains 16 to 21, 575 in chain 22, 70 in chain 23
 
-The cells placed after routing include the hold buffers, 632 in each tile and 3,538 in the spine (runs lane_tile_hold_2 and flood_detector_hold_1).
+The cells placed after routing include the hold cells.
+Releases 1.0 and 1.1 placed 632 in each tile and 3,538 in the spine (runs lane_tile_hold_2 and flood_detector_hold_1).
+Release 2.0 repairs hold once, after detailed routing, and places 321 in each tile and 3,000 in the spine.
+``make hold-cells`` counts them by the path that each one pads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - input port paths
+     - scan hops
+     - other paths
+   * - ``lane_tile``
+     - 298
+     - 22
+     - 1
+   * - ``flood_detector``
+     - 2,732
+     - 58
+     - 210
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``adffc4b``, the last change to rtl/. Later RTL changes need a reason from a report, a review or a failing test.
-At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the tiles at 54% utilization at the floorplan (run flood_detector_signoff_4).
-That outline is the figure that joins the limits as a goal.
+The RTL of release 1.0 is frozen at commit ``adffc4b``, and later RTL changes need a reason from a report, a review or a failing test.
+At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the tiles at 54% utilization at the floorplan (run flood_detector_signoff_4), and that outline joined the limits as the goal of releases 1.0 and 1.1.
+The one RTL change since is release 1.1's detect-only change, which release 2.0 folds into rtl/.
+Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline
 ------------
 
-A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745 um2 in all.
-The macro stack sets the tile's height.
-A sketch band (33.6 um), the drop-table band (28.0 um) and a second sketch band (33.6 um), with a routing gap of 4 um between bands, stack to 103.2 um.
-Rounded up to an even number of rows, the core is 103.68 um tall, and with its margins the tile is 105.84 um tall.
-The width then follows from utilization::
+A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745 um2 in all, and 1,266.6 um2 of cells at the floorplan, as the tile's outline step prints it.
+At 54% the core's area is fixed, and only its shape is free.
+Release 2.0 takes the lowest core that leaves the spine its floor (section Floorplan study of release 2.0)::
 
-    width = (cell area + macro area) / (0.54 x 103.68 um)
+    core height = 329 rows x 0.27 um                                      =  88.83 um
+    core width  = (1,266.6 + 3,745.3) / (0.54 x 88.83), in whole sites    = 104.49 um (1,935 sites)
+    tile        = core + 2 x 1.08 (margin)                                = 106.650 x 90.990 um, 9,704.1 um2
 
-About 5,010 um2 of cells and macros at the floorplan give a core 89.53 um wide and a tile 91.69 um wide.
-A column of two facing macros and their channel is 26.7 um wide, and columns stand back to back 1.94 um apart.
-The north band's three columns take 84.0 um, which leaves 5.8 um of rows on the spine side, and the two columns of the other bands leave 34 um.
+Each band holds three pair columns and one single macro, 94.32 um, which leaves 10.17 um of rows on the spine edge.
+The logic strip between the two bands is 21.60 um tall as placed, because each band moves to the height that puts its macro pins on the M4 tracks.
 
-The tile is taller than the plan's 100 um because the macro stack with its routing gaps sets its height.
-It is narrower than the plan's 112 um because it holds about 1,270 um2 of cells where the plan expected 2,860 um2.
+The tile of releases 1.0 and 1.1 stacked its macros in three bands, 103.68 um of core height, and took its width from the same 54%, which gave 91.692 x 105.840 um.
 
 Die outline and channels
 ------------------------
 
 ::
 
-    core height = 2 x 105.84 (tiles) + 12 (channel), rounded down to whole rows   = 223.56 um
-    die height  = 223.56 + 2 x 2.16 (edge margin)                                  = 227.88 um
-    die width   = 1.3 x 227.88, rounded up to whole sites                           = 296.30 um
-    spine       = 296.30 - 2 x 91.69 (tiles) - 2 x 2.16 (edge margin)               = 108.6 um
+    core height = 2 x 90.99 (tiles) + 12 (channel), rounded down to whole rows    = 193.86 um
+    die height  = 193.86 + 2 x 2.16 (edge margin)                                 = 198.18 um
+    die width   = 1.3 x 198.18, core rounded up to whole sites                     = 257.634 um
+    spine       = 257.634 - 2 x 106.650 (tiles) - 2 x 2.16 (edge margin)           = 40.014 um
 
-The channels come out at 11.90 um between the placed tiles.
-The outline is held at 1.3 times as wide as tall, so the taller tiles raise the width and the narrower tiles leave it to the spine, which is twice the plan's 50 um.
-The die stays within 2% of the plan's 290 x 222 um in each direction.
-The spine is sized by its wires and pins rather than its cells, and its cells fill 9.7% of the core outside the tiles at placement (run flood_detector_place_3).
-The west channel holds both stations, 1,088 scan flops in about 400 um2 of its 1,090 um2.
+The die is 51,058 um2, 24.4% below the 67,520 um2 of releases 1.0 and 1.1 and within the goal of 56,000 um2.
+The top's floorplan places the tiles with channels of 11.92 um on both sides.
+The spine's cells, the stations aside, take 2,175 um2 and fill 28.0% of the spine column, against 9.0% in release 1.1.
+The west channel holds both stations, 4,163 cells of 637 um2.
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
+These areas are counted in the top's final DEF of ``make signoff`` on commit ``002b117``, with the cell sizes of the kit's LEFs.
 
 Pins per edge
 -------------
@@ -710,19 +735,22 @@ Pins per edge
      - placement
    * - ``s_axis_*``, north
      - 594
-     - on M5, spread over the free tracks above the spine
+     - on every other free track of M5 and M7 over the spine, 352 on M5 and 242 on M7, x 109.84 to 147.80 um
    * - ``ptb_in_*``, north
      - 544
-     - on M7, every other free track over the NW tile
+     - on M7, every other free track over the NW tile, x 2.19 to 108.75 um
    * - ``ptb_out_*``, south
      - 544
-     - as ``ptb_in_*``, over the SW tile
+     - as ``ptb_in_*``, over the SW tile, each at the x of its input
    * - other south pins
      - 159
-     - on M5, spread over the free tracks under the spine
+     - on M5, spread over the free tracks under the spine, x 109.93 to 147.71 um
    * - tile spine edge
      - 190
-     - on M4, spread evenly over the 105.84 um edge
+     - on M4 along the 90.99 um edge, y 1.98 to 89.00 um, at least 0.432 um apart
+
+The top's pin step reports 367 M5 and 259 M7 tracks over the spine for the 594 stream pins.
+The positions are those of the top's final DEF and the tile's abstract.
 
 Scan chains
 -----------
@@ -744,7 +772,7 @@ Scan chains
    * - spine, ``clk``
      - 7
      - 11,200
-     - 4,054
+     - 4,055 (4,054 in release 1.0)
      - stations (1,088), stream input (596), ``csr_block`` (875)
    * - spine, ``reg_clk``
      - 1
@@ -752,7 +780,7 @@ Scan chains
      - 70
      - register side of ``reg_bridge``
 
-Chains of one group are balanced, each holding ``ceil(flops / chains)``.
+Chains of one group are balanced, each holding at most ``ceil(flops / chains)``.
 
 BIST cycles
 -----------
@@ -768,6 +796,7 @@ BIST cycles
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
 The testbench measures 2,093 cycles (``+test=bist``) from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
+Releases 1.0, 1.1 and 2.0 measure the same figure.
 
 Scrub period and epoch length
 -----------------------------
@@ -828,7 +857,7 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-As built, SLVT cells are 2.1% of the tile and 1.7% of the spine (run own_checks_2).
+SLVT cells are 2.1% of the tile and 1.7% of the spine in release 1.0 (run own_checks_2), and 2.1% of the tile, 1.5% of the spine and 1.9% of the whole design in release 2.0.
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -838,9 +867,10 @@ Macro paths at SS, by the plan's 60 ps lead:
 
 Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncertainty, 65 ps in all.
 The plan gave it a lead of at least 30 ps and one hold cell on each register-file input.
-As built, the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
+In release 1.0 the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The worst setup slack after routing is +188.6 ps in the tile (run lane_tile_signoff_5), on the sketch loop, and +71.1 ps at the top (run flood_detector_signoff_6), on the 48-bit statistics counter.
+In release 2.0 it is +162.6 ps in the tile, on the sketch loop of row 4, and +57.7 ps at the top, again on the 48-bit statistics counter, and the register-file pins keep at least 282.3 ps of setup slack at SS.
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
@@ -850,29 +880,35 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5, the figures of single macros from run lane_tile_power_1):
+Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5 for release 1.0, ``make signoff`` on commit ``002b117`` for release 2.0, and the figures of single macros from run lane_tile_power_1):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
-     - as built
+     - release 1.0
+     - release 2.0
      - requirements' estimate
    * - tile power
      - 52.4 mW
+     - 52.3 mW
      -
    * - register files of a tile
+     - 44.1 mW
      - 44.1 mW
      - 29.8 mW
    * - each 128x64 macro
      - 2.8 to 3.5 mW
+     -
      - 2.5 mW
    * - each 64x64 macro
      - about 3.1 mW
+     -
      - 1.2 mW
-   * - static IR drop in the tile
-     - 0.77% (5.4 mV)
+   * - static IR drop in the tile, ``VDD`` and ``VSS``
+     - 0.53% and 0.77% (5.4 mV)
+     - 0.64% and 0.67% (4.7 mV)
      - limit 1%
 
 The register files take 84% of the tile's power.
@@ -880,9 +916,15 @@ The 64x64 ways draw as much as the sketch macros because every examined window a
 Free-running macro clocks would double the register-file figure.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
-The block draws 225.5 mW under the workload, the four tiles 209.7 mW of it (run flood_detector_signoff_6).
+In release 1.0 the block draws 225.5 mW under the workload, the four tiles 209.7 mW of it (run flood_detector_signoff_6).
 The top's static drop is 1.68% on VDD and 1.70% on VSS against its 2%, with 2 um M9 straps every 7.2 um fed at 39 bump pads a rail (runs flood_detector_grid_1 and flood_detector_signoff_6).
 With the tile's share the drop reaches 2.20% and 2.47% of the 3% (run own_checks_2).
+
+In release 2.0 the block draws 224.3 mW, the four tiles 209.3 mW of it.
+The smaller die holds 30 bump pads a rail against 39 (section Floorplan study of release 2.0), which feed 180 source points on the M9 straps against 234.
+The top's static drop is 3.14% on VDD and 2.87% on VSS, over its 2%, and with the tile's share 3.78% and 3.54%, over the 3%.
+The worst drop lies inside ``u_tile_sw``.
+These are the figures of ``make signoff`` on commit ``002b117``, where the top's IR check is the one sign-off check that fails.
 
 Release 1.1
 ===========
@@ -921,7 +963,7 @@ ECO on the layout of release 1.0
 Release 1.1 is made as an ECO on the routed top database of release 1.0, not by a new run of the flow.
 The tile, the floorplan and the clock tree of release 1.0 stay as they are, and the tile's GDS, abstract and budgets are those of release 1.0.
 
-- rtl/ stays at the frozen release 1.0, so make still rebuilds the databases of release 1.0, which are the ECO's start. The RTL change is a patch in eco/ that make applies to a copy of rtl/.
+- In release 1.1, rtl/ stayed at the frozen release 1.0, so that make rebuilt the databases of release 1.0 as the ECO's start, and the RTL change was a patch in eco/ that make applied to a copy of rtl/. Release 2.0 folds that patch into rtl/, and make builds neither the 1.0 base nor the ECO, which stay buildable from commit ``6f1875f``.
 - The ECO removes filler only where the new cells go and refills afterwards. It places the new cells without a general legalization pass and moves no other cell, reroutes only the touched nets and repairs what timing then asks for.
 - The ECO finds the objects that it changes by the RTL's register and port names, not by instance names of one run.
 - The ECO's netlist must be proved equal to the patched RTL, and the scan shift and four-state simulations run on it.
@@ -1071,4 +1113,4 @@ Sizes
    :start-after: .. part: sizes
 
 These are the study's figures.
-The layout's own figures will follow in section Sizes and margins once it is built.
+The layout's own figures are in section Sizes and margins.
