@@ -13,7 +13,7 @@ include tools/handoff.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: views-lane_tile gds-flood_detector views-flood_detector handoff pictures floorplan-study hold-cells flat-timing
+all: views-lane_tile gds-flood_detector views-flood_detector handoff tile-ports pictures floorplan-study hold-cells flat-timing
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top, flat

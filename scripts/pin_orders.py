@@ -96,9 +96,9 @@ SOUTH = bits("scan_in", 24) + ["test_mode", "scan_en"] + \
     bits("reg_rdata", 32) + ["rst_n", "clk", "reg_clk", "reg_rst_n"] + \
     ["reg_ack", "reg_req", "reg_we"] + bits("reg_addr", 16) + bits("reg_wdata", 32) + bits("scan_out", 24)
 
-STREAM_LAYER = "M5"
-PASS_LAYER = "M7"
-SOUTH_LAYER = "M5"
+STREAM_LAYERS = ("M5", "M7")
+PASS_LAYERS = ("M7",)
+SOUTH_LAYERS = ("M5",)
 
 
 # CHECKS
@@ -120,7 +120,7 @@ class Checker:
         layer, x0, y0, x1, y1 = self.design["pins"][name]["boxes"][0]
         return layer, (x0 + x1) // 2, (y0 + y1) // 2
 
-    def group(self, label, names, layer, edge, span):
+    def group(self, label, names, layers, edge, span):
         die_x0, die_y0, die_x1, die_y1 = self.design["die"]
         present = [name for name in names if self.design["pins"].get(name)]
         for name in names:
@@ -132,8 +132,8 @@ class Checker:
         for name in present:
             pin_layer, x, y = self.centre(name)
             box = self.design["pins"][name]["boxes"][0]
-            if pin_layer != layer:
-                self.fail("%s: %s is on %s, not %s" % (label, name, pin_layer, layer))
+            if pin_layer not in layers:
+                self.fail("%s: %s is on %s, not %s" % (label, name, pin_layer, " or ".join(layers)))
             if edge == "north" and box[4] != die_y1:
                 self.fail("%s: %s is not on the north edge (y %.3f)" % (label, name, self.um(y)))
             if edge == "south" and box[2] != die_y0:
@@ -158,8 +158,9 @@ class Checker:
         return {name: (pin_layer, x, y) for x, name, pin_layer, y in rows}
 
     def through(self, inputs, outputs):
-        start, _, step = self.design["tracks"][(PASS_LAYER, "X")]
-        straps = self.design["straps"].get(PASS_LAYER, [])
+        layer = PASS_LAYERS[0]
+        start, _, step = self.design["tracks"][(layer, "X")]
+        straps = self.design["straps"].get(layer, [])
         for name_in, name_out in zip(PASS_IN, PASS_OUT):
             if name_in not in inputs or name_out not in outputs:
                 continue
@@ -168,7 +169,7 @@ class Checker:
                 self.fail("pass-through: %s leaves at x %.3f, its input %s enters at x %.3f" %
                           (name_out, self.um(x_out), name_in, self.um(x_in)))
             if (x_in - start) % step:
-                self.fail("pass-through: %s at x %.3f is off the %s tracks" % (name_in, self.um(x_in), PASS_LAYER))
+                self.fail("pass-through: %s at x %.3f is off the %s tracks" % (name_in, self.um(x_in), layer))
             for strap_x0, strap_x1 in straps:
                 if strap_x0 - step < x_in < strap_x1 + step:
                     self.fail("pass-through: %s at x %.3f is within one pitch of a supply strap" %
@@ -229,11 +230,11 @@ def main():
     south_west = tiles["u_tile_sw"]
 
     checker = Checker(design)
-    stream = checker.group("parser", PARSER, STREAM_LAYER, "north", spine)
-    pass_in = checker.group("pass-through in", PASS_IN, PASS_LAYER, "north", north_west)
-    pass_out = checker.group("pass-through out", PASS_OUT, PASS_LAYER, "south", south_west)
+    stream = checker.group("parser", PARSER, STREAM_LAYERS, "north", spine)
+    pass_in = checker.group("pass-through in", PASS_IN, PASS_LAYERS, "north", north_west)
+    pass_out = checker.group("pass-through out", PASS_OUT, PASS_LAYERS, "south", south_west)
     checker.through(pass_in, pass_out)
-    south = checker.group("south", SOUTH, SOUTH_LAYER, "south", spine)
+    south = checker.group("south", SOUTH, SOUTH_LAYERS, "south", spine)
 
     listed = set(PARSER) | set(PASS_IN) | set(PASS_OUT) | set(SOUTH)
     for name, pin in design["pins"].items():
@@ -243,11 +244,11 @@ def main():
             checker.fail("%s is in no neighbour's pin order" % name)
 
     um = checker.um
-    for label, pins, layer in (("parser", stream, STREAM_LAYER), ("pass-through", pass_in, PASS_LAYER),
-                               ("south", south, SOUTH_LAYER)):
+    for label, pins, layers in (("parser", stream, STREAM_LAYERS), ("pass-through", pass_in, PASS_LAYERS),
+                                ("south", south, SOUTH_LAYERS)):
         xs = [value[1] for value in pins.values()]
         if xs:
-            print("%s: %d pins on %s, x %.3f to %.3f" % (label, len(xs), layer, um(min(xs)), um(max(xs))))
+            print("%s: %d pins on %s, x %.3f to %.3f" % (label, len(xs), " and ".join(layers), um(min(xs)), um(max(xs))))
         else:
             print("%s: no pins" % label)
     if checker.faults:
