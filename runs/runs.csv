@@ -40,3 +40,9 @@ own_checks_3,2026-12-25,flood_detector,own checks,66.3,0,7.4,,,,59850,release 1.
 lane_tile_release_2,2026-12-25,lane_tile,release,188.6,0,7.4,0,0,1602.1,9928,release 1.1 at 6f1875f: SIGNOFF PASS 28 checks with record
 flood_detector_eco_release_1,2026-12-25,flood_detector,release,71.0,0,8.6,0,0,2877.1,20138,release 1.1 at 6f1875f: ECO'd top SIGNOFF PASS 30 checks with frozen; goals; levels and record
 flood_detector_signoff_7,2026-12-25,flood_detector,sign-off,71.1,0,9.1,0,0,2875.0,20116,make signoff-1.0 on the release 1.1 clone: release 1.0's top SIGNOFF PASS 28 checks (lock not compared); figures equal flood_detector_signoff_6; own checks pass
+lane_tile_place_4,2026-12-25,lane_tile,route,177.4,0,,0.0994,0,,,release 2.0 floorplan at 8527176: 329 rows; two macro bands with row 4 split as singles facing the spine edge; 106.65 x 90.99 um; flow figures at route; 641 hold cells
+flood_detector_place_4,2026-12-25,flood_detector,route,67.6,0,10.1,0.0959,0,,,release 2.0 outline at 8527176: 257.63 x 198.18 um; 40.01 um spine; stream pins on 367 M5 and 259 M7 tracks; flow figures at route; 4670 hold cells
+flood_detector_hold_2,2026-12-25,flood_detector,hold study,,,,,,,,hold cells by cause: chains ordered by clock leaf; hold repaired once on extracted wires with a 5 ps margin; block 7234 to 3953 (release 1.1: 6066)
+flood_detector_signoff_8,2026-12-25,flood_detector,sign-off,76.0,0,4.4,0,0,2781.0,18846,make signoff on the working checkout at b84c4ff: SIGNOFF PASS 29 checks after the tile's M6 pins were widened (at 002b117 ir failed at 3.14% and 2.87%); IR 1.80% 1.72%; 223.8 mW; mutants 28 of 30 and 14 of 20
+lane_tile_signoff_7,2026-12-25,lane_tile,sign-off,167.6,0,9.4,0,0,1573.5,9685,make signoff on the working checkout at b84c4ff (record flood_detector_signoff_8): SIGNOFF PASS 28 checks; IR 0.62% 0.73%; 52.3 mW; mutants 27 of 30 and 18 of 20
+own_checks_4,2026-12-25,flood_detector,own checks,70.4,0,5.1,,,,57586,release 2.0 layout of flood_detector_signoff_8: flat timing in func bist and shift at SS and FF; scan shift of 4 and 24 chains; four-state reset; SLVT 2.1%; macro slack 285.2 ps; IR split 2.42% and 2.45%; clock; 30 bump pads a rail; pin orders; statistics carry; 14 of 14 detect-only mutants: all pass
