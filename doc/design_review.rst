@@ -213,7 +213,7 @@ The change was reviewed against the requirements and the whole plan by one revie
 Nothing was simulated or laid out for the review, and the plan carries each fix.
 Its findings are A1 to A5.
 
-The runs that cover them are those of ``make signoff`` on commit ``002b117``: the sign-off runs of the tile and of the top, flat timing, the own checks and the flow's own logs of the same build.
+The runs that cover them are those of flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``: the sign-off runs of the tile (lane_tile_signoff_7) and of the top, flat timing and the own checks (own_checks_4), and the flow's own logs of the same build.
 A testbench run is named by its ``+test`` argument, and the sign-off command ran each one on the RTL (``bench``) and on the synthesized and the routed netlist (``gatesim``) of its level.
 
 .. list-table::
@@ -234,19 +234,19 @@ A testbench run is named by its ``+test`` argument, and the sign-off command ran
      - The rule that the tile is the lowest whose channels hold their logic never binds, because a lower tile is wider and has more room. A tile of 114.2 x 85 um meets it and leaves a spine of 9.5 um (a die of 45,100 um2), which holds neither the 159 south pins (15.3 um at every other M5 track) nor the spine's 2,170 um2 of cells.
      - medium
      - The study first derives the narrowest spine from its pins and from its cells at a stated utilization, and then takes the lowest tile that leaves at least that spine.
-     - *Flood detector specification*, section Floorplan study of release 2.0: a spine floor of 38.68 um and the tile of 329 rows. The top's floorplan: a spine column of 40.01 um and channels of 11.92 um, with the spine's cells at 28.0% of the column (*Flood detector specification*, section Die outline and channels). The top's pin step places the 594 stream pins on 367 M5 and 259 M7 tracks over the spine, and the 159 south pins lie under it on M5. The pin order check did not run (``make checks`` stopped at the IR split).
+     - *Flood detector specification*, section Floorplan study of release 2.0: a spine floor of 38.68 um and the tile of 329 rows. The top's floorplan: a spine column of 40.01 um and channels of 11.92 um, with the spine's cells at 27.8% of the column (*Flood detector specification*, section Die outline and channels). The top's pin step places the 594 stream pins on 367 M5 and 259 M7 tracks over the spine, and the 159 south pins lie under it on M5. Run own_checks_4: the pin order check found all 1,841 pins of the three neighbours in order.
    * - A3
      - A stream pin over the NE tile can reach the spine only on M7, which runs north to south over the tile, and the 2.16 um die margin holds about 78 east-west tracks. About 200 stream bits would then run some 89 um south and back, about 215 um of extra wire on a port with a 400 ps budget.
      - medium
      - Every stream pin stands over the spine, on every other free track of M5 and M7, which takes about 33 um for the 594 pins before the straps' share. That sets a spine floor near 40 um, a tile near 107 x 91 um and a die near 51,000 um2.
-     - The top's pin step reports "Stream pins: 594 on 367 M5 and 259 M7 tracks over the spine", and in the top's final DEF every ``s_axis_*`` pin lies between x 109.84 and 147.80 um, within the spine's 108.81 to 148.82 um. In the top's sign-off timing the worst setup slack from an ``s_axis_*`` port at SS in ``func`` is +216.3 ps (``s_axis_tdata[301]``), against +57.7 ps for the whole top.
+     - The top's pin step reports "Stream pins: 594 on 367 M5 and 259 M7 tracks over the spine", and in the top's final DEF every ``s_axis_*`` pin lies between x 109.84 and 147.80 um, within the spine's 108.81 to 148.82 um. In the top's sign-off timing (run flood_detector_signoff_8) the worst setup slack from an ``s_axis_*`` port at SS in ``func`` is +227.6 ps (``s_axis_tdata[297]``), against +76.0 ps for the whole top.
    * - A4
      - The locked tb/pending holds the single row ``*``, which would let any failing check stand as pending.
      - medium
      - No change. The lock holds the locked testbench's files equal to their copies whatever the pending list holds, and a failing test stays in as a listed miss with its figure, as every open item must. The row lets the project keep its one open list in tb/pending.
-     - The lock check in ``make ci`` (``signoff run --only lock,design,bench,coverage,mutants``) on every landing. In ``make signoff`` both levels' lock checks found 0 of 9 locked files changed and 0 pending rows off the locked list, with tb/pending empty.
+     - The lock check in ``make ci`` (``signoff run --only lock,design,bench,coverage,mutants``) on every landing. In run flood_detector_signoff_8 both levels' lock checks found 0 of 9 locked files changed and 0 pending rows off the locked list, with tb/pending empty.
    * - A5
      - The plan's four pair columns taking 112.6 um did not follow from its own figures, since 4 x 26.7 um is 106.9 um.
      - low
      - The plan states the 1.94 um between back-to-back columns that the built figure includes: 4 x 26.7 + 3 x 1.94 = 112.6 um.
-     - *Flood detector specification*, section Floorplan study of release 2.0, Tile floorplan: four pair columns take 112.67 um, over the core's 104.49 um, so each band holds three pair columns and one single macro (94.32 um). The tile's floorplan in ``make signoff`` leaves the 10.17 um strip on the spine edge that the study gives.
+     - *Flood detector specification*, section Floorplan study of release 2.0, Tile floorplan: four pair columns take 112.67 um, over the core's 104.49 um, so each band holds three pair columns and one single macro (94.32 um). The tile's floorplan in run flood_detector_signoff_8 leaves the 10.17 um strip on the spine edge that the study gives.

@@ -11,7 +11,7 @@ We hand over both levels, so that the chip can be timed flat and the tile's budg
 
 The hand-off is that of release 2.0, which has the function, ports, budgets and registers of release 1.1 on a smaller outline.
 Both levels are new layouts, so every view of both levels changes, and with the outline the chip's floorplan around the block (section Release 2.0).
-The figures of release 2.0 in these notes come from ``make signoff`` on commit ``002b117``.
+The figures of release 2.0 in these notes come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
 ==============
@@ -78,7 +78,7 @@ The chip never places the tile itself, but the spine's side of every tile link i
 
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
 The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist``, and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
-The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (the tile's sign-off in release 2.0), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7), and the top feeds each tile's clock pin that much earlier than the spine's registers.
 
 .. include:: generated/tile_ports.rst
 
@@ -92,6 +92,7 @@ Each group is spread evenly over the free tracks of its layers, one pitch clear 
 The tables of the three neighbours' pins, with their layer and the x and y of each pin shape's centre, are generated from the routed top DEF by ``make check-pin-orders`` into doc/generated/.
 They are *Parser pins*, *Traffic manager pins* and *Verdict, register and test pins*.
 The same script checks every pin against the order below, its edge, its layer and the span that it must lie in, and checks that each pass-through output leaves at exactly the x of its input, on an M7 track one pitch clear of every M7 strap with a free track beside it.
+It runs in ``make checks``, and in release 2.0 it found all 1,841 pins of the three neighbours in order (run own_checks_4).
 ``make selftest-pin-orders`` shows it failing on two pass-through inputs that trade places.
 
 .. list-table::
@@ -132,19 +133,20 @@ Clocks
      - notes
    * - ``clk``
      - 889 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - 331 / 246 / 198 ps
+     - 315 / 234 / 188 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
      - 4 ns, 10 ns in ``shift``
      - 57 / 42 / 34 ps
      - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The arrivals are from the top's sign-off in release 2.0 (341 / 257 / 209 ps and 73 / 54 / 43 ps in release 1.0, run flood_detector_signoff_6).
+The arrivals are from the top's sign-off in release 2.0, run flood_detector_signoff_8 (341 / 257 / 209 ps and 73 / 54 / 43 ps in release 1.0, run flood_detector_signoff_6).
 The timing views carry this insertion delay from the clock pin, with no source latency of their own.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
-Sign-off holds the registers on port paths within 30 ps of that mean, and in release 2.0 they lie within 7.6 ps of it at SS.
+Registers on port paths are kept within 30 ps of that mean (sign-off allows 44.45 ps), and in release 2.0 they lie within 10.5 ps of it at SS and 12.4 ps at FF (run flood_detector_signoff_8).
+The tiles' registers arrive up to 22.5 ps after the spine's mean at SS and 9.3 ps at FF, within the 30 ps that our clock check allows (run own_checks_4).
 
 Resets
 ======
@@ -184,12 +186,14 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-In release 2.0 the tile's drop is 0.64% on ``VDD`` and 0.67% on ``VSS``.
-The top's drop is 3.14% on ``VDD`` and 2.87% on ``VSS``, over its 2%, so the two levels together reach 3.78% and 3.54%, over the 3%.
-The smaller die holds 30 bump pads a rail against 39.
+In release 2.0 the tile's drop is 0.62% on ``VDD`` and 0.73% on ``VSS`` (run lane_tile_signoff_7).
+The top's drop is 1.80% on ``VDD`` and 1.72% on ``VSS``, read at ``u_tile_nw`` (run flood_detector_signoff_8), so the two levels together reach 2.42% and 2.45% of the 3% (run own_checks_4).
+The smaller die holds 30 bump pads a rail against 39, which feed 180 source points a rail.
+The first sign-off run of release 2.0, at commit ``002b117``, failed the top's drop at 3.14% and 2.87%, because the top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre and the pins' resistance made most of the drop.
+The tile's M6 supply pins were therefore widened from 0.288 um to 0.576 um (run flood_detector_signoff_8).
 In release 1.0 the drops were 0.53% and 0.77% in the tile and 1.68% and 1.70% at the top (runs lane_tile_signoff_5 and flood_detector_signoff_6).
 
-The block draws 224.3 mW at TT under the testbench's workload, with each tile counted at the 52.3 mW of its own bench's workload (225.5 mW and 52.4 mW in release 1.0).
+The block draws 223.8 mW at TT under the testbench's workload, with each tile counted at the 52.3 mW of its own bench's workload (225.5 mW and 52.4 mW in release 1.0).
 The register files take 44.1 mW of each tile's power.
 Their power is the Liberty figure, about 3 mW a macro at full rate, which exceeds the 2.5 mW and 1.2 mW of the requirements' estimates.
 
@@ -217,10 +221,9 @@ Open
 
 These items are not done and must not be read as results:
 
-- the top's static IR drop of release 2.0, 3.14% and 2.87% against its 2%, which fails its sign-off;
-- the tables of doc/generated for the tile's abstract and the neighbours' pins, which are still those of the release 1.1 layout: ``make signoff`` does not run ``make tile-ports``, and on commit ``002b117`` its checks stopped at the IR split before ``make check-pin-orders``;
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
-- the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF.
+- the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF;
+- the drop with each tile's current spread along its M6 pins, since the top's analysis takes it in at one point under the tile's centre (run flood_detector_signoff_8).
 
 Release 1.1
 ===========
@@ -243,10 +246,11 @@ Every view of both levels is new, and these are the changes that the chip sees:
 
 - the block's outline is 257.634 x 198.180 um (51,058 um2), against 296.298 x 227.880 um, with the same pin sides and the west tiles mirrored;
 - the tile's abstract is 106.650 x 90.990 um, with its 190 signal pins on M4 on the spine edge, its west edge in R0, which is now the shorter edge (y 1.98 to 89.00 um);
+- the tile's supply pins are its 17 M6 straps of each rail, now 0.576 um wide every 5.4 um, which the top's M7 straps land on;
 - the 594 stream pins stand over the 40.01 um spine on every other free track of M5 and M7 (x 109.84 to 147.80 um), and the 159 south pins under it on M5 (x 109.93 to 147.71 um);
 - the pass-through bus keeps every other free M7 track over the west tiles, now x 2.19 to 108.75 um, with each output at the x of its input, so the traffic manager's x positions move with the outline;
 - the top's grid keeps its straps and pitches, and the bump sites are generated again for the outline, 30 pads a rail;
 - the scan chains keep their ports and flop groups and are ordered by clock leaf in the layout, and chain 22 now inverts its data (*BIST and scan access*, section Chains).
 
-The tables of doc/generated are generated by make from the final layout: the tile's abstract and budgets by ``make tile-ports`` and the three neighbours' pins by ``make check-pin-orders``.
+The tables of doc/generated are generated from the final layout of release 2.0 (run flood_detector_signoff_8): make writes the tile's abstract and budgets (``make tile-ports``), and the pin order check of ``make checks`` writes the three neighbours' pins (``make check-pin-orders``).
 The notes on ``MODE`` above (section Resets) and in section Release 1.1 hold for release 2.0.

@@ -608,7 +608,7 @@ Measured sizes
 The plan's estimates are replaced by these figures.
 Cell counts leave out tap and fill cells.
 Releases 1.0 and 1.1 have the figures of runs lane_tile_synth_1, lane_tile_place_3, lane_tile_signoff_5, flood_detector_place_3 and flood_detector_signoff_6.
-Release 2.0 has those of ``make signoff`` on commit ``002b117``: the tile's and the top's sign-off reports, the own checks and the flow's logs of that build.
+Release 2.0 has those of run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``: the tile's and the top's sign-off reports (the tile's row is lane_tile_signoff_7), the own checks of run own_checks_4 and the flow's logs of that build.
 
 .. list-table::
    :header-rows: 1
@@ -621,15 +621,15 @@ Release 2.0 has those of ``make signoff`` on commit ``002b117``: the tile's and 
    * - ``lane_tile`` cells
      - 21,000
      - 8,171 synthesized, 9,928 placed after routing
-     - 8,157 synthesized, 9,670 placed after routing
+     - 8,157 synthesized, 9,685 placed after routing
    * - spine cells, stations included
      - 15,000
      - 13,532 synthesized, 20,116 placed after routing
-     - 13,402 synthesized, 19,118 placed after routing
+     - 13,427 synthesized, 18,846 placed after routing
    * - whole design cells
      - 99,000
      - 46,216 synthesized, 59,828 placed after routing
-     - 46,030 synthesized, 57,798 placed after routing
+     - 46,055 synthesized, 57,586 placed after routing
    * - SRAM macros
      - 48
      - 56 (14 a tile)
@@ -641,7 +641,7 @@ Release 2.0 has those of ``make signoff`` on commit ``002b117``: the tile's and 
    * - tile utilization
      - 54%
      - 54% at the floorplan, 58.4% after routing
-     - 54% at the floorplan, 58.1% after routing
+     - 54% at the floorplan, 58.0% after routing
    * - die outline
      - 290 x 222 um
      - 296.30 x 227.88 um
@@ -661,7 +661,7 @@ Release 2.0 has those of ``make signoff`` on commit ``002b117``: the tile's and 
 
 The cells placed after routing include the hold cells.
 Releases 1.0 and 1.1 placed 632 in each tile and 3,538 in the spine (runs lane_tile_hold_2 and flood_detector_hold_1).
-Release 2.0 repairs hold once, after detailed routing, and places 321 in each tile and 3,000 in the spine.
+Release 2.0 repairs hold once, after detailed routing, and places 329 in each tile and 2,637 in the spine (run flood_detector_hold_2).
 ``make hold-cells`` counts them by the path that each one pads:
 
 .. list-table::
@@ -673,13 +673,13 @@ Release 2.0 repairs hold once, after detailed routing, and places 321 in each ti
      - scan hops
      - other paths
    * - ``lane_tile``
-     - 298
-     - 22
-     - 1
+     - 303
+     - 21
+     - 5
    * - ``flood_detector``
-     - 2,732
-     - 58
-     - 210
+     - 2,397
+     - 75
+     - 165
 
 RTL freeze
 ----------
@@ -718,10 +718,10 @@ Die outline and channels
 
 The die is 51,058 um2, 24.4% below the 67,520 um2 of releases 1.0 and 1.1 and within the goal of 56,000 um2.
 The top's floorplan places the tiles with channels of 11.92 um on both sides.
-The spine's cells, the stations aside, take 2,175 um2 and fill 28.0% of the spine column, against 9.0% in release 1.1.
-The west channel holds both stations, 4,163 cells of 637 um2.
+The spine's cells, the stations aside, take 2,157 um2 and fill 27.8% of the spine column, against 9.0% in release 1.1.
+The west channel holds both stations, 4,086 cells of 624 um2 with their hold cells.
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
-These areas are counted in the top's final DEF of ``make signoff`` on commit ``002b117``, with the cell sizes of the kit's LEFs.
+These areas are counted in the top's final DEF of run flood_detector_signoff_8, with the cell sizes of the kit's LEFs.
 
 Pins per edge
 -------------
@@ -857,7 +857,7 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-SLVT cells are 2.1% of the tile and 1.7% of the spine in release 1.0 (run own_checks_2), and 2.1% of the tile, 1.5% of the spine and 1.9% of the whole design in release 2.0.
+SLVT cells are 2.1% of the tile and 1.7% of the spine in release 1.0 (run own_checks_2), and 2.1% of the whole design in release 2.0 (1,205 of 57,586 cells, run own_checks_4).
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -868,9 +868,11 @@ Macro paths at SS, by the plan's 60 ps lead:
 Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncertainty, 65 ps in all.
 The plan gave it a lead of at least 30 ps and one hold cell on each register-file input.
 In release 1.0 the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
+In release 2.0 the lead is 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The worst setup slack after routing is +188.6 ps in the tile (run lane_tile_signoff_5), on the sketch loop, and +71.1 ps at the top (run flood_detector_signoff_6), on the 48-bit statistics counter.
-In release 2.0 it is +162.6 ps in the tile, on the sketch loop of row 4, and +57.7 ps at the top, again on the 48-bit statistics counter, and the register-file pins keep at least 282.3 ps of setup slack at SS.
+In release 2.0 it is +167.6 ps in the tile, on the sketch loop of row 2, and +76.0 ps at the top, again on the 48-bit statistics counter (run flood_detector_signoff_8), and the register-file pins keep at least 285.2 ps of setup slack at SS (run own_checks_4).
+Flat timing across both levels in release 2.0 leaves +70.4 ps of setup at SS in ``func`` and ``bist``, +196.4 ps in ``shift``, and +5.1 ps of hold at FF (run own_checks_4).
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
@@ -880,7 +882,7 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5 for release 1.0, ``make signoff`` on commit ``002b117`` for release 2.0, and the figures of single macros from run lane_tile_power_1):
+Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5 for release 1.0, lane_tile_signoff_7 for release 2.0, and the figures of single macros from run lane_tile_power_1):
 
 .. list-table::
    :header-rows: 1
@@ -908,7 +910,7 @@ Sign-off of the routed tile under its own bench's workload gives these figures (
      - 1.2 mW
    * - static IR drop in the tile, ``VDD`` and ``VSS``
      - 0.53% and 0.77% (5.4 mV)
-     - 0.64% and 0.67% (4.7 mV)
+     - 0.62% and 0.73% (5.1 mV)
      - limit 1%
 
 The register files take 84% of the tile's power.
@@ -920,11 +922,12 @@ In release 1.0 the block draws 225.5 mW under the workload, the four tiles 209.7
 The top's static drop is 1.68% on VDD and 1.70% on VSS against its 2%, with 2 um M9 straps every 7.2 um fed at 39 bump pads a rail (runs flood_detector_grid_1 and flood_detector_signoff_6).
 With the tile's share the drop reaches 2.20% and 2.47% of the 3% (run own_checks_2).
 
-In release 2.0 the block draws 224.3 mW, the four tiles 209.3 mW of it.
+In release 2.0 the block draws 223.8 mW, the four tiles 209.1 mW of it (run flood_detector_signoff_8).
 The smaller die holds 30 bump pads a rail against 39 (section Floorplan study of release 2.0), which feed 180 source points on the M9 straps against 234.
-The top's static drop is 3.14% on VDD and 2.87% on VSS, over its 2%, and with the tile's share 3.78% and 3.54%, over the 3%.
-The worst drop lies inside ``u_tile_sw``.
-These are the figures of ``make signoff`` on commit ``002b117``, where the top's IR check is the one sign-off check that fails.
+The top's static drop is 1.80% on VDD and 1.72% on VSS against its 2%, read at ``u_tile_nw`` (run flood_detector_signoff_8).
+With the tile's share the drop reaches 2.42% and 2.45% of the 3% (run own_checks_4).
+The first sign-off run of release 2.0, at commit ``002b117``, read 3.14% and 2.87% at the top, because the top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre, and the resistance of the 0.288 um pins between there and the top's M7 straps made most of the drop.
+The tile's M6 straps, which are its supply pins, are therefore 0.576 um wide in release 2.0, every 5.4 um on each rail.
 
 Release 1.1
 ===========

@@ -5,7 +5,7 @@ BIST and scan access
 The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
-This note describes release 2.0, as routed and judged by ``make signoff`` on commit ``002b117``, and gives the chain lengths of releases 1.0 and 1.1 where they differ.
+This note describes release 2.0, as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
 The BIST, its registers and the scan ports are the same in all three releases.
 
 Memory BIST
@@ -189,7 +189,7 @@ After a drain of 8 cycles it runs March C- with a solid 0 background and then a 
     table clear                               128
     total in the tile, start to done        2,058 cycles (1.83 us at 889 ps)
 
-The testbench measures 2,093 cycles in its ``+test=bist`` run (the top's sign-off in ``make signoff`` on commit ``002b117``, and run flood_detector_signoff_6 for release 1.0), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
+The testbench measures 2,093 cycles in its ``+test=bist`` run (the top's sign-off in run flood_detector_signoff_8, and run flood_detector_signoff_6 for release 1.0), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
 That span adds the register port crossing both ways and the polling.
 The limit is 20,000 cycles.
 
@@ -232,7 +232,7 @@ Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
 Each chain keeps its flops and its ends, and after the clock tree is built the layout orders its flops leaf by leaf.
-The lengths and polarities are those of release 2.0, from the scan shift check on its routed netlists in ``make signoff`` on commit ``002b117``, and every chain holds at most 1,600 flops.
+The lengths and polarities are those of release 2.0, from the scan shift check on its routed netlists in run own_checks_4, and every chain holds at most 1,600 flops.
 Chain 22 inverts its data, so a pattern leaves ``scan_out[22]`` inverted, and no other chain inverts.
 The ``MODE`` register of release 1.1 adds one flop to the spine's ``clk`` chains.
 In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that chain 16 held 581 flops and no chain inverted (run own_checks_3).
@@ -397,7 +397,7 @@ The spine's ``clk`` chains hold 4,055 flops (4,054 in release 1.0), the two pass
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1 and ``make signoff`` on commit ``002b117`` for release 2.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1 and own_checks_4 for release 2.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
@@ -406,7 +406,7 @@ It ran on these netlists:
 - the routed tile netlist of lane_tile_signoff_5, on its own, for the tile's 4 chains;
 - the routed top netlist of flood_detector_signoff_6 (release 1.0), with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
 - the ECO'd top netlist of flood_detector_eco_signoff_1 (release 1.1), in the same way, for all 24 chains (own_checks_3);
-- the routed tile and top netlists of release 2.0 in ``make signoff`` on commit ``002b117``, in the same way, for the tile's 4 chains and all 24;
+- the routed tile and top netlists of flood_detector_signoff_8 (release 2.0), in the same way, for the tile's 4 chains and all 24 (own_checks_4);
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:
