@@ -43,7 +43,9 @@ stream inputs then kept a median of 34.3 ps of hold at FF (512 paths, minimum 22
 12 ps, and the pass-through inputs 24.3 ps; the tile's window inputs kept 17.0 ps against 8 ps. Both levels
 now repair only setup before routing and repair hold once, on extracted wires after detailed routing (the
 top's hook did so already as a last round). Detailed routing then reroutes round the added cells and ends
-clean at both levels.
+clean at both levels. The setup repair after the tree still places a few hold cells with a margin of 0
+(107 at the top and none in the tile on the last layout, by its log's RSZ-0032 line); we did not find why
+and left them.
 
 Margin
 ------

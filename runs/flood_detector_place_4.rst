@@ -31,8 +31,8 @@ south pins every other free M5 track:
 Global routing's tightest spot was at 96% of what detailed routing can fill, with nothing over 100%, and the
 layout routed with no violation on the first try. After the repair on extracted wires the flow read
 +67.6 ps of setup at SS and +10.1 ps of hold at FF. In the final DEF of
-flood_detector_signoff_8 the spine's cells (2,175 um2) fill 28% of the spine column, and with the stations
-(637 um2) the cells outside the tiles fill 27% of the core outside them, where release 1.0's filled 9.7%.
+flood_detector_signoff_8 the spine's cells (2,157 um2) fill 27.8% of the spine column, and with the stations
+(624 um2) the cells outside the tiles fill 27.0% of the core outside them, where release 1.0's filled 9.7%.
 The top carried 4,670 hold cells, more than release 1.1's 3,538; flood_detector_hold_2 reads them by cause.
 
 The bump sites were generated again from this layout's M9 straps (scripts/bump_sites.py): 30 pads a rail,

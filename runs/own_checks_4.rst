@@ -13,6 +13,8 @@ run), then ``make tile-ports checks-selftest`` on the same build.
    SCAN SHIFT PASS: 4 chains
    SCAN SHIFT PASS: 24 chains
    RESET X PASS: 556 core and 115 register cycles after reset, 40 verdicts (23 drops), no unknown control output
+   pass lane_tile: 9685 cells, 9472 LVT, 213 SLVT (2.2%, at most 25%), 0 RVT; 14 macros and blocks
+   pass flood_detector: 18846 cells, 18493 LVT, 353 SLVT (1.9%, at most 25%), 0 RVT; 4 macros and blocks
    pass whole design: 57586 cells, 1205 SLVT (2.1%, at most 25%)
    PASS macro slack: 14 macros, worst setup slack 285.2 ps at rows[1].u_row.macros[0].u_ram.u_macro/wmask_in[63] (at least 45 ps)
    pass VDD: tile 0.621% + top 1.799% = 2.421% (at most 3.0%)

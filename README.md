@@ -16,26 +16,27 @@ The top of release 2.0 (257.63 x 198.18 um), its placed cells coloured by unit, 
 
 ## Targets
 
-Release 2.0 figures from `make signoff` on commit `002b117`: the tile's and the top's sign-off reports, flat
-timing, `make hold-cells` and the own checks of that run. Figures at the register files are estimates.
+Release 2.0 figures from its release run on a fresh clone of commit `e21adfe` (runs/release_3.rst), whose
+`make signoff` gave the figures of flood_detector_signoff_8 and own_checks_4. Figures at the register files
+are estimates.
 
 | Target | Required | Achieved | Evidence |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 889 ps | setup tile +162.6 ps, top +57.7 ps | tile and top sign-off |
-| Hold at FF, 10 ps uncertainty | >= 0 | tile +9.5 ps, top +4.3 ps | tile and top sign-off |
-| Flat timing, func, bist and shift | >= 0 | setup +54.0 ps at SS, hold +5.2 ps at FF | flat timing |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 889 ps | setup tile +167.6 ps, top +76.0 ps | tile and top sign-off |
+| Hold at FF, 10 ps uncertainty | >= 0 | tile +9.4 ps, top +4.4 ps | tile and top sign-off |
+| Flat timing, func, bist and shift | >= 0 | setup +70.4 ps at SS, hold +5.1 ps at FF | own checks |
 | Throughput, verdict and pass-through latency | 1 packet a cycle, <= 12 and exactly 2 cycles | 1.000 (0 windows unexamined), 11 and 2 | top sign-off, bench |
 | BIST, all 56 macros at speed | < 20,000 cycles | 2,093 at the register port | top sign-off, bench |
-| Setup slack at macro pins, SS | >= 45 ps | 282.3 ps worst | own checks |
-| SLVT share | <= 25% | 1.9% (tile 2.1%, spine 1.5%) | own checks |
-| Static IR drop, VDD and VSS | tile 1%, top 2%, both 3% | tile 0.64% and 0.67%, top **3.14% and 2.87%**, both **3.78% and 3.54%** | sign-off, own checks: **fails** |
+| Setup slack at macro pins, SS | >= 45 ps | 285.2 ps worst | own checks |
+| SLVT share | <= 25% | 2.1% (tile 2.2%, spine 1.9%) | own checks |
+| Static IR drop, VDD and VSS | tile 1%, top 2%, both 3% | tile 0.62% and 0.73%, top 1.80% and 1.72%, both 2.42% and 2.45% | sign-off, own checks |
 | Scan chains | <= 1,600 flops, each shifts | 586 a tile chain, 575 to 580 and 70 in the spine, all 24 shift | own checks |
 | Mutants, all and control | 85%, 70% | tile 27 of 30 and 18 of 20, top 28 of 30 and 14 of 20 | tile and top sign-off |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | tile and top sign-off |
 | Die area | tile <= 9,705 um2, top <= 56,000 um2 | 9,704.1 um2, 51,057.9 um2 (24.4% below release 1.0) | tile and top sign-off |
-| Cells | about 99,000 placed, 48 SRAMs | 57,798 placed (4 x 9,670 + 19,118), 56 SRAMs | tile and top sign-off |
-| Hold cells (release 1.x: 632, 3,538) | none | tile 321, top 3,000 | make hold-cells |
-| Power, workload at TT | none | tile 52.3 mW, block 224.3 mW | tile and top sign-off |
+| Cells | about 99,000 placed, 48 SRAMs | 57,586 placed (4 x 9,685 + 18,846), 56 SRAMs | tile and top sign-off |
+| Hold cells (release 1.1: tile 632, top 3,538) | none | tile 329, top 2,637 | make hold-cells |
+| Power, workload at TT | none | tile 52.3 mW, block 223.8 mW | tile and top sign-off |
 
 ## Releases
 
@@ -67,17 +68,17 @@ each one runs are in tools/README.rst. Build results go to build/, and the run t
 
 ## Open
 
-tb/pending, the open list, holds no row. Open at `002b117`:
+tb/pending, the open list, holds no row. Weaknesses and limits that stay:
 
-- the top's static IR drop, 3.14% on VDD and 2.87% on VSS against its 2%, with 30 bump pads a rail against
-  39 (a later commit widens the tile's M6 supply pins for it, and its sign-off run is still to come);
-- `make signoff` stopped at the IR split, so the clock, bump site, pin order, statistics carry and detect-only
-  mutant checks did not run on the 2.0 layout, and the tables in doc/generated other than the study are 1.1's;
-- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 57,798 placed
+- the top's static drop analysis takes each tile's current into each M6 supply pin at one point under the
+  tile's centre, so the drop read at the tiles depends on that point's distance to the top's M7 straps
+  (runs/flood_detector_signoff_8.rst); the tile's M6 pins were widened for it;
+- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 57,586 placed
   cells (*Flood detector specification*, section Measured sizes);
-- the top's control mutants meet their bar exactly (14 of 20), and no bench run faults macro 0 of sketch row 4;
-- the traffic manager's pin order and x positions are interim, and move with the outline;
-- top hold is +4.3 ps at FF, on a scan hop between station flops;
+- the bench is locked for this release, so its surviving mutants stay (tile 3 of 30, top 2 of 30, control 6
+  of 20 at the top, exactly at its bar), and no bench run faults macro 0 of sketch row 4;
+- the traffic manager's pin order and x positions are interim, and they moved with the outline;
+- hold is held to a 5 ps repair margin: top +4.4 ps at FF, flat +5.1 ps;
 - the scan shift and four-state simulations run without cell delays, and the DRC deck judges a sample of each
   die's windows (104 of 520 at the top);
 - software in detect-only mode must write `MODE` again after every core reset.
