@@ -46,3 +46,8 @@ flood_detector_hold_2,2026-12-25,flood_detector,hold study,,,,,,,,hold cells by 
 flood_detector_signoff_8,2026-12-25,flood_detector,sign-off,76.0,0,4.4,0,0,2781.0,18846,make signoff on the working checkout at b84c4ff: SIGNOFF PASS 29 checks after the tile's M6 pins were widened (at 002b117 ir failed at 3.14% and 2.87%); IR 1.80% 1.72%; 223.8 mW; mutants 28 of 30 and 14 of 20
 lane_tile_signoff_7,2026-12-25,lane_tile,sign-off,167.6,0,9.4,0,0,1573.5,9685,make signoff on the working checkout at b84c4ff (record flood_detector_signoff_8): SIGNOFF PASS 28 checks; IR 0.62% 0.73%; 52.3 mW; mutants 27 of 30 and 18 of 20
 own_checks_4,2026-12-25,flood_detector,own checks,70.4,0,5.1,,,,57586,release 2.0 layout of flood_detector_signoff_8: flat timing in func bist and shift at SS and FF; scan shift of 4 and 24 chains; four-state reset; SLVT 2.1%; macro slack 285.2 ps; IR split 2.42% and 2.45%; clock; 30 bump pads a rail; pin orders; statistics carry; 14 of 14 detect-only mutants: all pass
+lane_tile_signoff_8,2026-12-25,lane_tile,sign-off,167.6,0,9.4,0,0,1573.5,9685,make signoff on a fresh clone of release 2.0 (e21adfe): SIGNOFF PASS 28 checks with the lock compared; figures equal lane_tile_signoff_7
+flood_detector_signoff_9,2026-12-25,flood_detector,sign-off,76.0,0,4.4,0,0,2781.0,18846,make signoff on a fresh clone of release 2.0 (e21adfe): SIGNOFF PASS 29 checks with the lock compared; figures equal flood_detector_signoff_8
+own_checks_5,2026-12-25,flood_detector,own checks,70.4,0,5.1,,,,57586,release 2.0 clone: flat timing and every own check pass with the lines of own_checks_4 (record release_3)
+lane_tile_release_3,2026-12-25,lane_tile,release,167.6,0,9.4,0,0,1573.5,9685,release 2.0 at e21adfe: SIGNOFF PASS 29 checks with record
+flood_detector_release_2,2026-12-25,flood_detector,release,76.0,0,4.4,0,0,2781.0,18846,release 2.0 at e21adfe: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2

@@ -44,7 +44,7 @@ are estimates.
 |---|---|---|---|
 | 1.0 | `bfcc7ec` | SIGNOFF PASS tile and top, in `make signoff` and the release runs (runs/release_1.rst) | both levels from the RTL to GDS on a 296.30 x 227.88 um outline |
 | 1.1 | `6f1875f` | SIGNOFF PASS tile and ECO'd top, in `make signoff` and the release runs (runs/release_2.rst) | detect-only mode (`MODE`, `VERSION`), made as a functional ECO of 22 cells on the routed 1.0 top |
-| 2.0 | to be recorded at release | `make signoff` at `002b117`: tile SIGNOFF PASS (28 checks), top SIGNOFF FAIL on static IR drop (28 passed); **not signed off** | 1.1's function from rtl/ on a 257.63 x 198.18 um outline: tile in two macro bands, 40 um spine with the stream on M5 and M7, chains ordered by clock leaf, hold repaired once after routing |
+| 2.0 | `e21adfe` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_3.rst) | 1.1's function from rtl/ on a 257.63 x 198.18 um outline: tile in two macro bands with wider M6 supply pins, 40 um spine with the stream on M5 and M7, chains ordered by clock leaf, hold repaired once after routing |
 
 Releases 1.0 and 1.1 are rebuilt from their commits: `git checkout bfcc7ec` or `git checkout 6f1875f`, then
 `make signoff` with build/ empty (at `6f1875f` it builds the 1.0 top and its ECO).
