@@ -49,7 +49,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Spare groups for metal-only changes go in after the chains (specification, section Spare cells). Those of the
+# west channel join the station region.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+export SCAN_STITCH_TCL       = $(DESIGN_DIR)/scan_stitch.tcl
+export SPARES_TCL            = $(abspath $(DESIGN_DIR)/../common/spares.tcl)
+export SPARE_REACH           = 20
+export SPARE_MARGIN          = 2
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/release_port_buffers.tcl
 
 # CLOCK TREE

@@ -45,7 +45,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Spare groups for metal-only changes go in after the chains, at free runs of row found in the placed
+# layout, so that every standard cell lies within SPARE_REACH um of a group (specification, section Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+export SCAN_STITCH_TCL       = $(DESIGN_DIR)/scan_stitch.tcl
+export SPARES_TCL            = $(abspath $(DESIGN_DIR)/../common/spares.tcl)
+export SPARE_REACH           = 20
+export SPARE_MARGIN          = 2
 export TNS_END_PERCENT       = 100
 
 # CLOCK TREE

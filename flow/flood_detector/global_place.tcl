@@ -1,0 +1,3 @@
+# SCAN CHAINS, THEN SPARE GROUPS
+source $::env(SCAN_STITCH_TCL)
+source $::env(SPARES_TCL)
