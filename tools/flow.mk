@@ -95,7 +95,7 @@ route-lane_tile: $(TILE_RESULTS)/5_route.odb
 gds-lane_tile: $(TILE_FINAL)/lane_tile.gds
 
 $(call tile_digest,place): $(TILE_NETLIST) $(TILE_SETTINGS) $(addprefix $(TILE_FLOW)/,outline.tcl floorplan.tcl \
-  pdn.tcl scan_swap.tcl scan_stitch.tcl)
+  pdn.tcl scan_swap.tcl scan_stitch.tcl global_place.tcl) flow/common/spares.tcl
 
 $(TILE_RESULTS)/3_place.odb: $(call tile_digest,place) | $(TILE_RESULTS)/1_2_yosys.v
 	rm -f $(TILE_RESULTS)/[2-6]_* $(TILE_RESULTS)/*.gds

@@ -90,7 +90,8 @@ route-flood_detector: $(TOP_RESULTS)/5_route.odb
 gds-flood_detector: $(TOP_FINAL)/flood_detector.gds $(TOP_FINAL)/flood_detector.def
 
 $(call top_digest,place): $(TOP_NETLIST) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl \
-  pdn.tcl pins.tcl scan_swap.tcl port_buffers.tcl scan_stitch.tcl release_port_buffers.tcl)
+  pdn.tcl pins.tcl scan_swap.tcl port_buffers.tcl scan_stitch.tcl global_place.tcl release_port_buffers.tcl) \
+  flow/common/spares.tcl
 
 $(TOP_RESULTS)/3_place.odb: $(call top_digest,place) | $(TOP_RESULTS)/1_2_yosys.v
 	rm -f $(TOP_RESULTS)/[2-6]_* $(TOP_RESULTS)/*.gds
