@@ -55,7 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_STITCH_TCL       = $(DESIGN_DIR)/scan_stitch.tcl
 export SPARES_TCL            = $(abspath $(DESIGN_DIR)/../common/spares.tcl)
 export SPARE_REACH           = 20
-export SPARE_MARGIN          = 2
+export SPARE_MARGIN          = 1.5
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/release_port_buffers.tcl
 
 # CLOCK TREE
