@@ -13,7 +13,8 @@ include tools/handoff.mk
 
 .PHONY: all ci signoff check-floorplan check-selftest
 
-all: views-lane_tile gds-flood_detector views-flood_detector handoff tile-ports pictures floorplan-study hold-cells flat-timing
+all: views-lane_tile gds-flood_detector views-flood_detector handoff tile-ports spare-tables pictures floorplan-study \
+  hold-cells flat-timing
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top, flat
@@ -119,7 +120,8 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 
 # LANDING CHECKS
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
-  check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants
+  check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
+  check-spares-lane_tile-placed selftest-spares
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -151,11 +153,11 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry check-detect-only-mutants
+  check-stat-carry check-detect-only-mutants check-spares
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants
+  selftest-detect-only-mutants selftest-spares
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -198,3 +200,51 @@ selftest-clock: $(CLOCK_TILE_REPORT)
 	@if $(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report tests/cases/clock_tile_late.txt; then \
 	  echo "FAIL: the clock check passed a tile clock pin 42 ps late"; exit 1; \
 	else echo "pass: the clock check fails on a tile clock pin 42 ps late"; fi
+
+# SPARE CELLS
+# The spare groups of a placed or routed level against the specification's contents, ties and reach. CI
+# holds the tile's placed DEF to them, sign-off both final DEFs, and the tables for the hand-off and the
+# specification come from the same run of the check.
+SPARE_REACH              := 20
+SPARE_DEF_lane_tile      ?= $(TILE_FINAL)/lane_tile.def
+SPARE_DEF_flood_detector ?= $(TOP_FINAL)/flood_detector.def
+SPARE_TILE_LEF           ?= $(TILE_BUILD)/lane_tile.lef
+SPARE_LEFS   := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+SPARE_TABLES := $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv
+
+.PHONY: check-spares check-spares-lane_tile-placed selftest-spares spare-tables
+
+# $(1) LEVEL=DEF pairs, $(2) further LEFs
+check_spares = $(PYTHON) scripts/check_spares.py $(1) --reach $(SPARE_REACH) --lef $(SPARE_LEFS) $(2)
+
+check-spares-lane_tile-placed: $(TILE_CI_DEF)
+	$(call check_spares,lane_tile=$(TILE_CI_DEF))
+
+check-spares: $(SPARE_DEF_lane_tile) $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF)
+	$(call check_spares,lane_tile=$(SPARE_DEF_lane_tile) flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF))
+
+spare-tables: $(SPARE_TABLES) $(HANDOFF_TABLES)/spares.rst
+
+$(SPARE_TABLES) $(HANDOFF_TABLES)/spares.rst &: $(SPARE_DEF_lane_tile) $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF) \
+  scripts/check_spares.py
+	mkdir -p $(HANDOFF) $(HANDOFF_TABLES)
+	$(call check_spares,lane_tile=$(SPARE_DEF_lane_tile) flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF)) \
+	  --table lane_tile=$(HANDOFF)/lane_tile_spares.csv --table flood_detector=$(HANDOFF)/flood_detector_spares.csv \
+	  --report $(HANDOFF_TABLES)/spares.rst
+
+# Each case must fail the check at its own item, since a layout fault elsewhere would fail it too.
+# $(1) case, $(2) item, $(3) what the case does
+selftest_spares = sed -f tests/cases/$(1).sed $(TILE_CI_DEF) > $(CHECKS)/selftest/$(1).def; \
+  if cmp -s $(TILE_CI_DEF) $(CHECKS)/selftest/$(1).def; then \
+    echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi; \
+  if $(call check_spares,lane_tile=$(CHECKS)/selftest/$(1).def) > $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check passed $(3)"; exit 1; fi; \
+  if ! grep "^FAIL lane_tile $(2):" $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check failed $(3), but not at $(2)"; exit 1; fi; \
+  echo "pass: the spare check fails on $(3)"
+
+selftest-spares: $(TILE_CI_DEF)
+	mkdir -p $(CHECKS)/selftest
+	@$(call selftest_spares,spare_flop_on_clock,not clocked,a spare flop on the clock net)
+	@$(call selftest_spares,spare_group_unfixed,placement,a spare group that is placed but not fixed)
