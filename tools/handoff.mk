@@ -13,7 +13,8 @@ TILE_HANDOFF_SHIFT := $(addprefix $(HANDOFF)/lane_tile,$(SHIFT_VIEWS))
 TOP_HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/flood_detector,$(HANDOFF_VIEWS) $(SHIFT_VIEWS))
 TILE_HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lane_tile_$(mode).sdc)
 TOP_HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/flood_detector_$(mode).sdc)
-HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SHIFT) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC)
+HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SHIFT) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
+  $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv
 
 .PHONY: handoff handoff-sdc
 
@@ -82,6 +83,7 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
 	      .gds) view=layout; detail=- ;; \
 	      .v) view=netlist; detail=- ;; \
 	      .spef) view=parasitics; detail=- ;; \
+	      _spares.csv) view=spares; detail=- ;; \
 	    esac; \
 	    echo "$$name,$$level,$$view,$$detail,$$(stat -c %s $$path),$$(sha256sum $$path | cut -d' ' -f1)"; \
 	  done; } > $@.tmp
