@@ -250,3 +250,44 @@ A testbench run is named by its ``+test`` argument, and the sign-off command ran
      - low
      - The plan states the 1.94 um between back-to-back columns that the built figure includes: 4 x 26.7 + 3 x 1.94 = 112.6 um.
      - *Flood detector specification*, section Floorplan study of release 2.0, Tile floorplan: four pair columns take 112.67 um, over the core's 104.49 um, so each band holds three pair columns and one single macro (94.32 um). The tile's floorplan in run flood_detector_signoff_8 leaves the 10.17 um strip on the spine edge that the study gives.
+
+Release 2.1
+===========
+
+Release 2.1 adds spare cells for metal-only ECOs to both levels of the release 2.0 layout (*Flood detector specification*, section Spare cells).
+The change was reviewed against the requirements and the whole plan by one reviewer who had no part in it, by reading only, for faults in ordinary operation, at limits and mode changes, and against the budgets.
+Nothing was simulated or laid out for the review, and the plan carries each fix.
+Its findings are S1 to S4 of release 2.1, which are cited with the release, because the review cases S1 to S5 above have the same ids.
+The review found no fault in the outline and area goals, the scan stitching and order, the clock scripts, the tie cell's load, the choice of spare flop, the four-state and scan shift simulations, the reach counts, or power and IR.
+
+The runs of release 2.1 are not yet recorded, so the last column names the check or run that covers each finding, not its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - CI places only the tile, because placing the top needs the routed tile's abstract and timing views (about 40 minutes). A CI check of the top's spares would have nothing to read, and the tile's check in CI reads the layout before the clock tree, hold repair and fill, so fixed placement and unclocked spare flops on the final layout would go unchecked.
+     - medium
+     - CI holds the tile's spares on its placed DEF, and ``make signoff`` runs the same check on the final DEF of both levels, with a case that fails it.
+     - The spare check in CI (``check-spares-lane_tile-placed``) and in ``make signoff`` (``check-spares``), and its case in tests/cases, which the check must fail.
+   * - S2
+     - The region ``ptb_stations`` keeps every cell that does not belong to it out of the west channel. Spare groups placed in the channel and legalized outside the region would be pushed to its mouth on the spine (x near 111 um), so station cells near x = 5 um would lie about 100 um from any group, against the reach of 20 um.
+     - medium
+     - The west channel's groups join ``ptb_stations`` before they are legalized.
+     - The spare check's worst reach at the top, read on the final DEF in ``make signoff``.
+   * - S3
+     - A group is 1.81 um2 (6.70 um of row), not 1.6 um2. Fifteen groups are then 27.1 um2, 2.1% of the tile's 1,266.6 um2 of cells at the floorplan, so the expected share of under 2% failed on that basis.
+     - low
+     - The group's area is corrected, and the spare share is stated against the level's cell area after routing (1.7% for fifteen groups in the tile).
+     - *Flood detector specification*, section Spare cells: the group's size, and the generated table of spare area and its share after routing at both levels. The record of release 2.1's release run, with its before-and-after table against release 2.0.
+   * - S4
+     - The list of mutants that survive the locked bench of release 2.0 left out the tile's two surviving control mutants (18 of 20 caught in run lane_tile_signoff_7).
+     - low
+     - The list names every survivor: tile 3 of 30 and control 2 of 20, top 2 of 30 and control 6 of 20. Each gets a test that kills it, or is shown to change no behaviour at the ports, with the reason.
+     - The tile's and the top's mutants checks in sign-off, with the bench's test for each survivor.

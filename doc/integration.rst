@@ -47,6 +47,9 @@ It also checks that the tile's views are the files that the top was built with.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - one file a mode, every value written out
+   * - spare cells
+     - ``LEVEL_spares.csv``
+     - instance, cell, x and y in um, and orientation of each spare cell, from release 2.1 on (section Spare cells)
 
 Times are in ps and capacitances in fF in the Liberty views and the constraints, and lengths in um in the LEF.
 
@@ -206,6 +209,17 @@ In ``shift`` every data port gets 2 ns of the 10 ns period.
 The scan ports keep 40% of the core period (355.6 ps) in ``func`` and ``bist``, so that their paths stay constrained.
 Every minimum input and output delay is 0, every input is driven as by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 
+Spare cells
+===========
+
+From release 2.1 on, both levels hold groups of spare cells for metal-only ECOs (*Flood detector specification*, section Spare cells).
+Each tile carries its own groups inside its outline and under its abstract, so a change inside a tile is made in the tile's layout and reaches the chip with the tile's views.
+The top's groups serve only the spine and the west channel, where some of them stand among the stations under the pass-through bus.
+
+The hand-off folder holds a spare table of each level, ``lane_tile_spares.csv`` and ``flood_detector_spares.csv``, with the instance, cell, placement origin (x and y in um) and orientation of every spare cell.
+Each table is in its own level's coordinates, so the tile's table holds for all four tiles, mirrored for the two west tiles.
+Every spare input is tied low in the netlist and every output is open, and the spare flops are on no clock and no scan chain.
+
 Estimates
 =========
 
@@ -254,3 +268,16 @@ Every view of both levels is new, and these are the changes that the chip sees:
 
 The tables of doc/generated are generated from the final layout of release 2.0 (run flood_detector_signoff_8): make writes the tile's abstract and budgets (``make tile-ports``), and the pin order check of ``make checks`` writes the three neighbours' pins (``make check-pin-orders``).
 The notes on ``MODE`` above (section Resets) and in section Release 1.1 hold for release 2.0.
+
+Release 2.1
+===========
+
+Release 2.1 keeps the function, ports, budgets and registers of release 2.0, and ``VERSION`` still reads 0x0000_0101.
+It adds the spare groups of both levels on the outline of release 2.0, and these are the changes that the chip sees:
+
+- the outline, the pins and pin orders, the abstract's outline and pins, and the supply grid and bump sites are those of release 2.0;
+- the netlists, parasitics, layouts and timing views of both levels are new, because the spares and the cells that legalization moved round them change both layouts;
+- the hand-off gains the two spare tables of section Spare cells;
+- the scan chains, their lengths and polarities are those of release 2.0.
+
+The sign-off runs of release 2.1 are not yet recorded, so the figures in these notes are still those of release 2.0.

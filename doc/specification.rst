@@ -51,9 +51,10 @@ Everything visible at the ports and registers, including the exact parsing rules
 This document covers the function behind the ports and the implementation.
 Release 1.1 adds a detect-only mode to release 1.0, made as an ECO on its layout (section Release 1.1).
 Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline, which section Floorplan study of release 2.0 derives.
-The function described in the rest of this document holds for all three releases.
-Section Sizes and margins gives the sizes of the release 2.0 layout beside those of release 1.0.
-Section Implementation describes the floorplan, clock tree and grid as built for release 1.0, and its figures are release 1.0's, while release 2.0's tile and top floorplans are those of section Floorplan study of release 2.0.
+Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout and changes nothing else (section Spare cells).
+The function described in the rest of this document holds for every release.
+Sections Implementation and Sizes and margins describe the layout as it stands, which is that of release 2.0 with the spare cells of release 2.1.
+The layout of releases 1.0 and 1.1 is kept in the run record layout_1_0.
 
 Normal operation
 ================
@@ -490,40 +491,58 @@ Clocking
 --------
 
 ``clk`` enters at the south end of the spine, and its tree is built from the port up the spine.
-The trunk feeds the spine's register groups, the stations and the four tile clock pins.
-The 1,088 station registers are cut into 68 groups of 16 neighbours along the west channel, each with a leaf buffer inside the stations' region, because the tree builder does not place buffers there (run flood_detector_cts_1).
+The trunk feeds the spine's registers, the station leaves and the four tile clock pins.
+The tree builder balances both clocks with a skew target of 20 ps and builds them from plain buffers only, while the HB delay cells are left to hold repair.
+
+The 1,088 station registers in the west channel are cut into 68 groups of 16 neighbours along the channel, each with a ``BUFx4f`` leaf buffer at its centre inside the region ``ptb_stations``.
+We build these leaves ourselves because the tree builder does not place buffers inside the region, and from the channel mouth its own leaves would drive wires across the whole channel (run flood_detector_cts_1).
 
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
-The mean clock arrival at the tile's registers is 229 ps at SS, 170 ps at TT and 136 ps at FF (run lane_tile_cts_1), and the top feeds each tile's clock pin that much earlier than the spine's registers.
-On the routed top the tiles' registers are clocked 5 to 7 ps after the spine's at SS and 1 to 4 ps before them at FF (run flood_detector_route_1).
-Registers on port paths are kept within 30 ps of the mean clock arrival.
+The tile's timing view carries that delay, and the tree builder takes it from the view.
+The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7).
+Registers on port paths must lie within 30 ps of the mean clock arrival.
+On the routed top the tiles' registers are clocked up to 22.5 ps after the spine's mean at SS and up to 9.3 ps after it at FF (run own_checks_4).
 
-Inside the tile the clock port feeds two branches, each balanced on its own:
+Inside the tile the clock port feeds two branches, and the tree builder balances each on its own with a skew target of 30 ps:
 
-- a macro branch, a ``BUFx16f`` root driving the 28 register-file clock gates, each upsized to the x5 gate and placed next to the pin that it drives;
+- a macro branch, a ``BUFx16f`` root driving the 28 register-file clock gates. Each gate is the x5 gate, placed next to the pin that it drives, because the x1 gate of the RTL drives the 25 fF pin with 310 ps of slew at SS, over the pin's limit of 227 ps (run lane_tile_cts_1).
 - a register branch, five ``BUFx2`` in series and a ``BUFx12`` root, then the 2,344 registers.
 
-The register-file clock pins lead the registers by 38.7 ps worst and 47.0 ps mean at FF after routing (36.7 ps worst after the last hold repair), and by 76.8 ps worst at SS.
-The lead and the launching flop's clock-to-output cover the 50 ps macro hold, so no hold cell was needed at a register-file input, where the plan had budgeted about 1,700 a tile.
-Hold at those inputs is +26.6 ps at FF, and setup is +249.0 ps at SS.
-Hold repair placed 632 buffers with a margin of 8 ps, 116 of them on scan hops, most of the rest at data inputs behind the input ports and none at a register-file input (run lane_tile_hold_2).
-These figures are estimates, because the register files have a typical-only timing model.
+The delay buffers make the register-file clock pins lead the registers, so that the lead and the launching flop's clock-to-output cover the 50 ps macro hold.
+The lead must be at least 30 ps at FF.
+It is 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
+This figure is an estimate, because the register files have a typical-only timing model.
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with about 85 ps of latency at SS.
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 57 ps at SS (run flood_detector_signoff_8).
 In ``shift`` both clocks run at 10 ns.
 The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
+Spare flops are not clocked (section Spare cells), so the trees have the sinks of release 2.0.
+
+After the tree the flow orders the scan chains by clock leaf (section Scan) and repairs setup only.
+Hold is repaired once, on extracted wires after detailed routing, with a margin of 5 ps at both levels.
+Repaired on estimated wires after the tree and again at global route, the top's stream inputs kept a median of 34.3 ps of hold at FF once extracted, against a margin of 12 ps (run flood_detector_hold_2).
+Section Measured sizes counts the hold cells by cause.
 
 Power grid
 ----------
 
-The tile uses M1 and M2 follow-pin rails and M5 and M6 straps, with its supply pins on M6.
-Signals in the tile use M1 to M6.
+The tile has M1 and M2 follow-pin rails under every row, M5 straps 0.12 um wide and M6 straps 0.576 um wide, each rail every 5.4 um.
+The M6 straps are the tile's supply pins, and the top's M7 straps land on them.
+They are twice as wide as the top's own M6 straps, for the reason given in section Power and IR.
+Over each register file two pairs of M5 straps pick up the macro's M4 supply bars and join the M6 straps.
+Signals in the tile are routed on M2 to M6.
 
-At the top, M7 straps 0.544 um wide run every 10.8 um over the whole die and join the tiles' M6 pins and the spine's grid to M8 and M9.
-Over the east tiles, which carry no signal on M7, a grid of their own puts the M7 straps every 5.4 um to double the vias into their M6 pins.
-Over the west tiles M7 also carries the pass-through bus between its straps.
-M8 straps are 2.0 um wide every 6.0 um and M9 straps 6.0 um wide every 21.6 um, and both carry power only.
-The top is fed at bump sites on M9, on every other strap of each rail (43.2 um apart) in rows 40 um apart, not over every strap.
+At the top the rails and the M5 and M6 straps of the spine and channels stop at the tiles:
+
+- M7 straps 0.544 um wide run every 10.8 um over the whole core, and join the tiles' M6 pins and the spine's grid to M8;
+- over the west tiles M7 also carries the pass-through bus between its straps;
+- over the east tiles, which carry no signal on M7, a grid of their own puts the M7 straps every 5.4 um, which doubles the vias into their M6 pins;
+- M8 straps are 2.0 um wide every 6.0 um and M9 straps 2.0 um wide every 7.2 um. Both layers carry power only, and the block's supply pins are its M9 straps.
+
+The via arrays from M6 to M7 and from M8 to M9 get an explicit cut pitch, because the default arrays put V6 cuts 34 nm apart against the 45 nm that the rules ask, and break the V8 rules.
+
+The top is fed at bump pads of 16 um on M9 that alternate between the rails at a pitch of 21.6 um, in rows 40 um apart.
+``scripts/bump_sites.py`` generates them from the layout's M9 straps, 30 pads a rail on the outline of release 2.0, and each pad feeds the straps of its rail that lie wholly under it (run flood_detector_place_4).
 
 Static IR drop is limited to 3% of the supply on each rail.
 The tile gets 1% and the top 2%, since the drops add.
@@ -535,34 +554,66 @@ Sign-off takes the Liberty figure, so IR is judged at that higher figure and no 
 Floorplan
 ---------
 
-This is the floorplan of releases 1.0 and 1.1.
-Release 2.0 keeps its data flow, pin sides and mirroring, and places its macros and pins as section Floorplan study of release 2.0 gives, with the sizes of section Sizes and margins.
+The tile
+~~~~~~~~
 
-The tile is 91.692 x 105.840 um and starts from 54% utilization (run lane_tile_place_3).
-Its macros stand in three bands along the east side, each sketch row's two macros and each pair of drop-table ways facing each other across a channel of 10 um that holds their logic:
+The tile is 106.650 x 90.990 um, a core of 329 rows (88.83 um) by 104.49 um with a margin of 4 rows round it (run lane_tile_place_4).
+Its width follows from 54% utilization of its cells and macros at the floorplan (section Tile outline), and its height from section Floorplan study of release 2.0.
 
-- the north band holds rows 0 and 1 in two columns against the east edge and row 4 in a third column west of them;
-- the middle band holds the drop-table ways 0 and 1 and ways 2 and 3, nearest the compare logic;
-- the south band holds rows 2 and 3.
+The macros stand in two bands, 33.6 um tall, against the north and south edges of the core.
+Each sketch row's two macros and each pair of drop-table ways face each other across a channel of 9.99 um that holds their logic, and each band holds three such pair columns from the east edge, back to back 1.944 um apart:
 
-The macro pins lie on M4 on the west edge of each macro, so the west macro of a pair is placed MY and the east one R0.
-Each band is moved to the height that puts those pins on the M4 tracks, and V4 and M5 are blocked along the pin edges, because the macros' own supply bars end 24 nm from the pins (run lane_tile_route_1).
-The input register, fold and hash logic sit in the strip between the spine edge and the macros, 34 um wide in the middle and south bands and 5.8 um beside the third column.
-All tile pins lie on M4 along the spine edge, which is the west edge of ``lane_tile`` in R0.
-The tile is 58.4% full after routing (run lane_tile_signoff_5).
+- the east column holds sketch row 1 in the north band and row 3 in the south band;
+- the next column holds rows 0 and 2;
+- the third column holds drop-table ways 0 and 1 in the north and ways 2 and 3 in the south. The ways are 28.0 um tall and stand flush with the band's outer edge, so 5.6 um of rows beside them join the logic strip.
 
-The top is 296.30 x 227.88 um, 1.30 times as wide as tall (run flood_detector_place_3).
-The spine is a column 108.6 um wide in the middle, running the full height.
+Sketch row 4 is split, because a fourth pair column would not fit the width.
+Its macro 0 stands alone in the north band and its macro 1 in the south band, each back to back with the third column and facing the spine edge.
+The 10.17 um of rows between the two singles and the spine edge are their channel and the approach to the tile's pins.
+
+The macro pins lie on M4 on one edge of each macro, so the west macro of a pair is placed MY, the east one R0, and the singles R0.
+Each band moves to the nearest height that puts those pins on the M4 tracks, down in the north and up in the south.
+V4 and M5 are blocked along the pin edges, because the macros' own supply bars end 24 nm from the pins, and the pins are reached along M4 (run lane_tile_route_1).
+Rows are cut 1 um round each macro, and the placer keeps the same halo.
+The gap between the backs of two columns is narrower than the two halos and holds no row, so it stays a routing corridor.
+
+The input register, fold, hash and decision logic sit in the strip between the two bands, 21.60 um tall as placed (run lane_tile_place_4), and row 4's logic sits in the strip between its two macros.
+
+All 190 tile pins lie on M4 along the spine edge, which is the west edge of ``lane_tile`` in R0.
+From north to south they hold the configuration, the upper half of the window, clock and reset, the lower half of the window, the results and the memory test.
+Scan chain *k* enters at the top of the *k*-th quarter of the edge and leaves at its bottom, next to its own flops.
+
+The top
+~~~~~~~
+
+The top is 257.634 x 198.180 um, 1.30 times as wide as tall, with a margin of 8 rows and 40 sites (2.16 um) round its core (run flood_detector_place_4).
+The outline step derives it from the tile's abstract (section Die outline and channels).
+It takes the spine's width from the 1.3 rule, with a floor of 40 um that the stream pins need, and on the tile of release 2.0 the floor does not bind.
+
+The tiles stand in the four corners of the core.
 The NE and SE tiles are placed R0 and the NW and SW tiles MY, so all tile pins face the spine.
 The mirrored tiles with the neighbour's bus passing over them follow the abutment and mirroring scheme of *Parametrized Sorting System on the Hypercube* (section II, Description of the Network).
+The spine is a column 40.01 um wide in the middle, running the full height, and the channels between the north and the south tiles are 11.92 um on each side, rounded down to whole rows so that they stay within 12 um.
+Rows keep 40 sites clear of the tiles' pin edges for the routes into their pins, and only 4 rows clear of their north and south edges, which have no pins.
 
-- The stream registers and ``pkt_parser`` sit at the north end of the spine, under the stream pins.
-- Each ``window_station`` sits beside its tile's pins.
+The spine's cells follow the data flow:
+
+- the stream registers and ``pkt_parser`` sit at the north end of the spine, under the stream pins;
+- each ``window_station`` sits beside its tile's pins;
 - ``verdict_merge``, ``csr_block`` and ``reg_bridge`` sit at the south end, next to their pins.
-- The channels between the north and the south tiles are 11.90 um on each side.
-- The two pass-through stations sit in the west channel, under the bus.
+
+The two pass-through stations sit in the west channel, under the bus.
+The channel is the region ``ptb_stations``, from the west edge of the core to the east edge of the west tiles, and the placer keeps every cell that does not belong to it out of the channel.
+Its members are the stations' flops with the inverter or buffer beside each, the pass-through port buffers, the station clock leaves and the spare groups of the channel.
+At the floorplan the region holds 2,176 cells (run flood_detector_place_4).
+The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
+
+Every switching port gets a ``BUFx2`` before global placement, held through it so that the placer does not take it out again, and released for sizing before the resizer runs.
+The wires of the pass-through bus between its pins and its port buffers cross a tile on M7, where no cell can stand, so they are never buffered.
 
 The pass-through bus enters on the north edge over the NW tile, runs on M7 over that tile to the stations, and on M7 over the SW tile to its pins on the south edge, at the same x as the input pins.
+The top places its pins after the grid, each on a track that keeps one pitch clear of every supply strap of its layer, and each group on every other such track, so that every pin wire has a free track beside it.
+Section Pins per edge gives the counts and spans.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +624,7 @@ The pass-through bus enters on the north edge over the NW tile, runs on M7 over 
      - position
    * - north
      - ``s_axis_*``
-     - over the spine, on M5
+     - over the spine, 1 um clear of each tile, on M5 and M7 merged in x
    * - north
      - ``ptb_in_*``
      - over the NW tile, on M7
@@ -582,22 +633,136 @@ The pass-through bus enters on the north edge over the NW tile, runs on M7 over 
      - over the SW tile, on M7, at the x of each input bit
    * - south
      - ``verdict_*``, ``reg_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - under the spine, on M5
+     - under the spine, on M5, with the clocks in the middle where the trunk starts
 
 Scan
 ----
 
 We stitch 24 chains of at most 1,600 flops each:
 
-- chains 0 to 15 belong to the tiles, 4 per tile, and tile *k* (lane *k*) holds chains 4k to 4k+3;
-- chains 16 to 22 hold the spine's ``clk`` flops;
-- chain 23 holds the ``reg_clk`` flops.
+- chains 0 to 15 belong to the tiles, 4 per tile, and tile *k* (lane *k*) holds chains 4k to 4k+3, with 586 flops each;
+- chains 16 to 22 hold the spine's ``clk`` flops, 580 in each of chains 16 to 21 and 575 in chain 22;
+- chain 23 holds the 70 ``reg_clk`` flops.
 
-Each tile's chains enter and leave on its spine edge.
+These are the lengths of run own_checks_4.
+Each tile's chains enter and leave on its spine edge, and chains 0 to 15 pass through the top with no spine flop on the way.
 Chains never mix clocks, so no lockup latch is needed for a change of clock.
-The chains are stitched by location after global placement, and a lockup latch is added only where a chain joins flops of one clock whose arrivals differ by more than the shift hold margin.
-ASAP7 scan flops have no asynchronous reset, so the first two flops of each reset synchronizer stay out of the chains.
+Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which is chain 22 alone.
+
+Synthesis maps the registers to plain flops, and scan goes in with the layout.
+Each ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold under the same name, with SE on ``scan_en`` and SI open, in the tile after macro placement and at the top after the floorplan, where a flop in ``ptb_stations`` stays in the region.
+ASAP7 scan flops have no asynchronous reset, so the first two flops of each reset synchronizer stay plain and out of the chains.
 Every clock gate has its test enable on ``test_mode``.
+
+The chains are stitched by location after global placement, so that the rest of placement and the repairs see the chains' wires:
+
+- in the tile, the flops are cut into four horizontal bands of equal counts, north to south in the order of the chains' ports. A chain runs east through the upper half of its band and back west through the lower half, crossing strips 4 um wide in turn, so that it enters and leaves next to its pins on the spine edge.
+- at the top, the ``clk`` flops are taken in bands of ten rows (2.7 um) from south to north, west to east and back in turn, and cut into chains 16 to 22 of equal length. The ``reg_clk`` flops form chain 23 in the same order. A chain never ends on the first stage of a two-flop synchronizer, whose output would then reach a port, so where one would, its last two flops trade places.
+
+Each scan port has its own buffer near its pin.
+
+Once the clock tree is built, the chains are ordered again by clock leaf (``flow/common/scan_reorder.tcl``).
+A shift hop between two leaves needs hold padding for their skew and for the derates on their separate clock paths, while a hop inside one leaf needs almost none.
+Each chain keeps its flops, its first and its last flop, and takes the rest leaf by leaf, the leaves in the order in which the stitch first reached them.
+At the top the chains that lead into a tile are the tile's own and stay as they are.
+Hops between leaves fell from 1,195 to 294 at the top and from 625 to 120 in the tile, and the hold cells on scan hops from 971 to 195 at the top and from 146 to 17 in the tile (run flood_detector_hold_2).
+
+In the tile, ``scan_en`` reaches the SE pins through a tree of our own, built after the chains: a ``BUFx12`` root at the port, ``BUFx8`` trunk buffers that each gather at most 12 leaves, and ``BUFx4`` leaf buffers that each serve at most 24 flops nearby.
+For the 2,344 flops that is one root, 16 trunk and 128 leaf buffers (run lane_tile_ci_1).
+Any buffering that global placement gave ``scan_en`` is removed first, because its branches would be left without load.
+At the top the flow's repair buffers ``scan_en`` like any other net of high fanout.
+
+Spare flops are placed after the chains are stitched, and they are on no chain (section Spare cells).
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only ECOs from release 2.1 on.
+A logic change found after the base layers are made can only be made in metal if unused gates already stand in the base layers near the logic that changes.
+Release 2.0 had none, because every cell served the function and the free sites carried decap and filler.
+
+Spare group
+~~~~~~~~~~~
+
+Both levels use one kind of group, in LVT like the logic.
+A group is 13 cells in one row, 6.70 um long and 1.81 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - use in an ECO
+   * - ``INVx2``
+     - 2
+     - a change of polarity, or a delay in a hold fix
+   * - ``BUFx4``
+     - 1
+     - drive for a longer net, or a delay in a hold fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any logic function, from the two together
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-input multiplexer, or a change of two terms in one cell
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - a new register, which can join a scan chain by metal, because it is the scan flop that the design's registers use
+   * - ``TIELOx1``
+     - 1
+     - the group's tie-low net
+
+The cells stand west to east in the order inverter, NAND, NOR, AOI, flop, tie, flop, OAI, XOR, NOR, NAND, buffer, inverter, with the tie in the middle to keep its net short.
+Instances are named ``spare_<group>_<kind><n>``, for example ``spare_3_nand1`` and ``spare_3_flop0``, so that an ECO script finds them by name.
+Groups are numbered from west to east, and from south to north where two stand at one x.
+
+Every input of a group, the flops' D, SI, SE and CLK included, is on its tie net ``spare_<group>_low``, and every output is left open.
+One tie cell holds the group's 29 inputs, since ``TIELOx1`` has no fanout or capacitance limit in the Liberty and the constraints set none.
+The spare flops are not clock-tree sinks and are on no chain, so the clock trees, the chains and shift timing keep the sinks and hops of release 2.0.
+Every spare cell and tie net is dont_touch, so repair neither sizes nor removes them, and the cells are placed at legal sites and fixed, so no later stage moves them.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Every standard cell of a level, taps, fill, decap and the spares aside, must lie within 20 um of one of that level's spare groups, measured Manhattan from the cell's centre to the group's outline.
+The top's groups serve the spine and the west channel, and each tile's cells are served by the tile's own groups.
+
+``flow/common/spares.tcl`` derives the count and places of the groups from each level's placed logic.
+It runs after global placement and scan stitching, at both levels:
+
+#. The cells to serve are the placed standard cells, taps aside, each at its centre.
+#. The candidate places are runs of free sites as long as a group, taken every 2 um along every fourth row. Fixed instances (taps, macros and tiles) and hard blockages are cut out of the rows. Placed cells are no obstacle, because they still overlap after global placement and legalization moves them off the groups.
+#. A greedy cover then takes, in each round, the candidate that brings the most cells not yet served within reach, the lowest and then the westmost on a tie. The reach is ``SPARE_REACH`` less ``SPARE_MARGIN``, 20 - 1.5 = 18.5 um. The margin covers the cells that the clock tree, repair and legalization still add or move after this step.
+#. Any group whose cells are all within reach of other groups is removed, the one with the fewest cells of its own first.
+
+The step stops with an error when a cell lies beyond every free run.
+At the top a candidate that overlaps ``ptb_stations`` must lie wholly inside it, and its group joins the region before legalization.
+Without that the region would push the group out to the channel's mouth on the spine, and the station cells at the channel's far west end would lie about 100 um from any group (*Design review*, section Release 2.1, finding S2).
+
+In the tile the groups fall in the logic strip, in the channels between the macro columns and in the rows between the single macros and the spine edge.
+The cover takes 15 groups in the tile and 25 at the top.
+The count does not fall steadily with the margin, since the cover is greedy: at the tile a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gives 15 at 1.69%.
+After routing the farthest cell of the tile lies 19.6 um from a group, because the cells that legalization moved by about a micron stand at the edge of the cover.
+At the top the groups fall in the spine and in the west channel, and their count follows from the spine's cells and the stations in the same way.
+
+The spares do not move the tile's starting utilization, which is measured on the synthesized netlist before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
+
+``make spare-tables`` (``scripts/check_spares.py``) reads the final DEF of each level and writes the figures below: the groups and spare cells, their area and its share of the level's cell area after routing, and the worst and mean reach.
+
+.. include:: generated/spares.rst
+
+Check
+~~~~~
+
+The spare check (``scripts/check_spares.py``) holds each level to the rules of this section: the names, the cells of each kind in every group and their LVT masters, fixed placement, every input on its own group's tie net and every output open, no spare flop on a chain or a clock, and the reach.
+CI places only the tile, since placing the top needs the routed tile's views, so CI holds the tile's spares on its placed DEF (``make check-spares-lane_tile-placed``).
+``make signoff`` runs the same check on the final DEF of both levels (``make check-spares``), after the clock tree, hold repair and fill.
+A case in tests/cases must fail it.
+``make handoff`` writes a spare table of each level, as *Integration notes* describe.
 
 Sizes and margins
 =================
@@ -605,63 +770,48 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures.
+The plan's estimates are replaced by these figures of the release 2.0 layout.
+They come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``: the tile's and the top's sign-off reports (the tile's row is lane_tile_signoff_7), the own checks of run own_checks_4 and the flow's logs of that build.
 Cell counts leave out tap and fill cells.
-Releases 1.0 and 1.1 have the figures of runs lane_tile_synth_1, lane_tile_place_3, lane_tile_signoff_5, flood_detector_place_3 and flood_detector_signoff_6.
-Release 2.0 has those of run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``: the tile's and the top's sign-off reports (the tile's row is lane_tile_signoff_7), the own checks of run own_checks_4 and the flow's logs of that build.
+Release 2.1 adds the spare groups of section Spare cells on the same outline, and its own sign-off will give its figures.
+The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 31 31
+   :widths: 30 20 50
 
    * - figure
      - plan
-     - releases 1.0 and 1.1
      - release 2.0
    * - ``lane_tile`` cells
      - 21,000
-     - 8,171 synthesized, 9,928 placed after routing
      - 8,157 synthesized, 9,685 placed after routing
    * - spine cells, stations included
      - 15,000
-     - 13,532 synthesized, 20,116 placed after routing
      - 13,427 synthesized, 18,846 placed after routing
    * - whole design cells
      - 99,000
-     - 46,216 synthesized, 59,828 placed after routing
      - 46,055 synthesized, 57,586 placed after routing
    * - SRAM macros
      - 48
      - 56 (14 a tile)
-     - 56 (14 a tile)
    * - tile outline
      - 112 x 100 um
-     - 91.692 x 105.840 um
      - 106.650 x 90.990 um
    * - tile utilization
      - 54%
-     - 54% at the floorplan, 58.4% after routing
      - 54% at the floorplan, 58.0% after routing
    * - die outline
      - 290 x 222 um
-     - 296.30 x 227.88 um
      - 257.634 x 198.180 um
    * - spine column
      - 50 um
-     - 108.6 um
      - 40.01 um
    * - channels
      - 12 um
-     - 11.90 um
      - 11.92 um
-   * - flops per chain
-     -
-     - 586 in every tile chain, 580 in chains 16 to 21 (581 in chain 16 of release 1.1), 574 in chain 22, 70 in chain 23
-     - 586 in every tile chain, 580 in chains 16 to 21, 575 in chain 22, 70 in chain 23
 
-The cells placed after routing include the hold cells.
-Releases 1.0 and 1.1 placed 632 in each tile and 3,538 in the spine (runs lane_tile_hold_2 and flood_detector_hold_1).
-Release 2.0 repairs hold once, after detailed routing, and places 329 in each tile and 2,637 in the spine (run flood_detector_hold_2).
+The cells placed after routing include the hold cells, 329 in each tile and 2,637 in the spine (run flood_detector_hold_2).
 ``make hold-cells`` counts them by the path that each one pads:
 
 .. list-table::
@@ -688,6 +838,7 @@ The RTL of release 1.0 is frozen at commit ``adffc4b``, and later RTL changes ne
 At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the tiles at 54% utilization at the floorplan (run flood_detector_signoff_4), and that outline joined the limits as the goal of releases 1.0 and 1.1.
 The one RTL change since is release 1.1's detect-only change, which release 2.0 folds into rtl/.
 Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
+Release 2.1 keeps both goals and changes no RTL, since its spare cells are added in the layout.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline
@@ -695,7 +846,7 @@ Tile outline
 
 A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745 um2 in all, and 1,266.6 um2 of cells at the floorplan, as the tile's outline step prints it.
 At 54% the core's area is fixed, and only its shape is free.
-Release 2.0 takes the lowest core that leaves the spine its floor (section Floorplan study of release 2.0)::
+We take the lowest core that leaves the spine its floor (section Floorplan study of release 2.0)::
 
     core height = 329 rows x 0.27 um                                      =  88.83 um
     core width  = (1,266.6 + 3,745.3) / (0.54 x 88.83), in whole sites    = 104.49 um (1,935 sites)
@@ -703,8 +854,6 @@ Release 2.0 takes the lowest core that leaves the spine its floor (section Floor
 
 Each band holds three pair columns and one single macro, 94.32 um, which leaves 10.17 um of rows on the spine edge.
 The logic strip between the two bands is 21.60 um tall as placed, because each band moves to the height that puts its macro pins on the M4 tracks.
-
-The tile of releases 1.0 and 1.1 stacked its macros in three bands, 103.68 um of core height, and took its width from the same 54%, which gave 91.692 x 105.840 um.
 
 Die outline and channels
 ------------------------
@@ -718,7 +867,7 @@ Die outline and channels
 
 The die is 51,058 um2, 24.4% below the 67,520 um2 of releases 1.0 and 1.1 and within the goal of 56,000 um2.
 The top's floorplan places the tiles with channels of 11.92 um on both sides.
-The spine's cells, the stations aside, take 2,157 um2 and fill 27.8% of the spine column, against 9.0% in release 1.1.
+The spine's cells, the stations aside, take 2,157 um2 and fill 27.8% of the spine column.
 The west channel holds both stations, 4,086 cells of 624 um2 with their hold cells.
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
 These areas are counted in the top's final DEF of run flood_detector_signoff_8, with the cell sizes of the kit's LEFs.
@@ -772,7 +921,7 @@ Scan chains
    * - spine, ``clk``
      - 7
      - 11,200
-     - 4,055 (4,054 in release 1.0)
+     - 4,055
      - stations (1,088), stream input (596), ``csr_block`` (875)
    * - spine, ``reg_clk``
      - 1
@@ -796,7 +945,7 @@ BIST cycles
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
 The testbench measures 2,093 cycles (``+test=bist``) from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
-Releases 1.0, 1.1 and 2.0 measure the same figure.
+Every release since 1.0 measures the same figure.
 
 Scrub period and epoch length
 -----------------------------
@@ -857,7 +1006,7 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-SLVT cells are 2.1% of the tile and 1.7% of the spine in release 1.0 (run own_checks_2), and 2.1% of the whole design in release 2.0 (1,205 of 57,586 cells, run own_checks_4).
+SLVT cells are 2.1% of the whole design (1,205 of 57,586 cells, run own_checks_4).
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -866,13 +1015,12 @@ Macro paths at SS, by the plan's 60 ps lead:
 - sketch loop: 889 - 25 less the register's clock-to-output and setup (about 80 ps) leaves about 780 ps for the forward mux, decay and saturating add.
 
 Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncertainty, 65 ps in all.
-The plan gave it a lead of at least 30 ps and one hold cell on each register-file input.
-In release 1.0 the lead of 38.7 ps worst at FF and the launching flop's clock-to-output leave +26.6 ps, so none of the 1,752 register-file inputs of a tile needed a hold cell (run lane_tile_cts_1).
-In release 2.0 the lead is 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
+The plan gave it a lead of at least 30 ps and one hold cell on each of the 1,752 register-file inputs of a tile.
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
-The worst setup slack after routing is +188.6 ps in the tile (run lane_tile_signoff_5), on the sketch loop, and +71.1 ps at the top (run flood_detector_signoff_6), on the 48-bit statistics counter.
-In release 2.0 it is +167.6 ps in the tile, on the sketch loop of row 2, and +76.0 ps at the top, again on the 48-bit statistics counter (run flood_detector_signoff_8), and the register-file pins keep at least 285.2 ps of setup slack at SS (run own_checks_4).
-Flat timing across both levels in release 2.0 leaves +70.4 ps of setup at SS in ``func`` and ``bist``, +196.4 ps in ``shift``, and +5.1 ps of hold at FF (run own_checks_4).
+The clock lead of section Clocking and the launching flop's clock-to-output cover most of that, and hold repair pads what remains like any other path.
+The tile's worst hold after routing is +9.4 ps at FF (run lane_tile_signoff_7).
+The worst setup slack after routing is +167.6 ps in the tile, on the sketch loop of row 2, and +76.0 ps at the top, on the 48-bit statistics counter (run flood_detector_signoff_8), and the register-file pins keep at least 285.2 ps of setup slack at SS (run own_checks_4).
+Flat timing across both levels leaves +70.4 ps of setup at SS in ``func`` and ``bist``, +196.4 ps in ``shift``, and +5.1 ps of hold at FF (run own_checks_4).
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
@@ -882,34 +1030,28 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_5 for release 1.0, lane_tile_signoff_7 for release 2.0, and the figures of single macros from run lane_tile_power_1):
+Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_7, and those of single macros from run lane_tile_power_1, on the tile of release 1.0 with the same macros and clock gating):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - figure
-     - release 1.0
-     - release 2.0
+     - measured
      - requirements' estimate
    * - tile power
-     - 52.4 mW
      - 52.3 mW
      -
    * - register files of a tile
      - 44.1 mW
-     - 44.1 mW
      - 29.8 mW
    * - each 128x64 macro
      - 2.8 to 3.5 mW
-     -
      - 2.5 mW
    * - each 64x64 macro
      - about 3.1 mW
-     -
      - 1.2 mW
    * - static IR drop in the tile, ``VDD`` and ``VSS``
-     - 0.53% and 0.77% (5.4 mV)
      - 0.62% and 0.73% (5.1 mV)
      - limit 1%
 
@@ -918,16 +1060,13 @@ The 64x64 ways draw as much as the sketch macros because every examined window a
 Free-running macro clocks would double the register-file figure.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
-In release 1.0 the block draws 225.5 mW under the workload, the four tiles 209.7 mW of it (run flood_detector_signoff_6).
-The top's static drop is 1.68% on VDD and 1.70% on VSS against its 2%, with 2 um M9 straps every 7.2 um fed at 39 bump pads a rail (runs flood_detector_grid_1 and flood_detector_signoff_6).
-With the tile's share the drop reaches 2.20% and 2.47% of the 3% (run own_checks_2).
-
-In release 2.0 the block draws 223.8 mW, the four tiles 209.1 mW of it (run flood_detector_signoff_8).
-The smaller die holds 30 bump pads a rail against 39 (section Floorplan study of release 2.0), which feed 180 source points on the M9 straps against 234.
+The block draws 223.8 mW under the workload, the four tiles 209.1 mW of it (run flood_detector_signoff_8).
+Its 30 bump pads a rail feed 180 source points on the M9 straps (run own_checks_4).
 The top's static drop is 1.80% on VDD and 1.72% on VSS against its 2%, read at ``u_tile_nw`` (run flood_detector_signoff_8).
 With the tile's share the drop reaches 2.42% and 2.45% of the 3% (run own_checks_4).
-The first sign-off run of release 2.0, at commit ``002b117``, read 3.14% and 2.87% at the top, because the top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre, and the resistance of the 0.288 um pins between there and the top's M7 straps made most of the drop.
-The tile's M6 straps, which are its supply pins, are therefore 0.576 um wide in release 2.0, every 5.4 um on each rail.
+The top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre, so the resistance of the pins between there and the top's M7 straps makes most of the drop read at the tiles.
+With the pins 0.288 um wide, as the top's own M6 straps are, the first sign-off run of release 2.0 read 3.14% and 2.87% at the top (commit ``002b117``, run flood_detector_signoff_8).
+The tile's M6 straps, which are its supply pins, are therefore 0.576 um wide.
 
 Release 1.1
 ===========

@@ -6,7 +6,8 @@ The flood detector holds 56 register-file macros, 14 in each of its four lane ti
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
 This note describes release 2.0, as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
-The BIST, its registers and the scan ports are the same in all three releases.
+Release 2.1 adds spare flops for metal-only ECOs, which stay outside the chains (section Spare flops).
+The BIST, its registers and the scan ports are the same in every release.
 
 Memory BIST
 ===========
@@ -393,6 +394,20 @@ In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that
      - 70
 
 The spine's ``clk`` chains hold 4,055 flops (4,054 in release 1.0), the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
+
+Spare flops
+-----------
+
+From release 2.1 on, each spare group of both levels holds two scan flops (``SDFHx1``, named ``spare_<group>_flop0`` and ``spare_<group>_flop1``) for metal-only ECOs.
+They are outside the chains.
+Their SI, SE, D and CLK are tied low through the group's tie cell, and QN is left open.
+They are placed after the chains are stitched, so the stitch and the order by clock leaf never see them.
+The chain lengths stay those of the table above, and the spares add no shift path.
+
+An ECO that adds a register can take a spare flop into a chain by metal alone.
+SI is cut from the tie and joined to the QN of the flop before it on the chain, QN drives the SI of the flop after it, SE goes to the scan enable and CLK to a leaf of the register's clock.
+The chain is then one flop longer, and because each flop inverts, its data flips unless a spare inverter goes on the new hop, as release 1.1 did for chain 16.
+The lengths and polarities in this note must then be brought up to date.
 
 Scan shift simulation
 ---------------------
