@@ -521,6 +521,8 @@ Spare flops are not clocked (section Spare cells), so the trees have the sinks o
 After the tree the flow orders the scan chains by clock leaf (section Scan) and repairs setup only.
 Hold is repaired once, on extracted wires after detailed routing, with a margin of 5 ps at both levels.
 Repaired on estimated wires after the tree and again at global route, the top's stream inputs kept a median of 34.3 ps of hold at FF once extracted, against a margin of 12 ps (run flood_detector_hold_2).
+The setup repair after the tree still pads hold at the endpoints that it counts as missing once it has sized cells down on paths with setup to spare (73 cells at the top of release 2.1, 107 in release 2.0).
+Without the down-sizing it pads none, but the top loses 15 to 54 ps of setup at route, so the down-sizing and its cells stay (run flood_detector_hold_3).
 Section Measured sizes counts the hold cells by cause.
 
 Power grid
