@@ -20,6 +20,7 @@ MACRO_COLOUR = "#303030"
 OUTLINE_COLOUR = "#000000"
 STRAP_COLOUR = "#efe7f6"
 HIGHLIGHT_COLOUR = "#00d000"
+SPARE_COLOUR = "#000000"
 
 LEGEND_ROW = 16   # px
 LEGEND_SWATCH = 10   # px
@@ -420,6 +421,7 @@ def main():
 
     # SORT THE COMPONENTS
     logic = {}
+    spares = []
     macros = []
     tiles = []
     for name, master, x, y, orientation in design.components:
@@ -427,6 +429,8 @@ def main():
         box, transformation = place_box(size, x / scale, y / scale, orientation)
         if kind.startswith("BLOCK"):
             (tiles if master == arguments.tile else macros).append((name, master, box, transformation))
+        elif re.match(r"spare_\d+_", name):
+            spares.append(box)
         elif not physical_only(master, kind):
             logic[name] = box
     if tile and tile.name != arguments.tile:
@@ -449,6 +453,8 @@ def main():
     clock_layer = picture.layer(CLOCK_COLOUR, label="clock tree", rank=1) if clock else None
     loose = [name for name in logic if name not in known and name not in clock]
     loose_layer = picture.layer(LOOSE_COLOUR, label="reaches no unit", rank=1) if loose else None
+    tile_spares = tile and any(re.match(r"spare_\d+_", cell) for cell, *_ in tile.components)
+    spare_layer = picture.layer(SPARE_COLOUR, label="spare cells", rank=1) if spares or tile_spares else None
     macro_layer = picture.layer(MACRO_COLOUR, label="register files", rank=2)
     tile_layer = picture.layer(OUTLINE_COLOUR, solid=False, width=2, label="tile outline", rank=2) \
         if tiles else None
@@ -469,6 +475,8 @@ def main():
         else:
             layer = loose_layer
         picture.box(layer, box)
+    for box in spares:
+        picture.box(spare_layer, box)
     for _, _, box, _ in macros:
         picture.box(macro_layer, box)
 
@@ -488,6 +496,9 @@ def main():
             if kind.startswith("BLOCK"):
                 picture.box(macro_layer, inside * cell_box)
                 drawn_in_tiles["register files"] += 1
+            elif re.match(r"spare_\d+_", cell):
+                picture.box(spare_layer, inside * cell_box)
+                drawn_in_tiles["spare cells"] += 1
             elif not physical_only(cell_master, kind):
                 picture.box(tile_cell_layer, inside * cell_box)
                 drawn_in_tiles["cells"] += 1
@@ -517,7 +528,7 @@ def main():
     print(f"{arguments.png}: {arguments.width} x {height} px in {time.time() - started:.1f} s")
     print(f"{design.name}: {len(logic)} logic cells ({named} named, {len(known) - named} given a unit by their "
           f"nets, {len(clock)} clock tree, {len(loose)} with no unit), {len(macros)} register files, "
-          f"{len(tiles)} tiles" + (f" with {drawn_in_tiles['cells']} cells and {drawn_in_tiles['register files']} "
+          f"{len(spares)} spare cells, {len(tiles)} tiles" + (f" with {drawn_in_tiles['cells']} cells and {drawn_in_tiles['register files']} "
                                    f"register files" if tile else ""))
     for unit, count in counts.most_common():
         print(f"  {unit:24} {count:6}{'' if unit in shown else '  (other)'}")
