@@ -53,6 +53,22 @@ foreach pin [get_pins -hierarchical *] {
     lappend registers $pin
   }
 }
+
+# Spare flops have their clock pin tied low, so no clock reaches them. Any other register without a clock
+# arrival is an error.
+set spares 0
+set clocked {}
+foreach pin $registers {
+  if {![string is double -strict [arrival $pin]] || [arrival $pin] < -1e30} {
+    if {![string match spare_* [get_property [get_property $pin instance] full_name]]} {
+      error "report_clock.tcl: no clock reaches [get_full_name $pin]"
+    }
+    incr spares
+    continue
+  }
+  lappend clocked $pin
+}
+set registers $clocked
 if {[llength $macros] == 0 || [llength $gates] == 0 || [llength $registers] == 0} {
   error "report_clock.tcl: no register, clock gate or macro clock pins found"
 }
@@ -66,6 +82,7 @@ lassign [summary $gate_arrivals] gate_min gate_mean gate_max
 
 puts [format "%s: register leaves %d: latency %.1f / %.1f / %.1f ps (min / mean / max)" \
   $corner [llength $registers] $register_min $register_mean $register_max]
+puts [format "%s: spare flops %d, not clocked" $corner $spares]
 puts [format "%s: clock gates %d: latency %.1f / %.1f / %.1f ps" \
   $corner [llength $gates] $gate_min $gate_mean $gate_max]
 puts [format "%s: macro clock pins %d: latency %.1f / %.1f / %.1f ps" \
