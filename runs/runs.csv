@@ -52,3 +52,4 @@ own_checks_5,2026-12-25,flood_detector,own checks,70.4,0,5.1,,,,57586,release 2.
 lane_tile_release_3,2026-12-25,lane_tile,release,167.6,0,9.4,0,0,1573.5,9685,release 2.0 at e21adfe: SIGNOFF PASS 29 checks with record
 flood_detector_release_2,2026-12-25,flood_detector,release,76.0,0,4.4,0,0,2781.0,18846,release 2.0 at e21adfe: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2
 flood_detector_hold_3,2026-12-26,flood_detector,hold study,,,,,,,,the setup repair after the tree pads hold once it sizes cells down (107 at e21adfe; 0 without down-sizing); kept because down-sizing holds 15 to 54 ps of top setup at route
+spares_1,2026-12-26,both,placement,,,,,,,,spare groups after global placement: tile 15 (1.69% of cell area; worst reach 19.60 um) and top 25 (18.49 um) at a 1.5 um margin; spare flop clock pins tied after structure and constrained failed
