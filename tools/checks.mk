@@ -125,6 +125,36 @@ selftest-stat-carry: $(RESET_X_RTL) tests/stat_carry_tb.sv tests/cases/stat_coun
 	  echo "FAIL: the statistics carry check passed a counter without a carry into its high word"; exit 1; \
 	else echo "pass: the statistics carry check fails on a counter without a carry into its high word"; fi
 
+# STATISTICS COUNTERS
+# Every counter preset by a deposit near its bit-45 carry and its 48-bit wrap, and the high-word latch of
+# one counter against low reads of the others.
+.PHONY: check-stat-counters selftest-stat-counters
+
+# $(1) RTL files, $(2) work folder
+stat_counters = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(1) \
+  && { $(POPPY) sim $(POPPY_OPTIONS) --top stat_counters_tb $(2)/cells.v $(MACRO_MODELS) $(1) model/flood_model.sv \
+         tb/flood_tb_pkg.sv tests/stat_counters_tb.sv > $(2)/stat_counters.log 2>&1; status=$$?; \
+       grep -h 'STAT COUNTERS' $(2)/stat_counters.log | tail -3; \
+       [ $$status -eq 0 ] && grep -q '^STAT COUNTERS PASS' $(2)/stat_counters.log; }
+
+check-stat-counters: $(RESET_X_RTL) tests/stat_counters_tb.sv
+	@$(call stat_counters,$(RESET_X_RTL),$(CHECKS)/stat_counters)
+
+# One counter loses the carry into bit 45, and the high-word latches load on any counter's low read.
+# $(1) case, $(2) RTL file it changes, $(3) what the case does
+selftest_stat_counters = rm -rf $(CHECKS)/selftest/$(1) && mkdir -p $(CHECKS)/selftest/$(1) \
+  && cp $(RESET_X_RTL) $(CHECKS)/selftest/$(1) \
+  && sed -i -f tests/cases/$(1).sed $(CHECKS)/selftest/$(1)/$(2) \
+  && if cmp -s rtl/$(2) $(CHECKS)/selftest/$(1)/$(2); then echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi \
+  && if $(call stat_counters,$(addprefix $(CHECKS)/selftest/$(1)/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/$(1)/run); then \
+    echo "FAIL: the statistics counter check passed $(3)"; exit 1; \
+  else echo "pass: the statistics counter check fails on $(3)"; fi
+
+selftest-stat-counters: $(RESET_X_RTL) tests/stat_counters_tb.sv
+	@$(call selftest_stat_counters,stat_counter_no_carry_45,stat_counter.v,a counter without the carry into bit 45)
+	@$(call selftest_stat_counters,stat_latch_any_read,csr_block.v,high-word latches that load on any low read)
+
 # MACRO SLACK
 # Setup slack at every register-file pin of the routed tile, in func at the slow corner with its SPEF.
 MACRO_SLACK_DB   ?= $(TILE_RESULTS)/6_final.odb
