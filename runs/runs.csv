@@ -53,3 +53,6 @@ lane_tile_release_3,2026-12-25,lane_tile,release,167.6,0,9.4,0,0,1573.5,9685,rel
 flood_detector_release_2,2026-12-25,flood_detector,release,76.0,0,4.4,0,0,2781.0,18846,release 2.0 at e21adfe: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2
 flood_detector_hold_3,2026-12-26,flood_detector,hold study,,,,,,,,the setup repair after the tree pads hold once it sizes cells down (107 at e21adfe; 0 without down-sizing); kept because down-sizing holds 15 to 54 ps of top setup at route
 spares_1,2026-12-26,both,placement,,,,,,,,spare groups after global placement: tile 15 (1.69% of cell area; worst reach 19.60 um) and top 25 (18.49 um) at a 1.5 um margin; spare flop clock pins tied after structure and constrained failed
+lane_tile_signoff_9,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,make signoff at d807e4e: first 2.1 layout with 15 spare groups; SIGNOFF PASS 28 checks with the lock compared
+flood_detector_signoff_10,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,make signoff at d807e4e: 25 spare groups; SIGNOFF PASS 29 checks; mutants 30 of 30 and 16 of 20
+own_checks_6,2026-12-26,flood_detector,own checks,35.8,0,5.0,,,,58278,d807e4e: flat timing and every own check pass with the spare check and the counter bench (record flood_detector_signoff_10)
