@@ -772,48 +772,57 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures of the release 2.0 layout.
-They come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``: the tile's and the top's sign-off reports (the tile's row is lane_tile_signoff_7), the own checks of run own_checks_4 and the flow's logs of that build.
-Cell counts leave out tap and fill cells.
-Release 2.1 adds the spare groups of section Spare cells on the same outline, and its own sign-off will give its figures.
+The plan's estimates are replaced by these figures of the release 2.0 and 2.1 layouts.
+Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff`` (the tile's row is lane_tile_signoff_7), and those of release 2.1 from run flood_detector_signoff_10 at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9), with their own checks and the flow's logs of the same builds.
+Cell counts leave out tap and fill cells, and those of release 2.1 include the spare cells.
 The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 14 31 31
 
    * - figure
      - plan
      - release 2.0
+     - release 2.1
    * - ``lane_tile`` cells
      - 21,000
      - 8,157 synthesized, 9,685 placed after routing
+     - 8,157 synthesized, 9,892 placed after routing (195 spares)
    * - spine cells, stations included
      - 15,000
      - 13,427 synthesized, 18,846 placed after routing
+     - 13,410 synthesized, 18,710 placed after routing (325 spares)
    * - whole design cells
      - 99,000
      - 46,055 synthesized, 57,586 placed after routing
+     - 46,038 synthesized, 58,278 placed after routing
    * - SRAM macros
      - 48
+     - 56 (14 a tile)
      - 56 (14 a tile)
    * - tile outline
      - 112 x 100 um
      - 106.650 x 90.990 um
+     - 106.650 x 90.990 um
    * - tile utilization
      - 54%
      - 54% at the floorplan, 58.0% after routing
+     - 54% at the floorplan, 58.4% after routing
    * - die outline
      - 290 x 222 um
+     - 257.634 x 198.180 um
      - 257.634 x 198.180 um
    * - spine column
      - 50 um
      - 40.01 um
+     - 40.01 um
    * - channels
      - 12 um
      - 11.92 um
+     - 11.92 um
 
-The cells placed after routing include the hold cells, 329 in each tile and 2,637 in the spine (run flood_detector_hold_2).
+The cells placed after routing include the hold cells: in release 2.0, 329 in each tile and 2,637 in the spine (run flood_detector_hold_2), and in release 2.1, 351 and 2,199.
 ``make hold-cells`` counts them by the path that each one pads:
 
 .. list-table::
@@ -824,14 +833,14 @@ The cells placed after routing include the hold cells, 329 in each tile and 2,63
      - input port paths
      - scan hops
      - other paths
-   * - ``lane_tile``
-     - 303
-     - 21
-     - 5
-   * - ``flood_detector``
-     - 2,397
-     - 75
-     - 165
+   * - ``lane_tile``, 2.0 / 2.1
+     - 303 / 330
+     - 21 / 20
+     - 5 / 1
+   * - ``flood_detector``, 2.0 / 2.1
+     - 2,397 / 2,009
+     - 75 / 63
+     - 165 / 127
 
 RTL freeze
 ----------
