@@ -65,13 +65,13 @@
       "+test=bist",
       "+test=reset_core,reset_register,reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers,detect_only",
-      "+test=wrap,scrub_order",
+      "+test=registers,detect_only,wrap,scrub_order",
       "+test=bist_fault +mbist_fault=u_tile_nw,ways +mbist_coupling=u_tile_nw,macros[0] +mbist_neighbour=u_tile_nw,macros[1] +expect_fail=0-13",
       "+test=bist_fault +mbist_fault=u_tile_ne,ways +mbist_coupling=u_tile_ne,macros[0] +mbist_neighbour=u_tile_ne,macros[1] +expect_fail=16-29",
       "+test=bist_fault +mbist_fault=u_tile_sw,ways +mbist_coupling=u_tile_sw,macros[0] +mbist_neighbour=u_tile_sw,macros[1] +expect_fail=32-45",
       "+test=bist_fault +mbist_fault=u_tile_se,ways +mbist_coupling=u_tile_se,macros[0] +mbist_neighbour=u_tile_se,macros[1] +expect_fail=48-61",
-      "+test=bist_fault +mbist_fault=rows[4],macros[1] +mbist_coupling=u_tile_sw,ways[2] +mbist_neighbour=rows[0],macros[0] +expect_fail=4,13,20,29,34,36,45,52,61"
+      "+test=bist_fault +mbist_fault=rows[4],macros[1] +mbist_coupling=u_tile_sw,ways[2] +mbist_neighbour=rows[0],macros[0] +mbist_mask=u_tile_ne,rows[2],macros[0] +expect_fail=4,13,20,24,29,34,36,45,52,61",
+      "+test=bist_sweep +mbist_sweep=2000,2500"
     ],
     "timescale": "1ns/1ps"
   },

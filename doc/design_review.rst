@@ -229,7 +229,7 @@ A testbench run is named by its ``+test`` argument, and the sign-off command ran
      - The early sections of the plan sized the BIST for 12 macros a tile (12 fail bits a tile, 48 in all, and a clear of 12 macros), while the study of release 2.0 counts 14. With five sketch rows, the two macros of row 4 in each tile would have had no fail bit and no clear.
      - high
      - The plan states the build as it stands since release 1.0: ``SKETCH_ROWS`` is 5, with 14 macros a tile and 56 in all, and the fail map, both status registers and the clear are sized from 4 + 2 x ``SKETCH_ROWS``. Fail bit 16 x lane + macro belongs to each macro (*BIST and scan access*, section Fail bits).
-     - ``bist``: a run over all 56 macros with every fail bit read 0 at the register port. ``bist_fault``: a stuck bit in sketch row 4, macro 1 of every tile gives exactly bits 13, 29, 45 and 61, and one in way 2 of ``u_tile_sw`` gives bit 34 alone, read per macro in ``BIST_FAIL0`` and ``BIST_FAIL1``. The tile's own bench adds stuck, coupling and neighbour faults in ways 1 to 3 and in macros of rows 1, 2 and 4 (bits 1, 2, 6 and 3, 9, 13 at the tile's ports). All pass on the RTL and on both netlists of each level. Not run: a fault in every macro of every tile, and no run faults macro 0 of row 4 (bit 12).
+     - ``bist``: a run over all 56 macros with every fail bit read 0 at the register port. ``bist_sweep``: a stuck read bit moves through the 56 macros in the order of their fail bits, both macros of row 4 in every tile included, with one BIST run per macro. After each run that macro's bit alone reads 1 in ``BIST_FAIL0`` and ``BIST_FAIL1``, and every run takes 2,092 cycles. ``bist_fault``: stuck, coupling and neighbour faults in all 14 macros of one tile give that tile's 14 bits, one run per tile, and a mix over the tiles (stuck bits in macro 1 of row 4 and neighbour faults in macro 0 of row 0 in every tile, a coupling fault in way 2 of ``u_tile_sw``, and a write-mask bit stuck at 1 in macro 0 of row 2 of ``u_tile_ne``, which only the mask test finds) gives bits 4, 13, 20, 24, 29, 34, 36, 45, 52 and 61 and no other. The tile's own bench adds stuck, coupling and neighbour faults in ways 1 to 3 and in macros of rows 1, 2 and 4 (bits 1, 2, 6 and 3, 9, 13 at the tile's ports). These pass on the RTL and on both netlists of each level. ``bist_sweep`` is newer than run flood_detector_signoff_8, and passes the top's ``bench`` and ``gatesim`` checks of the sign-off command on the RTL and on both netlists.
    * - A2
      - The rule that the tile is the lowest whose channels hold their logic never binds, because a lower tile is wider and has more room. A tile of 114.2 x 85 um meets it and leaves a spine of 9.5 um (a die of 45,100 um2), which holds neither the 159 south pins (15.3 um at every other M5 track) nor the spine's 2,170 um2 of cells.
      - medium

@@ -172,7 +172,8 @@ The instance paths are inside ``lane_tile``.
 
 Read as one 64-bit word (``BIST_FAIL1`` above ``BIST_FAIL0``), fail bit *n* is 16 x lane + macro.
 For example, a fault in drop-table way 2 of ``u_tile_sw`` sets bit 2 of ``BIST_FAIL1`` (bit 34 of the word).
-The testbench injects stuck bits into the macro models and finds exactly these bits: bit 34 for way 2 of ``u_tile_sw`` alone, and bits 13, 29, 45 and 61 for sketch row 4, macro 1 of every tile.
+The testbench checks the map one macro at a time.
+In its ``bist_sweep`` run a stuck read bit moves through the macro models in the order of their fail bits, one BIST run per macro, and after each of the 56 runs exactly that macro's bit reads 1 and every other bit reads 0.
 
 Algorithm and run time
 ----------------------

@@ -17,7 +17,7 @@ Mutant       Change                                                   Outcome
 104 (ctrl)   NE scrub pointer bit 5 stuck at 0                        killed by ``scrub_order``
 102 (ctrl)   EXAMINED's high word latched on any low read             killed by tests/stat_counters_tb.sv
 106 (ctrl)   HITS lane 0 loses the carry into bit 45                  killed by tests/stat_counters_tb.sv
-93 (ctrl)    NE BIST: MASK phase does no sketch reads                 alive, see below
+93 (ctrl)    NE BIST: MASK phase does no sketch reads                 killed by the position ``bist_fault`` run
 96 (ctrl)    SE BIST: drop-way write enable set outside MARCH/CLEAR   changes nothing at the ports
 ===========  =======================================================  ==========================================
 
@@ -36,8 +36,11 @@ Mutant       Change                                                   Outcome
 - Mutant 96 holds the drop ways' write enable outside MARCH and CLEAR. The BIST's multiplexer selects that
   enable only in MASK, where it writes drop ways that nothing reads in MASK, and the CLEAR that always follows
   rewrites them with zeros. No port sees it.
-- Mutant 93 shows only with a fault that the write mask lets through, and the register-file models plant a
-  stuck read bit, a coupling fault and a neighbour fault, which the march finds first.
+- Mutant 93 shows only with a fault that the write mask lets through, and the register-file models planted
+  a stuck read bit, a coupling fault and a neighbour fault, which the march finds first. The models now also
+  take ``+mbist_mask``, a write-mask bit stuck at 1, which only the mask test after the marches finds; the
+  position run plants it in macro 0 of row 2 of ``u_tile_ne`` and expects fail bit 24, and mutant 93 fails
+  that run.
 
 Tile
 ----
@@ -60,5 +63,9 @@ every output compared each cycle: the tile for 9, 13, 18, 97 and 98 over three s
 (about 1,000 resets, 145 BIST starts, ``test_mode`` high half the time, 1.6 million hits), and the top for 93
 and 96 over three seeds of 2 million cycles with faults planted, BIST starts and resets. No output differed,
 and mutant 0, which the bench kills, differed in both. These compare benches ran outside the project and
-are not among its checks. Sign-off figures on the working checkout (flood_detector_signoff_10): top 30 of
-30 and 16 of 20, tile 27 of 30 and 18 of 20.
+are not among its checks.
+
+The sign-off command's mutants check on the final bench (``--only`` runs on the working checkout, out
+folders mask_top and mask_tile): top 30 of 30 and 17 of 20, tile 27 of 30 and 18 of 20. The top's control
+survivors are 96 (no change at the ports), and 102 and 106, which the counter bench kills outside the
+sign-off bench.
