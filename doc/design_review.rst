@@ -260,7 +260,8 @@ Nothing was simulated or laid out for the review, and the plan carries each fix.
 Its findings are S1 to S4 of release 2.1, which are cited with the release, because the review cases S1 to S5 above have the same ids.
 The review found no fault in the outline and area goals, the scan stitching and order, the clock scripts, the tie cell's load, the choice of spare flop, the four-state and scan shift simulations, the reach counts, or power and IR.
 
-The runs of release 2.1 are not yet recorded, so the last column names the check or run that covers each finding, not its result.
+The runs that cover them are flood_detector_signoff_10 (``make signoff`` at commit ``d807e4e``, with lane_tile_signoff_9 and own_checks_6), the ``--only`` runs of the final bench in run record bench_survivors_1, and the release run of record release_4.
+In them the spare check passed on the tile's placed DEF in CI and on both final DEFs (worst reach 19.60 um in the tile and 18.49 um at the top, with its four groups of the west channel inside ``ptb_stations``), and failed on both cases of tests/cases; the spares take 1.69% of the tile's cell area after routing and 1.63% of the top's; and the mutants checks caught 27 of 30 and 18 of 20 in the tile and 30 of 30 and 17 of 20 at the top, each survivor with its reason in bench_survivors_1.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,9 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 2.0, which has the function, ports, budgets and registers of release 1.1 on a smaller outline.
+The hand-off is that of release 2.1, which is release 2.0's layout with spare cells at both levels: the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
 Both levels are new layouts, so every view of both levels changes, and with the outline the chip's floorplan around the block (section Release 2.0).
-The figures of release 2.0 in these notes come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
+The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
 ==============
@@ -189,8 +189,8 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-In release 2.0 the tile's drop is 0.62% on ``VDD`` and 0.73% on ``VSS`` (run lane_tile_signoff_7).
-The top's drop is 1.80% on ``VDD`` and 1.72% on ``VSS``, read at ``u_tile_nw`` (run flood_detector_signoff_8), so the two levels together reach 2.42% and 2.45% of the 3% (run own_checks_4).
+In release 2.1 the tile's drop is 0.78% on ``VDD`` and 0.68% on ``VSS`` (run lane_tile_signoff_9, 0.62% and 0.73% in release 2.0).
+The top's drop is 1.80% on ``VDD`` and 1.72% on ``VSS``, read at ``u_tile_nw`` (run flood_detector_signoff_10, the same in release 2.0), so the two levels together reach 2.58% and 2.39% of the 3% (run own_checks_6).
 The smaller die holds 30 bump pads a rail against 39, which feed 180 source points a rail.
 The first sign-off run of release 2.0, at commit ``002b117``, failed the top's drop at 3.14% and 2.87%, because the top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre and the pins' resistance made most of the drop.
 The tile's M6 supply pins were therefore widened from 0.288 um to 0.576 um (run flood_detector_signoff_8).
@@ -280,4 +280,5 @@ It adds the spare groups of both levels on the outline of release 2.0, and these
 - the hand-off gains the two spare tables of section Spare cells;
 - the scan chains, their lengths and polarities are those of release 2.0.
 
-The sign-off runs of release 2.1 are not yet recorded, so the figures in these notes are still those of release 2.0.
+Both levels passed sign-off with the spares (runs lane_tile_signoff_9 and flood_detector_signoff_10): the top's setup slack is +43.3 ps at SS (+76.0 ps in release 2.0) and its hold +4.3 ps at FF, and flat timing across both levels reads +35.8 ps and +5.0 ps (run own_checks_6).
+The tables of doc/generated are generated from the final layout of release 2.1.

@@ -25,6 +25,9 @@ We took 1.5 um. The tile's farthest cell after routing (``_14974_`` in the logic
 final DEF in ``make signoff`` holds the reach at 20 um, so a later change that moves it further fails
 there.
 
+At the top four groups stand in the west channel; in the top's final database the region ``ptb_stations``
+holds their 52 cells among its 4,123, read with a short query of the database (not committed).
+
 Faults found on the way
 -----------------------
 
