@@ -8,18 +8,18 @@ mutants as in release 2.0 at both levels (its draw follows the RTL, which did no
 Top level
 ---------
 
-===========  =======================================================  ==========================================
+===========  =======================================================  ================================================
 Mutant       Change                                                   Outcome
-===========  =======================================================  ==========================================
+===========  =======================================================  ================================================
 0 (all)      NW BIST: background not reset in DRAIN                   killed by the per-tile ``bist_fault`` runs
-94 (control) NE BIST: MARCH case match stuck at 1                     killed by the per-tile ``bist_fault`` runs
+94 (ctrl)    NE BIST: MARCH case match stuck at 1                     killed by the per-tile ``bist_fault`` runs
 12 (all)     window station 2: data bit 64 inverted                   killed by ``scrub_order``
 104 (ctrl)   NE scrub pointer bit 5 stuck at 0                        killed by ``scrub_order``
 102 (ctrl)   EXAMINED's high word latched on any low read             killed by tests/stat_counters_tb.sv
 106 (ctrl)   HITS lane 0 loses the carry into bit 45                  killed by tests/stat_counters_tb.sv
 93 (ctrl)    NE BIST: MASK phase does no sketch reads                 killed by the position ``bist_fault`` run
 96 (ctrl)    SE BIST: drop-way write enable set outside MARCH/CLEAR   changes nothing at the ports
-===========  =======================================================  ==========================================
+===========  =======================================================  ================================================
 
 - Mutants 0 and 94 make every BIST run after the first skip the solid background. The bench now runs BIST
   twice from one reset and reads the fail registers part-way through each run, so the second run misses the
