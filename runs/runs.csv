@@ -56,3 +56,8 @@ spares_1,2026-12-26,both,placement,,,,,,,,spare groups after global placement: t
 lane_tile_signoff_9,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,make signoff at d807e4e: first 2.1 layout with 15 spare groups; SIGNOFF PASS 28 checks with the lock compared
 flood_detector_signoff_10,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,make signoff at d807e4e: 25 spare groups; SIGNOFF PASS 29 checks; mutants 30 of 30 and 16 of 20
 own_checks_6,2026-12-26,flood_detector,own checks,35.8,0,5.0,,,,58278,d807e4e: flat timing and every own check pass with the spare check and the counter bench (record flood_detector_signoff_10)
+lane_tile_signoff_10,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,make signoff on a fresh clone of release 2.1 (1f6d500): SIGNOFF PASS 28 checks with the lock compared; layout equal to lane_tile_signoff_9
+flood_detector_signoff_11,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,make signoff on a fresh clone of release 2.1 (1f6d500): SIGNOFF PASS 29 checks; mutants 30 of 30 and 17 of 20; layout equal to flood_detector_signoff_10
+own_checks_7,2026-12-26,flood_detector,own checks,35.8,0,5.0,,,,58278,release 2.1 clone: flat timing and every own check pass with the lines of own_checks_6 (record release_4)
+lane_tile_release_4,2026-12-26,lane_tile,release,169.8,0,9.3,0,0,1602.8,9892,release 2.1 at 1f6d500: SIGNOFF PASS 29 checks with record
+flood_detector_release_3,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,2766.8,18710,release 2.1 at 1f6d500: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2
