@@ -5,7 +5,7 @@ BIST and scan access
 The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
-This note describes release 2.0, as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
+This note describes release 2.1 (run record release_4), whose chains, BIST and scan ports are those of release 2.0 as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
 Release 2.1 adds spare flops for metal-only ECOs, which stay outside the chains (section Spare flops).
 The BIST, its registers and the scan ports are the same in every release.
 
