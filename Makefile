@@ -5,6 +5,32 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 
+# RELEASE 2.2 SOURCES
+# The exempt class and the new VERSION are a patch on a copy of the 2.1 RTL, bench and model, so that rtl/, tb/
+# and model/ keep building the 2.1 databases that the metal-only change starts from. The copy is made again
+# when the content of a source or a patch changes.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC     := build/eco/src
+ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv model/*.v))
+
+.PHONY: eco-sources eco-inputs-changed
+
+eco-sources: $(ECO_SRC)/applied
+
+build/eco/sources.sha256: eco-inputs-changed
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sources of release 2.2 changed"; fi
+
+eco-inputs-changed: ;
+
+$(ECO_SRC)/applied: build/eco/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
