@@ -14,7 +14,7 @@ POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
 # ones; a placed netlist can be given instead.
 SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
-SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(SIGNED_RESULTS)/6_final.v
 SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
 SCAN_CHAINS_lane_tile       := 4
 SCAN_CHAINS_flood_detector  := 24
@@ -181,8 +181,8 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 # The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
 # The tile's insertion delay comes from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
-CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_TOP_DB      ?= $(SIGNED_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(SIGNED_RESULTS)/6_final.spef
 CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
 
 check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \

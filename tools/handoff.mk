@@ -1,5 +1,5 @@
 # HAND-OFF
-# The views of both levels in one folder for chip integration, with the constraints of each mode and a
+# The views of the tile and the signed-off top in one folder for chip integration, with the constraints of each mode and a
 # manifest. The constraint files source the sign-off helper, which integration does not have, so each mode
 # is read by the timing tool on the routed layout and written out again with plain values.
 HANDOFF       := $(CURDIR)/build/handoff
@@ -33,7 +33,7 @@ $(TILE_HANDOFF_SHIFT): $(HANDOFF)/%: $(TILE_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/%
+$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(SIGNED_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -65,9 +65,9 @@ write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs $(dir $(7)) \
 $(TILE_HANDOFF_SDC): $(HANDOFF)/lane_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
 	@$(call write_mode_sdc,lane_tile,$*,$<,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(TILE_LIBS_slow),$@)
 
-$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
+$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final.spef $(TOP_SDC) \
   $(TILE_VIEWS)/lane_tile_slow.lib
-	@$(call write_mode_sdc,flood_detector,$*,$<,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
+	@$(call write_mode_sdc,flood_detector,$*,$<,$(SIGNED_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
 
 # MANIFEST
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
