@@ -46,7 +46,7 @@ include tools/checks.mk
 include tools/ci.mk
 include tools/handoff.mk
 
-.PHONY: all ci signoff check-floorplan check-selftest
+.PHONY: all ci ci-function ci-function-eco ci-function-lane_tile signoff check-floorplan check-selftest
 
 all: views-lane_tile gds-flood_detector gds-flood_detector_eco views-flood_detector_eco handoff tile-ports spare-tables \
   pictures floorplan-study hold-cells flat-timing
@@ -83,6 +83,31 @@ selftest-eco-start: $(ECO_START_DEF)
 	@if ( $(call check_fingerprint,$(CHECKS)/selftest/moved_start_cell.def) ); then \
 	  echo "FAIL: the start check passed a start with a moved cell"; exit 1; \
 	else echo "pass: the start check fails on a start with a moved cell"; fi
+
+# SPARES USED
+# eco/spares_used.txt lists the spare cells of the change once. The stage chooses its groups by distance, and
+# its choice must equal the list.
+ECO_SPARE_REPORT := $(ECO_REPORTS)/spares_used.txt
+
+.PHONY: check-eco-spare-list selftest-eco-spare-list
+
+$(ECO_SPARE_REPORT): $(ECO_RESULTS)/5_route.odb ;
+
+check_spare_list = if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)); then \
+    echo "ECO SPARES PASS: the change used the spare cells of $(2)"; \
+  else echo "ECO SPARES FAIL: the change used other spare cells or pins than $(2)"; exit 1; fi
+
+check-eco-spare-list: $(ECO_SPARE_REPORT) eco/spares_used.txt
+	@$(call check_spare_list,$<,eco/spares_used.txt)
+
+selftest-eco-spare-list: $(ECO_SPARE_REPORT) eco/spares_used.txt
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/spare_list_other_inverter.sed eco/spares_used.txt > $(CHECKS)/selftest/spares_used.txt
+	@if cmp -s eco/spares_used.txt $(CHECKS)/selftest/spares_used.txt; then \
+	  echo "FAIL: tests/cases/spare_list_other_inverter.sed changed nothing"; exit 1; fi
+	@if ( $(call check_spare_list,$<,$(CHECKS)/selftest/spares_used.txt) ) > /dev/null; then \
+	  echo "FAIL: the spare list check passed a list that names another inverter"; exit 1; \
+	else echo "pass: the spare list check fails on a list that names another inverter"; fi
 
 # SIGN-OFF
 # Every level from its committed sources to GDS, the sign-off command on the tile and then on the top, flat
@@ -187,13 +212,16 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 	else grep FAIL $(HANDOFF_WORK)/selftest/pin_orders.log; echo "pass: the pin order check fails on two pass-through pins that trade places"; fi
 
 # LANDING CHECKS
-ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
+ci: ci-function ci-function-eco ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/flood_detector.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-function-eco: eco-sources
+	$(SIGNOFF) run signoff/flood_detector_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco
 
 ci-function-lane_tile:
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_lane_tile
@@ -221,11 +249,11 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector_eco/report.json
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry check-stat-counters check-detect-only-mutants check-spares
+  check-stat-carry check-stat-counters check-detect-only-mutants check-spares check-eco-start check-eco-spare-list
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-stat-counters
+  selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-eco-start selftest-eco-spare-list
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
