@@ -143,14 +143,22 @@ PICTURE_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64
 
 .PHONY: pictures floorplan-study
 
-pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png
+pictures: $(PICTURES)/flood_detector.png $(PICTURES)/lane_tile.png $(PICTURES)/eco_cells.png
 	cp $(PICTURES)/flood_detector.png doc/flood_detector_layout.png
 	cp $(PICTURES)/lane_tile.png doc/lane_tile_layout.png
+	cp $(PICTURES)/eco_cells.png doc/flood_detector_eco_cells.png
 
 $(PICTURES)/flood_detector.png: $(SIGNED_FINAL)/flood_detector.def $(TILE_FINAL)/lane_tile.def $(TILE_BUILD)/lane_tile.lef \
   scripts/layout_picture.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/layout_picture.py $< $@ --width 900 --tile-def $(TILE_FINAL)/lane_tile.def \
+	  --macro-lef $(PICTURE_LEFS) $(TILE_BUILD)/lane_tile.lef
+
+# The spare cells that release 2.2 uses, on the changed top, cut to the area around them.
+$(PICTURES)/eco_cells.png: $(SIGNED_FINAL)/flood_detector.def eco/spares_used.txt $(TILE_BUILD)/lane_tile.lef \
+  scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 500 --highlight eco/spares_used.txt --margin 6 \
 	  --macro-lef $(PICTURE_LEFS) $(TILE_BUILD)/lane_tile.lef
 
 $(PICTURES)/lane_tile.png: $(TILE_FINAL)/lane_tile.def scripts/layout_picture.py

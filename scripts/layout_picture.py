@@ -421,7 +421,7 @@ def main():
 
     # SORT THE COMPONENTS
     logic = {}
-    spares = []
+    spares = {}
     macros = []
     tiles = []
     for name, master, x, y, orientation in design.components:
@@ -430,7 +430,7 @@ def main():
         if kind.startswith("BLOCK"):
             (tiles if master == arguments.tile else macros).append((name, master, box, transformation))
         elif re.match(r"spare_\d+_", name):
-            spares.append(box)
+            spares[name] = box
         elif not physical_only(master, kind):
             logic[name] = box
     if tile and tile.name != arguments.tile:
@@ -475,7 +475,7 @@ def main():
         else:
             layer = loose_layer
         picture.box(layer, box)
-    for box in spares:
+    for box in spares.values():
         picture.box(spare_layer, box)
     for _, _, box, _ in macros:
         picture.box(macro_layer, box)
@@ -510,6 +510,7 @@ def main():
             names = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
         placed = {name: box for name, _, box, _ in macros}
         placed.update(logic)
+        placed.update(spares)
         missing = sorted(names - set(placed))
         if missing:
             fail(f"{len(missing)} highlighted instances are not placed in the DEF: {', '.join(missing[:5])}")
