@@ -3,9 +3,11 @@ Flood detector interface
 ========================
 
 The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
-This document gives everything that can be seen at its ports and registers, for releases 1.1 and 2.0.
+This document gives everything that can be seen at its ports and registers, for releases 1.1 to 2.2.
 Release 1.1 adds a detect-only mode to release 1.0 (section Release 1.1), and the text marks each place where the two differ.
 Release 2.0 has the function and register map of release 1.1 on a smaller layout, so it changes no port, budget or register, and ``VERSION`` still reads 0x0000_0101.
+Release 2.1 adds spare cells to that layout and changes nothing that can be seen here.
+Release 2.2 never drops a packet whose tag has bit 15 set, and ``VERSION`` reads 0x0000_0102 (section Release 2.2).
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -388,8 +390,9 @@ Back-to-back packets give back-to-back verdicts.
    * - ``verdict_lane_mask[i]``
      - hit of lane *i* for this packet, 0 when the lane had no window, was disabled or its tile was busy
    * - ``verdict_drop``
-     - OR of ``verdict_lane_mask``, and 0 in the detect-only mode of release 1.1
+     - OR of ``verdict_lane_mask``, and 0 in the detect-only mode of release 1.1 and, from release 2.2 on, for an exempt packet
 
+From release 2.2 on, a packet is exempt when bit 15 of its tag is set, and section Release 2.2 gives the edge at which the rule applies.
 ``verdict_tag``, ``verdict_drop`` and ``verdict_lane_mask`` are defined only while ``verdict_valid`` is high.
 A framing error found after beat 1 does not change a verdict.
 An unexaminable packet gets a verdict with a zero mask.
@@ -479,8 +482,8 @@ Register map
    * - 0x001C
      - ``VERSION``
      - RO
-     - 0x0000_0101
-     - constant, identifies the register map of release 1.1, which release 2.0 keeps
+     - 0x0000_0102
+     - constant, identifies the function and register map, 0x0000_0101 in releases 1.1 to 2.1 (section Release 2.2)
      - 1.1
    * - 0x0020
      - ``BIST_CONTROL``
@@ -522,7 +525,7 @@ Register map
      - ``DROPPED``
      - RO
      - 0
-     - verdicts with a non-zero ``verdict_lane_mask``, in both modes
+     - verdicts with a non-zero ``verdict_lane_mask``, in both modes and exempt packets included
      - 1.0
    * - 0x0118
      - ``FRAMING_ERRORS``
@@ -723,14 +726,14 @@ Resets
 Software for release 1.0
 ------------------------
 
-Software written for release 1.0 runs unchanged on releases 1.1 and 2.0:
+Software written for release 1.0 runs unchanged on releases 1.1 to 2.1, and on release 2.2 with the difference given in section Release 2.2:
 
 - ``MODE`` resets to 0, and only a write to ``MODE`` sets it, so software that never writes there sees the verdicts and statistics of release 1.0;
 - ``ID`` reads 0x464C_4431 in both releases, and no bit that release 1.0 ignores in its registers gains a meaning, so a write of 0xFFFF_FFF5 to ``CONTROL`` still enables lanes 0 and 2 and nothing else;
 - reads of 0x0018 and 0x001C return ``MODE`` and ``VERSION`` where release 1.0 returns 0.
 
-Software tells release 1.0 from the later releases by ``VERSION``, which reads 0 on release 1.0 and 0x0000_0101 on releases 1.1 and 2.0.
-Releases 1.1 and 2.0 have the same registers and function, so software has no need to tell them apart.
+Software tells release 1.0 from the later releases by ``VERSION``, which reads 0 on release 1.0 and 0x0000_0101 on releases 1.1 to 2.1.
+Releases 1.1 to 2.1 have the same registers and function, so software has no need to tell them apart.
 
 Test
 ----
@@ -738,3 +741,62 @@ Test
 The ``MODE`` register is a scan flop on ``clk`` and sits in one of the chains 16 to 22.
 In release 1.1 that chain is one flop longer than in release 1.0 and still does not invert its data.
 Release 2.0 stitches its chains again from its own layout (*BIST and scan access*, section Chains).
+
+Release 2.2
+===========
+
+Release 2.2 adds a class of exempt packets, which the block examines and counts like any other but does not drop.
+The traffic manager uses it to keep packets that repeat by nature, such as keepalives and routing updates, out of enforcement.
+The change is made in metal on the layout of release 2.1 (*Flood detector specification*, section Release 2.2).
+The ports, their budgets, the verdict latency, the scan chains, the BIST and every register except ``VERSION`` are those of release 2.1.
+
+Exempt packets
+--------------
+
+A packet is exempt when bit 15 of its tag is set, that is ``s_axis_tuser[15]`` of its first beat, which the verdict returns as ``verdict_tag[15]``.
+The verdict of an exempt packet has ``verdict_drop`` low in both modes.
+All else is as for a packet with bit 15 clear:
+
+- ``verdict_valid``, ``verdict_tag`` and ``verdict_lane_mask``;
+- parsing, windows, lookups, sketch updates and inserts in every tile, so an exempt packet can cause an insert that drops a later packet with the same window and bit 15 clear;
+- ``PACKETS``, ``EXAMINED``, ``DROPPED``, ``FRAMING_ERRORS``, ``HITS`` and ``INSERTS``.
+
+The rule holds from reset, and no register enables or disables it.
+
+With edge B as in section Verdict, the rule applies at edge B+10, at which the verdict registers load.
+The drop bit loaded at B+10 is forced to 0 when bit 15 of the tag that ``verdict_tag`` loads at the same edge is 1.
+That tag is the packet's own, so the rule acts on the verdict on ``verdict_*`` in the cycle after B+10 (sampled at B+11) and on no other.
+A packet whose first beat is sampled at F+4, the first edge that accepts a beat after a core reset (section Core reset), is exempt or not by its own tag, like every later packet.
+
+``DROPPED`` still counts the verdicts with a non-zero lane mask, exempt ones included, in both modes.
+It therefore gives the packets that the detector found repeated.
+In enforcing mode it is no longer the count of verdicts with ``verdict_drop`` high, and no register counts exempt verdicts on their own.
+
+``VERSION``
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - release
+     - ``VERSION`` (0x001C)
+   * - 1.0
+     - 0, unmapped
+   * - 1.1, 2.0 and 2.1
+     - 0x0000_0101
+   * - 2.2
+     - 0x0000_0102
+
+Software for earlier releases
+-----------------------------
+
+No address, bit or reset value changes except the value of ``VERSION``, so software written for releases 1.0 to 2.1 configures and reads release 2.2 as before.
+A driver that accepts only 0x0000_0101 in ``VERSION`` refuses release 2.2 and must also accept 0x0000_0102.
+The one change in behaviour is in the stream, where a packet with tag bit 15 set is no longer dropped.
+A source that uses that bit for another purpose must clear it on every packet that is to be enforced.
+
+Test
+----
+
+The change adds no flop, so the chains, their lengths and polarities, and the BIST are those of release 2.1 (*BIST and scan access*).

@@ -52,8 +52,9 @@ This document covers the function behind the ports and the implementation.
 Release 1.1 adds a detect-only mode to release 1.0, made as an ECO on its layout (section Release 1.1).
 Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline, which section Floorplan study of release 2.0 derives.
 Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout and changes nothing else (section Spare cells).
-The function described in the rest of this document holds for every release.
-Sections Implementation and Sizes and margins describe the layout as it stands, which is that of release 2.0 with the spare cells of release 2.1.
+Release 2.2 does not drop a packet whose tag has bit 15 set, and is made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
+The function described in the rest of this document holds for every release, with the exempt rule from release 2.2 on.
+Sections Implementation and Sizes and margins describe the layout of release 2.0 with the spare cells of release 2.1, which release 2.2 changes only in metal.
 The layout of releases 1.0 and 1.1 is kept in the run record layout_1_0.
 
 Normal operation
@@ -220,7 +221,7 @@ The verdict carries:
 
 - ``verdict_tag``, the first beat's ``s_axis_tuser``;
 - ``verdict_lane_mask[i]``, the hit of lane *i* (0 when the lane had no window, or its tile was busy);
-- ``verdict_drop``, the OR of the mask, held at 0 in the detect-only mode of release 1.1.
+- ``verdict_drop``, the OR of the mask, held at 0 in the detect-only mode of release 1.1 and, from release 2.2 on, for a packet whose tag has bit 15 set (section Release 2.2).
 
 The spine captures each tile's ``mbist_busy`` with its ``res_*`` at edge B+9 and forces the mask bit of a busy lane to 0.
 A window that entered its tile just before a BIST start therefore gives no hit in the verdict.
@@ -726,6 +727,7 @@ Every input of a group, the flops' D, SI, SE and CLK included, is on its tie net
 One tie cell holds the group's 29 inputs, since ``TIELOx1`` has no fanout or capacitance limit in the Liberty and the constraints set none.
 The spare flops are not clock-tree sinks and are on no chain, so the clock trees, the chains and shift timing keep the sinks and hops of release 2.0.
 Every spare cell and tie net is dont_touch, so repair neither sizes nor removes them, and the cells are placed at legal sites and fixed, so no later stage moves them.
+Release 2.2 connects six of the top's spare cells to its change, in groups 4, 13 and 14 (section Release 2.2).
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -850,6 +852,7 @@ At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the til
 The one RTL change since is release 1.1's detect-only change, which release 2.0 folds into rtl/.
 Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
 Release 2.1 keeps both goals and changes no RTL, since its spare cells are added in the layout.
+Release 2.2 leaves rtl/ at release 2.1 too, and its RTL change is a patch that make applies to a copy (section Release 2.2).
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline
@@ -1121,6 +1124,147 @@ The tile, the floorplan and the clock tree of release 1.0 stay as they are, and 
 - The ECO finds the objects that it changes by the RTL's register and port names, not by instance names of one run.
 - The ECO's netlist must be proved equal to the patched RTL, and the scan shift and four-state simulations run on it.
 - Its sign-off uses the top's limits, with the routed database of release 1.0 as the frozen start. Its own targets are that cells are only added, none is moved and only fill is removed.
+
+Release 2.2
+===========
+
+Release 2.2 lets the traffic manager keep packets that repeat by nature, such as keepalives and routing updates, out of enforcement.
+A packet whose tag has bit 15 set is exempt.
+The tiles examine it as before, but its verdict does not drop it.
+``VERSION`` reads 0x0000_0102, so that software can tell release 2.2 from release 2.1.
+The rule at the ports, the values of ``VERSION`` and the compatibility with earlier software are given in *Flood detector interface*, section Release 2.2.
+
+We treat the base layers of release 2.1 (commit ``1f6d500``) as made.
+The change is therefore made in metal and vias alone on the routed 2.1 top, with spare cells that already stand in it, and the tile is that of release 2.1.
+
+Function
+--------
+
+The change lies in ``verdict_merge`` and ``csr_block``, and every other unit is unchanged.
+
+- ``verdict_merge`` gates the input of the ``verdict_drop`` register with the inverse of tag bit 15 in the last stage of the tag delay line (``delay_tag[111]``), the stage that ``verdict_tag`` loads. The drop bit loaded at edge B+10 is the OR of the lane mask, forced to 0 when ``detect_only`` was 1 before that edge or when bit 15 of the tag that ``verdict_tag`` loads at B+10 is 1. Tag and drop bit load at the same edge, so the rule always applies to the packet's own verdict.
+- ``csr_block`` returns 0x0000_0102 for word 7 (``VERSION``).
+
+An exempt packet is parsed, cut, looked up, counted in the sketch and can insert as before.
+``verdict_valid``, ``verdict_tag``, ``verdict_lane_mask`` and every counter are those of release 2.1.
+``DROPPED`` still counts verdicts with a non-zero lane mask, exempt ones included, so it gives the packets that the detector found repeated.
+The rule is fixed from reset, and no register enables it.
+
+The tag delay line has no reset, and its stages hold unknown tags after power-up until packets fill them.
+The old drop function is 0 through a reset and outside a packet's verdict, and the gate gives 0 whenever the old function is 0, whatever the tag.
+An unknown tag therefore never makes ``verdict_drop`` unknown.
+The four-state reset simulation on the change's netlist (``make check-reset-x-eco-netlist``) is set up to show it.
+It drives the stream's data and ``s_axis_tuser`` to X whenever ``tvalid`` is low, from time 0 through the reset, and sends hit packets with tag bit 15 set (*Design review*, section Release 2.2, finding C3).
+
+Metal-only change on the 2.1 layout
+-----------------------------------
+
+rtl/, tb/ and model/ stay at release 2.1, so make rebuilds the 2.1 tile and top, which are the change's start.
+The changes are patches in eco/ that make applies to a copy of rtl/, tb/ and model/.
+Synthesis turns the patched RTL into the reference netlist for equivalence, and it is never laid out.
+
+Before the change runs, make holds the final DEF of the rebuilt 2.1 top to a SHA-256 fingerprint recorded from a clean build of commit ``1f6d500``, and stops on a mismatch (``make check-eco-start``).
+The frozen check alone would accept any start that make rebuilds, so a flow or tool change that moved one cell would pass it while the masks no longer fitted the base layers of release 2.1.
+``make selftest-eco-start`` shows the start check failing on a start in which the ``verdict_drop`` register has moved by one site (tests/cases/move_start_cell.sed).
+
+The change script works on the routed 2.1 top database.
+It uses only spare cells that are already placed, and no cell is added, removed, moved or resized, fill and decap included.
+It finds registers by their RTL names and chooses each group by its distance from the pin to be driven, among the groups that have the kinds free.
+ASAP7's scan flop has only a QN output, so the polarity of every net that the change uses is read from the netlist.
+
+Gates
+~~~~~
+
+- ``verdict_drop``: D = INV(NAND2(old D, NOT tag 15)). NOT tag 15 is the QN output net of the ``delay_tag[111]`` register, on M1 to M3. The D net of ``verdict_tag[15]`` carries the true tag but runs 20 um on M7, so it is not touched (*Design review*, section Release 2.2, finding C1).
+- ``read_held`` bit 0 loses the ``VERSION`` term: D0 = INV(OAI22(NOT load, NOT word 7, old D0, old D0)).
+- ``read_held`` bit 1 gains it: D1 = OAI22(NOT load, NOT word 7, NOT old D1, NOT old D1), with one INV for NOT old D1.
+
+``read_held`` merges its load enable into its D logic, so both bits are gated with that enable, and a held value never changes.
+NOT word 7 is the register decode's existing OR2 output, which is exactly NOT(word == 0x07), and NOT load is the existing OR2 that gives the inverse of the load enable.
+The netlist gives neither net a name of its own, so eco/named_nets.txt names both with their function.
+That holds because the start is fingerprinted and rebuilt byte for byte.
+
+The spares used are listed once in eco/spares_used.txt, and ``make check-eco-spare-list`` holds the script's choice to that list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - group
+     - distance
+     - cells and use
+   * - 4
+     - 4.1 um from ``verdict_drop``
+     - ``spare_4_nand0`` and ``spare_4_inv0``, the drop gate
+   * - 13
+     - 1.9 um from ``read_held[0]``
+     - ``spare_13_oai0`` and ``spare_13_inv0``, bit 0
+   * - 14
+     - 3.1 um from ``read_held[1]``
+     - ``spare_14_inv0`` and ``spare_14_oai0``, bit 1
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change touches 15 nets:
+
+- six new nets between the spares and the registers: ``eco_drop_nand``, ``eco_drop_d``, ``eco_version0_oai``, ``eco_version0_d``, ``eco_version1_inv`` and ``eco_version1_d``;
+- the old D nets of the three registers, ``_12878_`` (``verdict_drop``), ``_04870_`` (``read_held[0]``) and ``_04913_`` (``read_held[1]``);
+- the three tapped nets, ``_02889_`` (NOT tag 15), ``_04845_`` (NOT word 7) and ``_04800_`` (NOT load);
+- the tie nets of the three groups, ``spare_4_low``, ``spare_13_low`` and ``spare_14_low``.
+
+Their wires are removed and routed again with M6 as the top layer, and every other net keeps its 2.1 wiring.
+The masks of V6, M7, V7, M8, V8 and M9 are therefore those of release 2.1.
+V6 is kept with M7 because every V6 via carries an M7 landing.
+The mask list is in the hand-off folder.
+
+Timing
+~~~~~~
+
+Timing may be repaired only by another choice of spares, by free spare buffers and inverter pairs, or by routing.
+A path that still fails is a reason to redesign the change, never to add a cell.
+In the change's own session, on global-route estimates, the touched nets keep at least 207 ps of setup slack (at ``read_held[0]``) and 41.8 ps of hold slack (run flood_detector_eco_2).
+The sign-off slack check on the changed top gives +43.3 ps of setup at SS and +4.3 ps of hold at FF, as in release 2.1, whose worst setup path is the carry of a 48-bit statistics counter that a metal change cannot move (run flood_detector_eco_2).
+
+The release 2.1 column is from its release run on a fresh clone (runs flood_detector_signoff_11 and own_checks_7), and the release 2.2 column from ``make signoff`` on the changed top (run @FIGURE@).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - top setup at SS, sign-off
+     - +43.3 ps
+     - @FIGURE@
+   * - top hold at FF, sign-off
+     - +4.3 ps
+     - @FIGURE@
+   * - flat setup at SS
+     - +35.8 ps
+     - @FIGURE@
+   * - flat hold at FF
+     - +5.0 ps
+     - @FIGURE@
+   * - static IR drop of the top, ``VDD`` / ``VSS``
+     - 1.80% / 1.72%
+     - @FIGURE@
+   * - power at TT on the workload
+     - 223.6 mW
+     - @FIGURE@
+
+Sign-off
+~~~~~~~~
+
+The changed top has its own sign-off configuration with the top's locked limits.
+Its ``[frozen]`` table starts from the rebuilt 2.1 routed top, keeps the ports, clock tree, base layers, pins, pin order and outline, and freezes the layers V6, M7, V7, M8, V8 and M9.
+Its own targets are 0 cells added, removed, moved and resized, and at most 17 nets rerouted, the change's 15 and two for a neighbour that the router moves aside on M1 to M6.
+The frozen check counts 15 nets rerouted and 0 cells added, removed, moved or resized, and finds V6, V7, V8 and M7 to M9 unchanged (run flood_detector_eco_2).
+The changed top's netlist is proved equal to the synthesized patched copy by the sign-off equivalence check.
+
+The sign-off DRC judges a sample of the die's 10 um windows, which can miss the windows that the change's wires cross.
+The change's record lists those windows and the seeded DRC runs that judged each of them (run flood_detector_eco_2).
 
 Floorplan study of release 2.0
 ==============================
