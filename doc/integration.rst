@@ -9,8 +9,9 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 2.1, which is release 2.0's layout with spare cells at both levels: the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
-Both levels are new layouts, so every view of both levels changes, and with the outline the chip's floorplan around the block (section Release 2.0).
+The hand-off is that of release 2.2: the tile of release 2.1, and the top of release 2.1 changed in metal only, so that packets whose tag has bit 15 set are not dropped (section Release 2.2).
+Release 2.1 is release 2.0's layout with spare cells at both levels, and has the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
+Release 2.0 made both levels new layouts, so every view of both levels changed, and with the outline the chip's floorplan around the block (section Release 2.0).
 The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
@@ -218,7 +219,7 @@ The top's groups serve only the spine and the west channel, where some of them s
 
 The hand-off folder holds a spare table of each level, ``lane_tile_spares.csv`` and ``flood_detector_spares.csv``, with the instance, cell, placement origin (x and y in um) and orientation of every spare cell.
 Each table is in its own level's coordinates, so the tile's table holds for all four tiles, mirrored for the two west tiles.
-Every spare input is tied low in the netlist and every output is open, and the spare flops are on no clock and no scan chain.
+Every spare input is tied low in the netlist and every output is open, except in the six cells of the top that release 2.2 uses, and the spare flops are on no clock and no scan chain.
 
 Estimates
 =========
@@ -282,3 +283,42 @@ It adds the spare groups of both levels on the outline of release 2.0, and these
 
 Both levels passed sign-off with the spares (runs lane_tile_signoff_9 and flood_detector_signoff_10): the top's setup slack is +43.3 ps at SS (+76.0 ps in release 2.0) and its hold +4.3 ps at FF, and flat timing across both levels reads +35.8 ps and +5.0 ps (run own_checks_6).
 The tables of doc/generated are generated from the final layout of release 2.1.
+
+Release 2.2
+===========
+
+Release 2.2 adds one rule to the verdict, and ``VERSION`` reads 0x0000_0102 (*Flood detector interface*, section Release 2.2).
+It is made in metal and vias alone on the routed top of release 2.1, with spare cells that already stand there, so the base layers and the masks from V6 up are those of release 2.1 (*Flood detector specification*, section Release 2.2).
+
+Exempt packets
+--------------
+
+A packet whose tag has bit 15 set (``s_axis_tuser[15]`` of its first beat, returned as ``verdict_tag[15]``) is not dropped, and its verdict has ``verdict_drop`` low in both modes.
+The traffic manager uses this to keep packets that repeat by nature, such as keepalives and routing updates, out of enforcement.
+The rule holds from reset, and there is no register to set.
+
+The tiles still examine, count and insert the windows of exempt packets.
+A run of exempt packets can therefore cause an insert that drops later packets with the same window and bit 15 clear.
+``verdict_lane_mask`` and every statistic are as in release 2.1.
+``DROPPED`` still counts the verdicts with a non-zero lane mask, exempt ones included, so it gives the packets that the detector found repeated, not those that it dropped.
+
+A source that uses tag bit 15 for another purpose must clear it on every packet that is to be enforced.
+Software tells release 2.2 from releases 1.1 to 2.1 by ``VERSION`` (0x0000_0102 against 0x0000_0101), and no other register changes.
+
+What the chip sees
+------------------
+
+- The outline, the pins and pin orders, the abstract's outline and pins, the supply grid and bump sites, the port budgets and the constraints are those of release 2.1.
+- The tile's views are those of release 2.1.
+- The top's netlist, parasitics, GDS and timing views are written again from the changed layout, in which six spare cells carry logic and 15 nets on M1 to M6 are routed again.
+- No cell is added, removed or moved, and no scan chain or BIST path changes, so *BIST and scan access* is unchanged in content.
+
+Hand-off
+--------
+
+The hand-off folder of release 2.2 holds:
+
+- the changed top's views: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty;
+- the tile's views of release 2.1;
+- the spare inventory after the change;
+- the mask list, which names the layers whose shapes differ between the GDS of release 2.1 and that of release 2.2, and with which the metal-only change is ordered.
