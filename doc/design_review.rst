@@ -292,3 +292,50 @@ In them the spare check passed on the tile's placed DEF in CI and on both final 
      - low
      - The list names every survivor: tile 3 of 30 and control 2 of 20, top 2 of 30 and control 6 of 20. Each gets a test that kills it, or is shown to change no behaviour at the ports, with the reason.
      - The tile's and the top's mutants checks in sign-off, with the bench's test for each survivor.
+
+Release 2.2
+===========
+
+Release 2.2 makes the exempt class and the new ``VERSION`` as a metal-only change on the routed 2.1 top (*Flood detector specification*, section Release 2.2).
+The plan was reviewed against the requirements, the whole plan and the release 2.1 build by one reviewer who had no part in it, by reading only, for faults at limits, errors and mode changes, and against the budgets.
+Nothing was simulated or laid out for the review, and the plan carries each fix.
+Its findings are C1 to C5.
+
+The review found no fault in the alignment of tag and drop bit at one edge, in the old drop function (reset, detect-only mode and busy lanes are already in it, so reset, BIST and the table clear stay free of drops), in the distances from the registers to their groups, or in hold, since the worst flat hold is a station scan hop in the west channel on no net of the change and every change adds delay to its own hold paths.
+Nor did it find one in the load enable of ``read_held``, which includes the core reset, in the register-port crossing, whose 889 ps bound covers the new read-back logic, or in the frozen keep list.
+It judged that one more function run of the patched top fits CI's 20 minutes, which has not been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The planned tap for tag bit 15 was the D net of ``verdict_tag[15]``, which runs 20 um on M7 through two V6 vias, so routing it again would change the M7 mask that the plan keeps. The plan also let V6 change while M7 stayed, although every V6 via lands on M7. And that net carries the true tag, on which a NAND2 and an INV give the old drop function AND the tag, the inverse of the rule.
+     - high
+     - Tap the QN output net of ``delay_tag[111]``, which is NOT tag 15 on M1 to M3, and bring it south on M6 or below. D = INV(NAND2(old D, NOT tag 15)). The change's nets are routed with M6 as their top layer, no net with M7 or V6 shapes in release 2.1 is removed or tapped, and the frozen layers are V6, M7, V7, M8, V8 and M9.
+     - The sign-off frozen check of the changed top, with its layers and figures. Equivalence of the changed top against the patched RTL. The bench's exempt runs on the change's netlist (``make check-eco-bench-netlist``).
+   * - C2
+     - The sign-off DRC judges a sample of the top's 10 um windows (104 of 520). The window of group 4, the group nearest ``verdict_drop``, lies far from the sample, and the window of ``verdict_drop`` and ``read_held[0]`` at its edge, so the change's new wires might never be judged.
+     - medium
+     - The change's record lists the windows that its nets cross and the DRC run that judged each. Further DRC runs with their own seeds, each in its own output folder, judge the rest, and their seeds are recorded.
+     - The DRC runs listed in run flood_detector_eco_2.
+   * - C3
+     - The four-state reset simulation drove ``s_axis_tuser`` to 0 from time 0 and sent tags 0 to 39, so the tag delay line held 0 when the reset ended and tag bit 15 was never 1. A drop gate that let an unknown tag through would have passed.
+     - medium
+     - The run drives the stream's data and ``s_axis_tuser`` to X whenever ``tvalid`` is low, from time 0 through the reset, and sends hit packets with tag bit 15 set.
+     - The four-state run on the change's netlist (``make check-reset-x-eco-netlist``), and its failing case.
+   * - C4
+     - The ``[frozen]`` table holds the change to whatever make rebuilds as release 2.1. A change of flow script or tool that moves one cell of the start would pass the frozen check while the masks no longer fitted the wafers made from commit ``1f6d500``. Release 1.1 had a start check (finding E15), and the plan for release 2.2 had left it out.
+     - medium
+     - make holds the final DEF of the rebuilt 2.1 top to a fingerprint from a clean build of release 2.1, and fails on a mismatch before the change runs.
+     - The start check in ``make signoff`` (``make check-eco-start``), and its failing case, a start with the ``verdict_drop`` register moved by one site (tests/cases/move_start_cell.sed).
+   * - C5
+     - The plan held that no net of the 2.1 top decodes word 0x07, but one does: an OR2 whose output is exactly NOT(word == 0x07), on M1 to M3. Building the decode again from the 14 address bits would take about 13 gates, more than the two groups near ``read_held`` hold.
+     - low
+     - Use that decode net and the existing inverse of the load enable, which needs four cells for both bits.
+     - Equivalence of the changed top against the patched RTL, and the bench's ``VERSION`` reads.
