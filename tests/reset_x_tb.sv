@@ -4,17 +4,18 @@ module reset_x_tb;
 
   localparam real CORE_PERIOD = 0.889;
   localparam real REGISTER_PERIOD = 4.0;
-  localparam int  PACKETS = 40;
+  localparam int  REPEATS = 24;   // one window past the insert threshold of 16
+  localparam int  PACKETS = 3 * REPEATS;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_rst_n = 1'b0;
   logic         s_axis_tvalid = 1'b0;
-  logic [511:0] s_axis_tdata = '0;
-  logic [63:0]  s_axis_tkeep = '0;
-  logic [15:0]  s_axis_tuser = '0;
-  logic         s_axis_tlast = 1'b0;
+  logic [511:0] s_axis_tdata = 'x;
+  logic [63:0]  s_axis_tkeep = 'x;
+  logic [15:0]  s_axis_tuser = 'x;
+  logic         s_axis_tlast = 1'bx;
   logic         reg_req = 1'b0;
   logic         reg_we = 1'b0;
   logic [15:0]  reg_addr = '0;
@@ -79,6 +80,8 @@ module reset_x_tb;
   int   unknown = 0;
   int   verdicts = 0;
   int   drops = 0;
+  int   exempt_hits = 0;
+  int   exempt_drops = 0;
 
   always @(posedge clk)
     if (rst_n)
@@ -101,6 +104,10 @@ module reset_x_tb;
         verdicts++;
       if (verdict_valid === 1'b1 && verdict_drop === 1'b1)
         drops++;
+      if (verdict_valid === 1'b1 && verdict_tag[15] === 1'b1 && verdict_lane_mask !== 4'd0)
+        exempt_hits++;
+      if (verdict_valid === 1'b1 && verdict_tag[15] === 1'b1 && verdict_drop === 1'b1)
+        exempt_drops++;
     end
 
   always @(negedge reg_clk)
@@ -114,7 +121,8 @@ module reset_x_tb;
     end
 
   // REGISTER PORT
-  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data);
+  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
     @(negedge reg_clk);
     reg_req = 1'b1;
     reg_we = write;
@@ -125,14 +133,15 @@ module reset_x_tb;
       unknown++;
       $display("unknown read data %h at address %h", reg_rdata, address);
     end
+    read_data = reg_rdata;
     reg_req = 1'b0;
     @(negedge reg_clk);
   endtask
 
-  // PACKET
+  // STREAM
   // One beat of an untagged IPv4/UDP frame with 22 payload bytes, so every lane at offset 0 cuts a
-  // window from it.
-  task automatic send_packet(input logic [15:0] tag);
+  // window from it. The payload, and so the window, differs by window number.
+  task automatic send_packet(input int window, input logic [15:0] tag);
     logic [7:0] bytes [64];
     for (int i = 0; i < 64; i++)
       bytes[i] = 8'h00;
@@ -141,7 +150,7 @@ module reset_x_tb;
     bytes[23] = 8'd17;
     bytes[39] = 8'd30;
     for (int i = 42; i < 64; i++)
-      bytes[i] = 8'(i * 7 + 3);
+      bytes[i] = 8'(i * 7 + 3 + 29 * window);
     @(negedge clk);
     s_axis_tvalid = 1'b1;
     s_axis_tlast = 1'b1;
@@ -151,9 +160,27 @@ module reset_x_tb;
       s_axis_tdata[8*i +: 8] = bytes[i];
   endtask
 
+  // Every input that tvalid qualifies is unknown while tvalid is low, so the tag delay line carries
+  // unknown tags between packets.
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = 'x;
+      s_axis_tkeep = 'x;
+      s_axis_tuser = 'x;
+      s_axis_tlast = 1'bx;
+    end
+  endtask
+
   // SEQUENCE
-  // Both resets last twice their minimum length. After the table clear the lanes are enabled and a burst of
-  // identical packets crosses the insert threshold, so the sketch and drop-table reads reach the outputs.
+  // Both resets last twice their minimum length. After the table clear the lanes are enabled. Window 0 is
+  // inserted by packets without tag bit 15, window 1 by exempt packets (tag bit 15 set) with idle cycles
+  // between them, and then both windows hit from packets of the other class, with gaps of up to two
+  // cycles. The hits reach the verdict with known and with unknown tags around them.
+  logic [31:0] version;
+  logic [31:0] unused;
+
   initial begin
     repeat (32) @(posedge clk);
     #0.1 rst_n = 1'b1;
@@ -169,16 +196,25 @@ module reset_x_tb;
       begin
         wait (rst_n && reg_rst_n);
         repeat (300) @(posedge clk);
-        register_access(1'b1, 16'h0004, 32'h0000_000f);
-        for (int p = 0; p < PACKETS; p++)
-          send_packet(16'(p));
-        @(negedge clk);
-        s_axis_tvalid = 1'b0;
-        s_axis_tlast = 1'b0;
-        repeat (100) @(posedge clk);
-        register_access(1'b0, 16'h0100, 32'h0);
+        register_access(1'b1, 16'h0004, 32'h0000_000f, unused);
+        for (int p = 0; p < REPEATS; p++)
+          send_packet(0, 16'(p));
+        for (int p = 0; p < REPEATS; p++) begin
+          send_packet(1, 16'h8000 | 16'(p));
+          idle(1);
+        end
+        for (int p = 0; p < REPEATS; p++) begin
+          if (p % 2 == 0)
+            send_packet(1, 16'(p));
+          else
+            send_packet(0, 16'h8000 | 16'(p));
+          idle(p % 3);
+        end
+        idle(100);
+        register_access(1'b0, 16'h0100, 32'h0, unused);
         // MODE in release 1.1, an unmapped word in 1.0
-        register_access(1'b0, 16'h0018, 32'h0);
+        register_access(1'b0, 16'h0018, 32'h0, unused);
+        register_access(1'b0, 16'h001c, 32'h0, version);
       end
       begin
         #20000;
@@ -191,8 +227,12 @@ module reset_x_tb;
       $fatal(1, "RESET X FAIL: %0d verdicts for %0d packets", verdicts, PACKETS);
     if (unknown != 0)
       $fatal(1, "RESET X FAIL: %0d unknown control outputs", unknown);
-    $display("RESET X PASS: %0d core and %0d register cycles after reset, %0d verdicts (%0d drops), no unknown control output",
-             core_cycles, register_cycles, verdicts, drops);
+    if (exempt_hits == 0)
+      $fatal(1, "RESET X FAIL: no exempt packet hit");
+    if (version === 32'h0000_0102 && exempt_drops != 0)
+      $fatal(1, "RESET X FAIL: %0d exempt packets dropped with VERSION 0x0000_0102", exempt_drops);
+    $display("RESET X PASS: %0d core and %0d register cycles after reset, %0d verdicts (%0d drops, %0d exempt hits, %0d of them dropped), VERSION %h, no unknown control output",
+             core_cycles, register_cycles, verdicts, drops, exempt_hits, exempt_drops, version);
     $finish;
   end
 
