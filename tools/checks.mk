@@ -49,8 +49,9 @@ selftest-scan: $(SCAN_NETLIST_lane_tile)
 	else echo "pass: the scan shift check fails on a chain flop with its scan enable tied low"; fi
 
 # FOUR-STATE RESET
-# The RTL in four states, both resets applied and released with every input known, then a register write
-# and a burst of packets. No control output may be unknown after its domain's reset.
+# The RTL in four states, both resets applied and released, then a register write and packets that insert and
+# hit, with and without tag bit 15. The stream's data, keep, tag and last are unknown whenever tvalid is low,
+# from time 0. No control output may be unknown after its domain's reset.
 RESET_X_RTL := $(sort $(wildcard rtl/*.v))
 
 # $(1) RTL or netlist files, $(2) work folder, $(3) options of the cell models
@@ -96,6 +97,34 @@ selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x); then \
 	  echo "FAIL: the four-state check passed a delay line without reset"; exit 1; \
 	else echo "pass: the four-state check fails on a delay line without reset"; fi
+
+# RELEASE 2.2
+# The same run on the patched copy of the RTL, and on the top netlist of the metal-only change with its tiles on
+# the 2.1 tile's netlist.
+RESET_X_ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RESET_X_RTL)))
+RESET_X_ECO_NETLIST ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.v
+RESET_X_ECO_GATES    = $(RESET_X_ECO_NETLIST) $(TILE_VIEWS)/lane_tile.v
+
+.PHONY: check-reset-x-eco check-reset-x-eco-netlist selftest-reset-x-eco
+
+check-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_ECO_RTL),$(CHECKS)/reset_x_eco)
+
+check-reset-x-eco-netlist: $(RESET_X_ECO_GATES) tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_ECO_GATES),$(CHECKS)/reset_x_eco_netlist,--clock-to-q 0.01)
+
+# The exempt gate written as (old drop OR tag) AND NOT tag has the right function, but gives an unknown drop
+# under an unknown tag while the old drop term is 0.
+selftest-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv tests/cases/exempt_gate_unknown_tag.sed
+	rm -rf $(CHECKS)/selftest/reset_x_eco_rtl
+	mkdir -p $(CHECKS)/selftest/reset_x_eco_rtl
+	cp $(RESET_X_ECO_RTL) $(CHECKS)/selftest/reset_x_eco_rtl
+	sed -i -f tests/cases/exempt_gate_unknown_tag.sed $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v
+	@if cmp -s $(ECO_SRC)/rtl/verdict_merge.v $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v; then \
+	  echo "FAIL: tests/cases/exempt_gate_unknown_tag.sed changed nothing"; exit 1; fi
+	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_eco_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x_eco); then \
+	  echo "FAIL: the four-state check passed an exempt gate that passes an unknown tag"; exit 1; \
+	else echo "pass: the four-state check fails on an exempt gate that passes an unknown tag"; fi
 
 # STATISTICS CARRY
 # The PACKETS counter is preset just below its 32-bit carry by a deposit from the testbench, then read
