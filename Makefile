@@ -147,7 +147,8 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 # LANDING CHECKS
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
-  check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters
+  check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-reset-x-eco \
+  selftest-reset-x-eco
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -179,11 +180,11 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry check-stat-counters check-detect-only-mutants check-spares
+  check-stat-carry check-stat-counters check-detect-only-mutants check-spares check-reset-x-eco
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-stat-counters
+  selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-reset-x-eco
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
