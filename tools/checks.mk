@@ -249,3 +249,39 @@ selftest-detect-only-mutants: $(TOP_RTL) design.json
 	@if $(call detect_only_mutants,tests/cases/detect_only_mutant_equivalent,$(CHECKS)/selftest/detect_only_mutants); then \
 	  echo "FAIL: the detect-only mutant check passed a mutant that no run catches"; exit 1; \
 	else echo "pass: the detect-only mutant check fails on a mutant that no run catches"; fi
+
+# MUTANT COMPARE
+# The mutants that the benches leave alive because they change nothing at the ports. Each one is a sed script
+# on a copy of the RTL whose modules are renamed, so that the original and the mutant run side by side in one
+# simulation on the same random inputs, with every output compared each cycle. The macro models plant a fault
+# of each kind in both copies, at the top in the tiles that mutants 0 and 93 change. Outside CI and the own
+# checks: about four minutes at the defaults on four threads.
+COMPARE_SEEDS       ?= 1 2 3
+COMPARE_TILE_CYCLES ?= 400000
+COMPARE_TOP_CYCLES  ?= 200000
+COMPARE_TILE_FAULTS ?= +mbist_fault=rows[4],macros[1] +mbist_coupling=ways[2] +mbist_neighbour=rows[0],macros[0] \
+  +mbist_mask=rows[2],macros[0]
+COMPARE_TOP_FAULTS  ?= +mbist_fault=rows[4],macros[1] +mbist_coupling=u_tile_nw,macros[0] \
+  +mbist_neighbour=u_tile_sw,macros[1] +mbist_mask=u_tile_ne,rows[2],macros[0]
+COMPARE_SURVIVORS   := $(sort $(wildcard tests/compare_mutants/*.sed))
+COMPARE_KILLED      := $(addprefix tests/cases/compare_mutant_,lane_tile_0.sed flood_detector_0.sed flood_detector_93.sed)
+
+.PHONY: compare-mutants selftest-compare-mutants
+
+# $(1) sed scripts, $(2) work folder, $(3) outcome that every run must give (same or differ)
+compare_mutants = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(TOP_RTL) > $(2)/cells.log \
+  && $(PYTHON) scripts/compare_mutants.py --rtl $(TOP_RTL) --mutants $(1) --expect $(3) --work $(2)/runs \
+       --sim "$(POPPY) sim --threads 1 --build-threads 1 --top {top}" \
+       --models $(2)/cells.v $(MACRO_MODELS) model/flood_model.sv tb/flood_tb_pkg.sv \
+       --bench lane_tile=tests/compare_tile_tb.sv --bench flood_detector=tests/compare_top_tb.sv \
+       --cycles lane_tile=$(COMPARE_TILE_CYCLES) --cycles flood_detector=$(COMPARE_TOP_CYCLES) \
+       --plusargs "lane_tile=$(COMPARE_TILE_FAULTS)" --plusargs "flood_detector=$(COMPARE_TOP_FAULTS)" \
+       --seeds $(COMPARE_SEEDS) --jobs $(CHECK_THREADS)
+
+compare-mutants: $(TOP_RTL) $(COMPARE_SURVIVORS) tests/compare_tile_tb.sv tests/compare_top_tb.sv
+	@$(call compare_mutants,$(COMPARE_SURVIVORS),$(CHECKS)/compare_mutants,same)
+
+# Tile mutant 0 and top mutants 0 and 93 are killed by the bench, so the compare must see them differ.
+selftest-compare-mutants: $(TOP_RTL) $(COMPARE_KILLED) tests/compare_tile_tb.sv tests/compare_top_tb.sv
+	@$(call compare_mutants,$(COMPARE_KILLED),$(CHECKS)/selftest/compare_mutants,differ)
