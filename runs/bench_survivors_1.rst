@@ -62,8 +62,8 @@ Besides the reasoning above, the original and the mutated design ran side by sid
 every output compared each cycle: the tile for 9, 13, 18, 97 and 98 over three seeds of 3 million cycles
 (about 1,000 resets, 145 BIST starts, ``test_mode`` high half the time, 1.6 million hits), and the top for 93
 and 96 over three seeds of 2 million cycles with faults planted, BIST starts and resets. No output differed,
-and mutant 0, which the bench kills, differed in both. These compare benches ran outside the project and
-are not among its checks.
+and mutant 0, which the bench kills, differed in both. These compare benches ran outside the project. They
+are now ``make compare-mutants`` and its selftest, and run compare_mutants_1 holds their figures.
 
 The sign-off command's mutants check on the final bench (``--only`` runs on the working checkout, out
 folders mask_top and mask_tile): top 30 of 30 and 17 of 20, tile 27 of 30 and 18 of 20. The top's control
