@@ -102,7 +102,7 @@ selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 # The same run on the patched copy of the RTL, and on the top netlist of the metal-only change with its tiles on
 # the 2.1 tile's netlist.
 RESET_X_ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RESET_X_RTL)))
-RESET_X_ECO_NETLIST ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.v
+RESET_X_ECO_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
 RESET_X_ECO_GATES    = $(RESET_X_ECO_NETLIST) $(TILE_VIEWS)/lane_tile.v
 
 .PHONY: check-reset-x-eco check-reset-x-eco-netlist selftest-reset-x-eco
