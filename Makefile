@@ -183,7 +183,7 @@ checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-stat-counters
+  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -274,3 +274,47 @@ selftest-spares: $(TILE_CI_DEF)
 	mkdir -p $(CHECKS)/selftest
 	@$(call selftest_spares,spare_flop_on_clock,not clocked,a spare flop on the clock net)
 	@$(call selftest_spares,spare_group_unfixed,placement,a spare group that is placed but not fixed)
+
+# SPARES AFTER THE ECO
+# The ECO's top against its list of used spares: those connected as listed, every other one still tied and
+# open, and the reach of the groups' free cells. The inventory of free cells goes to the hand-off.
+SPARE_USED    ?= eco/spares_used.txt
+SPARE_DEF_eco ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
+SPARE_FREE    := $(HANDOFF)/flood_detector_spares_free.csv
+
+.PHONY: check-spares-eco spare-inventory selftest-spares-used
+
+check-spares-eco: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF)
+	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED)
+
+spare-inventory: $(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst
+
+$(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst &: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF) scripts/check_spares.py
+	mkdir -p $(HANDOFF) $(HANDOFF_TABLES)
+	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED) \
+	  --inventory $(SPARE_FREE) --inventory-report $(HANDOFF_TABLES)/spares_free.rst
+
+# The cases start from the 2.1 top, in which tests/cases/spare_used.sed connects the cells of
+# tests/cases/spare_used.txt as an ECO would. That copy must pass before each case breaks it.
+# $(1) case, $(2) item, $(3) what the case does, $(4) DEF, $(5) used list
+selftest_spares_used = if cmp -s $(CHECKS)/selftest/spare_used.def $(4) && cmp -s tests/cases/spare_used.txt $(5); then \
+    echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi; \
+  if $(call check_spares,flood_detector=$(4),$(SPARE_TILE_LEF)) --used $(5) > $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check passed $(3)"; exit 1; fi; \
+  if ! grep "^FAIL flood_detector $(2):" $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check failed $(3), but not at $(2)"; exit 1; fi; \
+  echo "pass: the spare check fails on $(3)"
+
+selftest-spares-used: $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF)
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/spare_used.sed $(SPARE_DEF_flood_detector) > $(CHECKS)/selftest/spare_used.def
+	@if ! $(call check_spares,flood_detector=$(CHECKS)/selftest/spare_used.def,$(SPARE_TILE_LEF)) \
+	  --used tests/cases/spare_used.txt > $(CHECKS)/selftest/spare_used.log; then \
+	  grep FAIL $(CHECKS)/selftest/spare_used.log; echo "FAIL: the spare check failed the cells of tests/cases/spare_used.txt"; exit 1; \
+	else echo "pass: the spare check passes the cells of tests/cases/spare_used.txt"; fi
+	sed -f tests/cases/spare_used_pin_on_tie.sed $(CHECKS)/selftest/spare_used.def > $(CHECKS)/selftest/spare_used_pin_on_tie.def
+	sed -f tests/cases/spare_unlisted_connected.sed $(CHECKS)/selftest/spare_used.def > $(CHECKS)/selftest/spare_unlisted_connected.def
+	sed -f tests/cases/spare_used_list_short.sed tests/cases/spare_used.txt > $(CHECKS)/selftest/spare_used_list_short.txt
+	@$(call selftest_spares_used,spare_used_pin_on_tie,used cells,a used cell with a pin left on the tie net,$(CHECKS)/selftest/spare_used_pin_on_tie.def,tests/cases/spare_used.txt)
+	@$(call selftest_spares_used,spare_unlisted_connected,tied inputs,a spare that is connected but not listed,$(CHECKS)/selftest/spare_unlisted_connected.def,tests/cases/spare_used.txt)
+	@$(call selftest_spares_used,spare_used_list_short,used cells,a used cell whose output is not listed,$(CHECKS)/selftest/spare_used.def,$(CHECKS)/selftest/spare_used_list_short.txt)

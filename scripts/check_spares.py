@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy
+
 # GROUP CONTENTS
 # Kind, master and count a group. A group holds at least one tie cell and may hold more.
 KINDS = {
@@ -22,6 +24,7 @@ KINDS = {
 FLAVOUR = "_ASAP7_75t_L"
 TIE_OUTPUT = "L"
 SPARE_NAME = re.compile(r"spare_(\d+)_([a-z]+)(\d+)")
+TIE_NET = re.compile(r"spare_\d+_low")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 ROTATED = {"E", "W", "FE", "FW"}
 EXAMPLES = 3
@@ -140,6 +143,34 @@ def read_def(path):
             "pin_nets": pin_nets}
 
 
+# USED LIST
+def read_used(path):
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise Unreadable("used list %s: %s" % (path, error.strerror))
+    used = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) < 2 or not all(re.fullmatch(r"[^=\s]+=[^=\s]+", word) for word in words[1:]):
+            raise Unreadable("%s line %d not read: %s" % (path, number, line.strip()))
+        if words[0] in used:
+            raise Unreadable("%s line %d lists %s again" % (path, number, words[0]))
+        pins = {}
+        for word in words[1:]:
+            pin, net = word.split("=")
+            if pin in pins:
+                raise Unreadable("%s line %d gives pin %s twice" % (path, number, pin))
+            pins[pin] = net
+        used[words[0]] = pins
+    if not used:
+        raise Unreadable("%s lists no cell" % path)
+    return used
+
+
 def box(component, master):
     width, height = master["size"]
     if component["orient"] in ROTATED:
@@ -156,7 +187,7 @@ def listed(items):
 
 
 # CHECKS
-def check_level(level, path, masters, reach):
+def check_level(level, path, masters, reach, used=None):
     results = []
     figures = None
 
@@ -250,6 +281,38 @@ def check_level(level, path, masters, reach):
     def pin_list(name):
         return masters[components[name]["master"]]["pins"]
 
+    # Used cells as listed
+    # A used cell must carry exactly the listed net on every signal pin, so that a pin the ECO forgot stays
+    # visible even where it still sits on the group's tie net.
+    used = used or {}
+    used_faults = []
+    tie_nets = {net for net in nets if TIE_NET.fullmatch(net)}
+    tie_nets |= {net for (name, pin), joined in pin_nets.items() if name in spares and pin == TIE_OUTPUT
+                 and components[name]["master"] == KINDS["tie"][0] + FLAVOUR for net in joined}
+    for name, listed_pins in sorted(used.items()):
+        if name not in spares:
+            used_faults.append("%s is listed but is no spare" % name)
+            continue
+        signal_pins = {pin for pin, details in pin_list(name).items() if details["use"] not in ("POWER", "GROUND")}
+        for pin in sorted(signal_pins - set(listed_pins)):
+            used_faults.append("%s/%s is not listed" % (name, pin))
+        for pin in sorted(set(listed_pins) - signal_pins):
+            used_faults.append("%s has no signal pin %s" % (name, pin))
+        for pin, net in sorted(listed_pins.items()):
+            if pin not in signal_pins:
+                continue
+            joined_nets = pin_nets.get((name, pin), [])
+            if net in tie_nets:
+                used_faults.append("%s/%s is listed on tie net %s" % (name, pin, net))
+            elif joined_nets != [net]:
+                used_faults.append("%s/%s on %s, listed %s" % (name, pin, " and ".join(joined_nets) or "no net", net))
+            elif not [joined for joined in nets[net] if joined != (name, pin)]:
+                used_faults.append("%s/%s: %s joins no other pin" % (name, pin, net))
+    free = spares - set(used)
+    if used:
+        report("used cells", used_faults, "%d cells connected as listed, on no tie net: %s" % (
+            len(used), " ".join(sorted(used))))
+
     def good_tie_net(net, group):
         faults = []
         drivers = 0
@@ -258,6 +321,8 @@ def check_level(level, path, masters, reach):
                 faults.append("%s reaches port %s" % (net, pin))
             elif instance == "*":
                 faults.append("%s joins every %s" % (net, pin))
+            elif instance in used:
+                continue
             elif instance not in spares:
                 faults.append("%s reaches %s/%s" % (net, instance, pin))
             elif group_of[instance] != group:
@@ -280,7 +345,7 @@ def check_level(level, path, masters, reach):
     net_faults = {}
     inputs = 0
     outputs = 0
-    for name in sorted(spares):
+    for name in sorted(free):
         group = group_of[name]
         is_tie = components[name]["master"] == KINDS["tie"][0] + FLAVOUR
         is_flop = components[name]["master"] == KINDS["flop"][0] + FLAVOUR
@@ -329,7 +394,7 @@ def check_level(level, path, masters, reach):
                         chain_faults.append(fault)
     for net, faults in sorted(net_faults.items()):
         tie_faults.extend(faults)
-    flops = sum(len(kinds.get("flop", [])) for kinds in groups.values())
+    flops = len([name for name in free if components[name]["master"] == KINDS["flop"][0] + FLAVOUR])
     report("tied inputs", tie_faults if groups else ["no spare groups"],
            "%d inputs on their own group's tie-low net, no other pin on those nets" % inputs)
     report("outputs open", open_faults if groups else ["no spare groups"],
@@ -340,12 +405,15 @@ def check_level(level, path, masters, reach):
            "%d flops with CLK on the tie net" % flops)
 
     # Reach
+    # After an ECO a group reaches only as far as its free logic cells, and a group without one drops out.
     outlines = {}
     spare_area = 0.0
     for name in spares:
         master = masters[components[name]["master"]]
         spare_area += master["size"][0] * master["size"][1]
         if components[name]["x"] is None:
+            continue
+        if used and (name not in free or components[name]["master"] == KINDS["tie"][0] + FLAVOUR):
             continue
         x0, y0, x1, y1 = box(components[name], master)
         group = group_of[name]
@@ -360,6 +428,8 @@ def check_level(level, path, masters, reach):
     unplaced = []
     worst = (-1.0, None, None)
     total = 0.0
+    centres = []
+    centre_names = []
     for name, entry in components.items():
         master = masters[entry["master"]]
         if name in spares or name in misnamed or not (master["class"] or "").startswith("CORE") \
@@ -370,11 +440,13 @@ def check_level(level, path, masters, reach):
         if entry["x"] is None:
             unplaced.append(name)
             continue
-        if not outlines:
-            continue
         x0, y0, x1, y1 = box(entry, master)
         cx = (x0 + x1) / 2
         cy = (y0 + y1) / 2
+        centres.append((cx, cy))
+        centre_names.append(name)
+        if not outlines:
+            continue
         nearest = (float("inf"), None)
         for group, (gx0, gy0, gx1, gy1) in outlines.items():
             distance = max(gx0 - cx, 0.0, cx - gx1) + max(gy0 - cy, 0.0, cy - gy1)
@@ -397,6 +469,8 @@ def check_level(level, path, masters, reach):
     passed = ""
     if outlines and functional:
         passed = "worst %s at %.2f um from spare_%d, at most %.0f um" % (worst[1], worst[0], worst[2], reach)
+        if used:
+            passed += ", over the groups' free logic cells"
     report("reach", reach_faults, passed)
 
     figures = {
@@ -411,10 +485,47 @@ def check_level(level, path, masters, reach):
         "worst group": worst[2],
         "mean reach": total / functional if outlines and functional and not unplaced else None,
         "rows": sorted(((group_of[name], name) for name in spares)),
+        "inventory": inventory(groups, free, components, masters, centres, centre_names),
+        "used cells": len(used),
         "components": components,
         "level": level,
     }
     return results, figures
+
+
+# FREE CELLS
+# Each kind's reach is measured like a group's, from a functional cell's centre to the nearest free cell of
+# that kind.
+def inventory(groups, free, components, masters, centres, centre_names):
+    points = numpy.array(centres, dtype=float).reshape(-1, 2)
+    kinds = {}
+    for kind in KINDS:
+        members = [name for kinds_held in groups.values() for _, name in kinds_held.get(kind, [])]
+        boxes = [box(components[name], masters[components[name]["master"]]) for name in members
+                 if name in free and components[name]["x"] is not None]
+        worst = (None, None)
+        if boxes and len(points):
+            edges = numpy.array(boxes)
+            dx = numpy.maximum(numpy.maximum(edges[None, :, 0] - points[:, None, 0], 0.0),
+                               points[:, None, 0] - edges[None, :, 2])
+            dy = numpy.maximum(numpy.maximum(edges[None, :, 1] - points[:, None, 1], 0.0),
+                               points[:, None, 1] - edges[None, :, 3])
+            nearest = (dx + dy).min(axis=1)
+            farthest = int(nearest.argmax())
+            worst = (float(nearest[farthest]), centre_names[farthest])
+        kinds[kind] = {"total": len(members), "free": len([name for name in members if name in free]),
+                       "groups": len({group for group, held in groups.items()
+                                      if any(name in free for _, name in held.get(kind, []))}),
+                       "worst": worst}
+    rows = []
+    for group, held in sorted(groups.items()):
+        boxes = [box(components[name], masters[components[name]["master"]]) for members in held.values()
+                 for _, name in members if components[name]["x"] is not None]
+        centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2) if boxes else (None, None)
+        counts = {kind: len([name for _, name in held.get(kind, []) if name in free]) for kind in KINDS}
+        rows.append((group, centre, counts, sum(len(members) for members in held.values()) - sum(counts.values())))
+    return {"kinds": kinds, "groups": rows}
 
 
 # OUTPUTS
@@ -431,6 +542,36 @@ def print_figures(level, path, figures):
             figures["worst reach"], figures["worst cell"], figures["worst group"]))
     if figures["mean reach"] is not None:
         print("  mean reach                %.2f um" % figures["mean reach"])
+    if figures["used cells"]:
+        print("  used cells                %d" % figures["used cells"])
+        print("  free cells by kind        %s" % ", ".join(
+            "%d of %d %s" % (details["free"], details["total"], kind)
+            for kind, details in figures["inventory"]["kinds"].items()))
+
+
+def write_inventory(path, figures):
+    with open(path + ".tmp", "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["group", "x_um", "y_um"] + ["free_%s" % kind for kind in KINDS] + ["used"])
+        for group, (x, y), counts, used in figures["inventory"]["groups"]:
+            writer.writerow(["spare_%d" % group, "%.3f" % x, "%.3f" % y] + [counts[kind] for kind in KINDS] + [used])
+    return path + ".tmp"
+
+
+def write_inventory_report(path, def_path, used_path, figures):
+    sources = " and ".join(os.path.relpath(source) for source in (def_path, used_path) if source)
+    lines = [".. Generated by scripts/check_spares.py from %s." % sources, "   Do not edit by hand.", "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 14 22 16 22 26", "",
+             "   * - kind", "     - cell", "     - free of all", "     - groups with a free one",
+             "     - worst reach (um)"]
+    for kind, details in figures["inventory"]["kinds"].items():
+        worst = "%.2f" % details["worst"][0] if details["worst"][0] is not None else "none free"
+        lines += ["   * - %s" % kind, "     - %s" % (KINDS[kind][0] + FLAVOUR),
+                  "     - %d of %d" % (details["free"], details["total"]),
+                  "     - %d of %d" % (details["groups"], figures["groups"]), "     - %s" % worst]
+    with open(path + ".tmp", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path + ".tmp"
 
 
 def write_table(path, figures):
@@ -487,6 +628,13 @@ def main():
     parser.add_argument("--table", action="append", default=[],
                         help="FILE, or LEVEL=FILE with several DEFs: the spare table (written on a pass only)")
     parser.add_argument("--report", help="rst table of every level's figures (written on a pass only)")
+    parser.add_argument("--used", action="append", default=[],
+                        help="FILE, or LEVEL=FILE with several DEFs: the spares that an ECO connected, one a line, "
+                             "as INSTANCE PIN=NET ...")
+    parser.add_argument("--inventory", action="append", default=[],
+                        help="FILE, or LEVEL=FILE: free cells by group as CSV (written on a pass only)")
+    parser.add_argument("--inventory-report", action="append", default=[],
+                        help="FILE, or LEVEL=FILE: free cells and worst reach by kind as rst (written on a pass only)")
     arguments = parser.parse_args()
 
     try:
@@ -497,13 +645,32 @@ def main():
 
     failures = 0
     levels = []
+    used_files = {}
+    labels = [level for level, _ in pairs(arguments.defs)]
+    for level, path in pairs(arguments.used):
+        if (level is None and len(arguments.defs) != 1) or (level is not None and level not in labels) \
+                or level in used_files:
+            print("FAIL used list: %s names no single level" % (level or path))
+            failures += 1
+        else:
+            used_files[level] = path
     for level, path in pairs(arguments.defs):
-        results, figures = check_level(level, path, masters, arguments.reach)
+        used_path = used_files.get(level, used_files.get(None))
+        used = None
+        if used_path:
+            try:
+                used = read_used(used_path)
+            except Unreadable as error:
+                print("FAIL %s used list: %s" % (level or path, error))
+                failures += 1
+                continue
+        results, figures = check_level(level, path, masters, arguments.reach, used)
         for verdict, line in results:
             print("%s %s" % (verdict, line))
             failures += verdict == "FAIL"
         if figures:
             print_figures(figures["level"], path, figures)
+            figures["used path"] = used_path
             levels.append((figures["level"], path, figures))
 
     outputs = []
@@ -517,11 +684,26 @@ def main():
             outputs.append((write_table(path, matches[0][2]), path))
     if arguments.report and not failures:
         outputs.append((write_report(arguments.report, levels, arguments.reach), arguments.report))
-    if failures and (tables or arguments.report):
+    inventories = [(write_inventory, entry) for entry in pairs(arguments.inventory)]
+    inventories += [(write_inventory_report, entry) for entry in pairs(arguments.inventory_report)]
+    for writer, (level, path) in inventories:
+        matches = [entry for entry in levels if level is None or entry[0] == level]
+        if (level is None and len(arguments.defs) != 1) or len(matches) != 1:
+            print("FAIL inventory: %s names no single level that was read" % (level or path))
+            failures += 1
+        elif not failures and writer is write_inventory:
+            outputs.append((writer(path, matches[0][2]), path))
+        elif not failures:
+            _, def_path, figures = matches[0]
+            outputs.append((writer(path, def_path, figures["used path"], figures), path))
+    if failures and (tables or arguments.report or inventories):
         print("tables and report not written, because a check failed")
     for temporary, path in outputs:
-        os.replace(temporary, path)
-        print("wrote %s" % path)
+        if failures:
+            os.remove(temporary)
+        else:
+            os.replace(temporary, path)
+            print("wrote %s" % path)
 
     print("%s: spare cells of %s" % ("FAIL" if failures else "PASS", ", ".join(label for label, _, _ in levels)
                                      or " ".join(arguments.defs)))
