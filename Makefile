@@ -183,7 +183,7 @@ checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters
+  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters selftest-mask-list
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -318,3 +318,43 @@ selftest-spares-used: $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF)
 	@$(call selftest_spares_used,spare_used_pin_on_tie,used cells,a used cell with a pin left on the tie net,$(CHECKS)/selftest/spare_used_pin_on_tie.def,tests/cases/spare_used.txt)
 	@$(call selftest_spares_used,spare_unlisted_connected,tied inputs,a spare that is connected but not listed,$(CHECKS)/selftest/spare_unlisted_connected.def,tests/cases/spare_used.txt)
 	@$(call selftest_spares_used,spare_used_list_short,used cells,a used cell whose output is not listed,$(CHECKS)/selftest/spare_used.def,$(CHECKS)/selftest/spare_used_list_short.txt)
+
+# MASK LIST
+# The GDS layers whose shapes differ between the 2.1 top and the ECO's, each GDS with the tiles merged in.
+# Only M1 to M6 and V1 to V5 may change, with the pin and label datatypes of those metals, since the ECO
+# reuses the V6 to M9 masks of release 2.1.
+MASK_BEFORE ?= $(TOP_FINAL)/flood_detector.gds
+MASK_AFTER  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.gds
+MASK_ALLOW  := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+MASK_LIST   := $(HANDOFF)/flood_detector_masks.txt
+
+mask_list = $(PYTHON) scripts/mask_list.py $(1) $(2) --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --allow $(MASK_ALLOW)
+
+.PHONY: mask-list selftest-mask-list
+
+mask-list: $(MASK_LIST)
+
+$(MASK_LIST): $(MASK_BEFORE) $(MASK_AFTER) scripts/mask_list.py
+	mkdir -p $(@D)
+	$(call mask_list,$(MASK_BEFORE),$(MASK_AFTER)) --out $@
+	cat $@
+
+# A copy of the 2.1 top with one square added on M7 must fail, and one with a square on M2 must pass with
+# exactly M2 listed.
+selftest-mask-list: $(MASK_BEFORE)
+	mkdir -p $(CHECKS)/selftest
+	$(PYTHON) tests/cases/mask_extra_shape.py $(MASK_BEFORE) $(CHECKS)/selftest/mask_extra_m7.gds 70/0
+	$(PYTHON) tests/cases/mask_extra_shape.py $(MASK_BEFORE) $(CHECKS)/selftest/mask_extra_m2.gds 20/0
+	@if $(call mask_list,$(MASK_BEFORE),$(CHECKS)/selftest/mask_extra_m7.gds) > $(CHECKS)/selftest/mask_extra_m7.log; then \
+	  echo "FAIL: the mask list passed a square added on M7"; exit 1; fi
+	@grep "^FAIL masks: M7 (70/0) changed" $(CHECKS)/selftest/mask_extra_m7.log \
+	  || { echo "FAIL: the mask list failed a square added on M7, but not at M7 alone"; exit 1; }
+	@echo "pass: the mask list fails on a square added on M7"
+	@rm -f $(CHECKS)/selftest/mask_extra_m2.txt
+	@$(call mask_list,$(MASK_BEFORE),$(CHECKS)/selftest/mask_extra_m2.gds) --out $(CHECKS)/selftest/mask_extra_m2.txt \
+	  > $(CHECKS)/selftest/mask_extra_m2.log || { grep FAIL $(CHECKS)/selftest/mask_extra_m2.log; \
+	  echo "FAIL: the mask list failed a square added on M2"; exit 1; }
+	@test "$$(cut -d' ' -f1,2 $(CHECKS)/selftest/mask_extra_m2.txt)" = "M2 20/0" \
+	  || { cat $(CHECKS)/selftest/mask_extra_m2.txt; echo "FAIL: the mask list did not list M2 alone"; exit 1; }
+	@echo "pass: the mask list lists M2 alone for a square added on M2, and passes it"
