@@ -183,7 +183,8 @@ checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters selftest-mask-list
+  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters selftest-mask-list \
+  selftest-drc-windows
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -358,3 +359,49 @@ selftest-mask-list: $(MASK_BEFORE)
 	@test "$$(cut -d' ' -f1,2 $(CHECKS)/selftest/mask_extra_m2.txt)" = "M2 20/0" \
 	  || { cat $(CHECKS)/selftest/mask_extra_m2.txt; echo "FAIL: the mask list did not list M2 alone"; exit 1; }
 	@echo "pass: the mask list lists M2 alone for a square added on M2, and passes it"
+
+# DRC WINDOWS OF THE ECO
+# The sign-off drc judges a sample of the die's windows, and each --seed draws another. The windows that the
+# ECO's nets and used spares cross must each be judged by the sign-off run or by one of the drc runs of the
+# seeds in DRC_SEEDS, which make drc-seed SEED=N runs, each in its own folder.
+ECO_SIGNOFF      ?= signoff/flood_detector_eco.toml
+ECO_SIGNOFF_OUT  ?= build/signoff/flood_detector_eco
+DRC_SEEDS        ?=
+DRC_RUNS         ?= seed0=$(ECO_SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(ECO_SIGNOFF_OUT)_drc_seed$(seed)/drc)
+DRC_WINDOWS_DEF  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
+DRC_WINDOWS_NETS ?= $(CURDIR)/build/flood_detector_eco/reports/eco_nets.txt
+DRC_WINDOWS      := build/reports/eco_drc_windows
+
+drc_windows = $(PYTHON) scripts/drc_windows.py --def $(1) --nets $(2) $(addprefix --drc ,$(3)) \
+  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: drc-windows drc-seed selftest-drc-windows
+
+drc-seed:
+	@test -n "$(SEED)" || { echo "FAIL: give the seed, as in make drc-seed SEED=1"; exit 1; }
+	$(SIGNOFF) run $(ECO_SIGNOFF) --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)_drc_seed$(SEED)
+
+drc-windows: $(DRC_WINDOWS_DEF) $(DRC_WINDOWS_NETS) $(SPARE_USED)
+	mkdir -p $(dir $(DRC_WINDOWS))
+	$(call drc_windows,$(DRC_WINDOWS_DEF),$(DRC_WINDOWS_NETS),$(DRC_RUNS)) --used $(SPARE_USED) \
+	  --lef $(SPARE_LEFS) --csv $(DRC_WINDOWS).csv --rst $(DRC_WINDOWS).rst
+
+# Nets of the 2.1 top stand in for the ECO's against the top's own sign-off drc run. Those of
+# tests/cases/drc_windows_nets.txt lie in judged windows; the case adds one that crosses two windows
+# that the run did not judge.
+DRC_SELFTEST_DEF ?= $(TOP_FINAL)/flood_detector.def
+DRC_SELFTEST_RUN ?= build/signoff/flood_detector/drc
+
+selftest-drc-windows: $(DRC_SELFTEST_DEF)
+	mkdir -p $(CHECKS)/selftest
+	@if ! $(call drc_windows,$<,tests/cases/drc_windows_nets.txt,seed0=$(DRC_SELFTEST_RUN)) \
+	  > $(CHECKS)/selftest/drc_windows_nets.log; then grep FAIL $(CHECKS)/selftest/drc_windows_nets.log; \
+	  echo "FAIL: the window check failed nets in judged windows"; exit 1; fi
+	@echo "pass: the window check passes nets in judged windows"
+	sed -f tests/cases/drc_windows_unjudged.sed tests/cases/drc_windows_nets.txt > $(CHECKS)/selftest/drc_windows_unjudged.txt
+	@if $(call drc_windows,$<,$(CHECKS)/selftest/drc_windows_unjudged.txt,seed0=$(DRC_SELFTEST_RUN)) \
+	  > $(CHECKS)/selftest/drc_windows_unjudged.log; then \
+	  echo "FAIL: the window check passed a net in windows that no drc run judged"; exit 1; fi
+	@grep "^FAIL windows: 2 of" $(CHECKS)/selftest/drc_windows_unjudged.log \
+	  || { echo "FAIL: the window check failed, but not on the two windows"; exit 1; }
+	@echo "pass: the window check fails on a net in windows that no drc run judged"
