@@ -297,6 +297,8 @@ $(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst &: $(SPARE_DEF_eco) $(SPARE_USED
 
 # The cases start from the 2.1 top, in which tests/cases/spare_used.sed connects the cells of
 # tests/cases/spare_used.txt as an ECO would. That copy must pass before each case breaks it.
+SPARE_START_DEF ?= $(TOP_FINAL)/flood_detector.def
+
 # $(1) case, $(2) item, $(3) what the case does, $(4) DEF, $(5) used list
 selftest_spares_used = if cmp -s $(CHECKS)/selftest/spare_used.def $(4) && cmp -s tests/cases/spare_used.txt $(5); then \
     echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi; \
@@ -306,9 +308,9 @@ selftest_spares_used = if cmp -s $(CHECKS)/selftest/spare_used.def $(4) && cmp -
     echo "FAIL: the spare check failed $(3), but not at $(2)"; exit 1; fi; \
   echo "pass: the spare check fails on $(3)"
 
-selftest-spares-used: $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF)
+selftest-spares-used: $(SPARE_START_DEF) $(SPARE_TILE_LEF)
 	mkdir -p $(CHECKS)/selftest
-	sed -f tests/cases/spare_used.sed $(SPARE_DEF_flood_detector) > $(CHECKS)/selftest/spare_used.def
+	sed -f tests/cases/spare_used.sed $(SPARE_START_DEF) > $(CHECKS)/selftest/spare_used.def
 	@if ! $(call check_spares,flood_detector=$(CHECKS)/selftest/spare_used.def,$(SPARE_TILE_LEF)) \
 	  --used tests/cases/spare_used.txt > $(CHECKS)/selftest/spare_used.log; then \
 	  grep FAIL $(CHECKS)/selftest/spare_used.log; echo "FAIL: the spare check failed the cells of tests/cases/spare_used.txt"; exit 1; \
@@ -386,11 +388,11 @@ drc-windows: $(DRC_WINDOWS_DEF) $(DRC_WINDOWS_NETS) $(SPARE_USED)
 	$(call drc_windows,$(DRC_WINDOWS_DEF),$(DRC_WINDOWS_NETS),$(DRC_RUNS)) --used $(SPARE_USED) \
 	  --lef $(SPARE_LEFS) --csv $(DRC_WINDOWS).csv --rst $(DRC_WINDOWS).rst
 
-# Nets of the 2.1 top stand in for the ECO's against the top's own sign-off drc run. Those of
-# tests/cases/drc_windows_nets.txt lie in judged windows; the case adds one that crosses two windows
-# that the run did not judge.
-DRC_SELFTEST_DEF ?= $(TOP_FINAL)/flood_detector.def
-DRC_SELFTEST_RUN ?= build/signoff/flood_detector/drc
+# Nets that the ECO leaves alone stand in for its own, against the sign-off drc run of the ECO's top.
+# Those of tests/cases/drc_windows_nets.txt lie in windows that the run judges, and the case adds one that
+# crosses two windows that it does not judge. The same holds on the 2.1 top with its own sign-off run.
+DRC_SELFTEST_DEF ?= $(DRC_WINDOWS_DEF)
+DRC_SELFTEST_RUN ?= $(ECO_SIGNOFF_OUT)/drc
 
 selftest-drc-windows: $(DRC_SELFTEST_DEF)
 	mkdir -p $(CHECKS)/selftest
