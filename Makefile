@@ -263,8 +263,8 @@ checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-eco-start selftest-eco-spare-list \
-  selftest-reset-x-eco
+  selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters selftest-eco-start \
+  selftest-eco-spare-list selftest-reset-x-eco selftest-mask-list selftest-drc-windows
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -355,3 +355,135 @@ selftest-spares: $(TILE_CI_DEF)
 	mkdir -p $(CHECKS)/selftest
 	@$(call selftest_spares,spare_flop_on_clock,not clocked,a spare flop on the clock net)
 	@$(call selftest_spares,spare_group_unfixed,placement,a spare group that is placed but not fixed)
+
+# SPARES AFTER THE ECO
+# The ECO's top against its list of used spares: those connected as listed, every other one still tied and
+# open, and the reach of the groups' free cells. The inventory of free cells goes to the hand-off.
+SPARE_USED    ?= eco/spares_used.txt
+SPARE_DEF_eco ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
+SPARE_FREE    := $(HANDOFF)/flood_detector_spares_free.csv
+
+.PHONY: check-spares-eco spare-inventory selftest-spares-used
+
+check-spares-eco: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF)
+	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED)
+
+spare-inventory: $(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst
+
+$(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst &: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF) scripts/check_spares.py
+	mkdir -p $(HANDOFF) $(HANDOFF_TABLES)
+	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED) \
+	  --inventory $(SPARE_FREE) --inventory-report $(HANDOFF_TABLES)/spares_free.rst
+
+# The cases start from the 2.1 top, in which tests/cases/spare_used.sed connects the cells of
+# tests/cases/spare_used.txt as an ECO would. That copy must pass before each case breaks it.
+SPARE_START_DEF ?= $(TOP_FINAL)/flood_detector.def
+
+# $(1) case, $(2) item, $(3) what the case does, $(4) DEF, $(5) used list
+selftest_spares_used = if cmp -s $(CHECKS)/selftest/spare_used.def $(4) && cmp -s tests/cases/spare_used.txt $(5); then \
+    echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi; \
+  if $(call check_spares,flood_detector=$(4),$(SPARE_TILE_LEF)) --used $(5) > $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check passed $(3)"; exit 1; fi; \
+  if ! grep "^FAIL flood_detector $(2):" $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the spare check failed $(3), but not at $(2)"; exit 1; fi; \
+  echo "pass: the spare check fails on $(3)"
+
+selftest-spares-used: $(SPARE_START_DEF) $(SPARE_TILE_LEF)
+	mkdir -p $(CHECKS)/selftest
+	sed -f tests/cases/spare_used.sed $(SPARE_START_DEF) > $(CHECKS)/selftest/spare_used.def
+	@if ! $(call check_spares,flood_detector=$(CHECKS)/selftest/spare_used.def,$(SPARE_TILE_LEF)) \
+	  --used tests/cases/spare_used.txt > $(CHECKS)/selftest/spare_used.log; then \
+	  grep FAIL $(CHECKS)/selftest/spare_used.log; echo "FAIL: the spare check failed the cells of tests/cases/spare_used.txt"; exit 1; \
+	else echo "pass: the spare check passes the cells of tests/cases/spare_used.txt"; fi
+	sed -f tests/cases/spare_used_pin_on_tie.sed $(CHECKS)/selftest/spare_used.def > $(CHECKS)/selftest/spare_used_pin_on_tie.def
+	sed -f tests/cases/spare_unlisted_connected.sed $(CHECKS)/selftest/spare_used.def > $(CHECKS)/selftest/spare_unlisted_connected.def
+	sed -f tests/cases/spare_used_list_short.sed tests/cases/spare_used.txt > $(CHECKS)/selftest/spare_used_list_short.txt
+	@$(call selftest_spares_used,spare_used_pin_on_tie,used cells,a used cell with a pin left on the tie net,$(CHECKS)/selftest/spare_used_pin_on_tie.def,tests/cases/spare_used.txt)
+	@$(call selftest_spares_used,spare_unlisted_connected,tied inputs,a spare that is connected but not listed,$(CHECKS)/selftest/spare_unlisted_connected.def,tests/cases/spare_used.txt)
+	@$(call selftest_spares_used,spare_used_list_short,used cells,a used cell whose output is not listed,$(CHECKS)/selftest/spare_used.def,$(CHECKS)/selftest/spare_used_list_short.txt)
+
+# MASK LIST
+# The GDS layers whose shapes differ between the 2.1 top and the ECO's, each GDS with the tiles merged in.
+# Only M1 to M6 and V1 to V5 may change, with the pin and label datatypes of those metals, since the ECO
+# reuses the V6 to M9 masks of release 2.1.
+MASK_BEFORE ?= $(TOP_FINAL)/flood_detector.gds
+MASK_AFTER  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.gds
+MASK_ALLOW  := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+MASK_LIST   := $(HANDOFF)/flood_detector_masks.txt
+
+mask_list = $(PYTHON) scripts/mask_list.py $(1) $(2) --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --allow $(MASK_ALLOW)
+
+.PHONY: mask-list selftest-mask-list
+
+mask-list: $(MASK_LIST)
+
+$(MASK_LIST): $(MASK_BEFORE) $(MASK_AFTER) scripts/mask_list.py
+	mkdir -p $(@D)
+	$(call mask_list,$(MASK_BEFORE),$(MASK_AFTER)) --out $@
+	cat $@
+
+# A copy of the 2.1 top with one square added on M7 must fail, and one with a square on M2 must pass with
+# exactly M2 listed.
+selftest-mask-list: $(MASK_BEFORE)
+	mkdir -p $(CHECKS)/selftest
+	$(PYTHON) tests/cases/mask_extra_shape.py $(MASK_BEFORE) $(CHECKS)/selftest/mask_extra_m7.gds 70/0
+	$(PYTHON) tests/cases/mask_extra_shape.py $(MASK_BEFORE) $(CHECKS)/selftest/mask_extra_m2.gds 20/0
+	@if $(call mask_list,$(MASK_BEFORE),$(CHECKS)/selftest/mask_extra_m7.gds) > $(CHECKS)/selftest/mask_extra_m7.log; then \
+	  echo "FAIL: the mask list passed a square added on M7"; exit 1; fi
+	@grep "^FAIL masks: M7 (70/0) changed" $(CHECKS)/selftest/mask_extra_m7.log \
+	  || { echo "FAIL: the mask list failed a square added on M7, but not at M7 alone"; exit 1; }
+	@echo "pass: the mask list fails on a square added on M7"
+	@rm -f $(CHECKS)/selftest/mask_extra_m2.txt
+	@$(call mask_list,$(MASK_BEFORE),$(CHECKS)/selftest/mask_extra_m2.gds) --out $(CHECKS)/selftest/mask_extra_m2.txt \
+	  > $(CHECKS)/selftest/mask_extra_m2.log || { grep FAIL $(CHECKS)/selftest/mask_extra_m2.log; \
+	  echo "FAIL: the mask list failed a square added on M2"; exit 1; }
+	@test "$$(cut -d' ' -f1,2 $(CHECKS)/selftest/mask_extra_m2.txt)" = "M2 20/0" \
+	  || { cat $(CHECKS)/selftest/mask_extra_m2.txt; echo "FAIL: the mask list did not list M2 alone"; exit 1; }
+	@echo "pass: the mask list lists M2 alone for a square added on M2, and passes it"
+
+# DRC WINDOWS OF THE ECO
+# The sign-off drc judges a sample of the die's windows, and each --seed draws another. The windows that the
+# ECO's nets and used spares cross must each be judged by the sign-off run or by one of the drc runs of the
+# seeds in DRC_SEEDS, which make drc-seed SEED=N runs, each in its own folder.
+ECO_SIGNOFF      ?= signoff/flood_detector_eco.toml
+ECO_SIGNOFF_OUT  ?= build/signoff/flood_detector_eco
+DRC_SEEDS        ?=
+DRC_RUNS         ?= seed0=$(ECO_SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(ECO_SIGNOFF_OUT)_drc_seed$(seed)/drc)
+DRC_WINDOWS_DEF  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
+DRC_WINDOWS_NETS ?= $(CURDIR)/build/flood_detector_eco/reports/eco_nets.txt
+DRC_WINDOWS      := build/reports/eco_drc_windows
+
+drc_windows = $(PYTHON) scripts/drc_windows.py --def $(1) --nets $(2) $(addprefix --drc ,$(3)) \
+  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: drc-windows drc-seed selftest-drc-windows
+
+drc-seed:
+	@test -n "$(SEED)" || { echo "FAIL: give the seed, as in make drc-seed SEED=1"; exit 1; }
+	$(SIGNOFF) run $(ECO_SIGNOFF) --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)_drc_seed$(SEED)
+
+drc-windows: $(DRC_WINDOWS_DEF) $(DRC_WINDOWS_NETS) $(SPARE_USED)
+	mkdir -p $(dir $(DRC_WINDOWS))
+	$(call drc_windows,$(DRC_WINDOWS_DEF),$(DRC_WINDOWS_NETS),$(DRC_RUNS)) --used $(SPARE_USED) \
+	  --lef $(SPARE_LEFS) --csv $(DRC_WINDOWS).csv --rst $(DRC_WINDOWS).rst
+
+# Nets that the ECO leaves alone stand in for its own, against the sign-off drc run of the ECO's top.
+# Those of tests/cases/drc_windows_nets.txt lie in windows that the run judges, and the case adds one that
+# crosses two windows that it does not judge. The same holds on the 2.1 top with its own sign-off run.
+DRC_SELFTEST_DEF ?= $(DRC_WINDOWS_DEF)
+DRC_SELFTEST_RUN ?= $(ECO_SIGNOFF_OUT)/drc
+
+selftest-drc-windows: $(DRC_SELFTEST_DEF)
+	mkdir -p $(CHECKS)/selftest
+	@if ! $(call drc_windows,$<,tests/cases/drc_windows_nets.txt,seed0=$(DRC_SELFTEST_RUN)) \
+	  > $(CHECKS)/selftest/drc_windows_nets.log; then grep FAIL $(CHECKS)/selftest/drc_windows_nets.log; \
+	  echo "FAIL: the window check failed nets in judged windows"; exit 1; fi
+	@echo "pass: the window check passes nets in judged windows"
+	sed -f tests/cases/drc_windows_unjudged.sed tests/cases/drc_windows_nets.txt > $(CHECKS)/selftest/drc_windows_unjudged.txt
+	@if $(call drc_windows,$<,$(CHECKS)/selftest/drc_windows_unjudged.txt,seed0=$(DRC_SELFTEST_RUN)) \
+	  > $(CHECKS)/selftest/drc_windows_unjudged.log; then \
+	  echo "FAIL: the window check passed a net in windows that no drc run judged"; exit 1; fi
+	@grep "^FAIL windows: 2 of" $(CHECKS)/selftest/drc_windows_unjudged.log \
+	  || { echo "FAIL: the window check failed, but not on the two windows"; exit 1; }
+	@echo "pass: the window check fails on a net in windows that no drc run judged"
