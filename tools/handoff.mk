@@ -14,7 +14,8 @@ TOP_HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/flood_detector,$(HANDOFF_VIEWS) $(S
 TILE_HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lane_tile_$(mode).sdc)
 TOP_HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/flood_detector_$(mode).sdc)
 HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SHIFT) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
-  $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv
+  $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv $(HANDOFF)/flood_detector_spares_free.csv \
+  $(HANDOFF)/flood_detector_masks.txt
 
 .PHONY: handoff handoff-sdc
 
@@ -84,6 +85,8 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
 	      .v) view=netlist; detail=- ;; \
 	      .spef) view=parasitics; detail=- ;; \
 	      _spares.csv) view=spares; detail=- ;; \
+	      _spares_free.csv) view=spares; detail=free ;; \
+	      _masks.txt) view=masks; detail=- ;; \
 	    esac; \
 	    echo "$$name,$$level,$$view,$$detail,$$(stat -c %s $$path),$$(sha256sum $$path | cut -d' ' -f1)"; \
 	  done; } > $@.tmp
