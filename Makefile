@@ -49,7 +49,7 @@ include tools/handoff.mk
 .PHONY: all ci ci-function ci-function-eco ci-function-lane_tile signoff check-floorplan check-selftest
 
 all: views-lane_tile gds-flood_detector gds-flood_detector_eco views-flood_detector_eco handoff tile-ports spare-tables \
-  pictures floorplan-study hold-cells flat-timing
+  spare-inventory mask-list pictures floorplan-study hold-cells flat-timing
 
 # RELEASE 2.2 START
 # The change is made on the 2.1 top that make rebuilds, which must be the layout of release 2.1.
@@ -259,7 +259,7 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector_eco/report.json
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
   check-stat-carry check-stat-counters check-detect-only-mutants check-spares check-eco-start check-eco-spare-list \
-  check-reset-x-eco check-reset-x-eco-netlist
+  check-reset-x-eco check-reset-x-eco-netlist mask-list drc-windows
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
@@ -315,6 +315,7 @@ selftest-clock: $(CLOCK_TILE_REPORT)
 SPARE_REACH              := 20
 SPARE_DEF_lane_tile      ?= $(TILE_FINAL)/lane_tile.def
 SPARE_DEF_flood_detector ?= $(SIGNED_FINAL)/flood_detector.def
+SPARE_USED               ?= eco/spares_used.txt
 SPARE_TILE_LEF           ?= $(TILE_BUILD)/lane_tile.lef
 SPARE_LEFS   := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
@@ -328,15 +329,17 @@ check_spares = $(PYTHON) scripts/check_spares.py $(1) --reach $(SPARE_REACH) --l
 check-spares-lane_tile-placed: $(TILE_CI_DEF)
 	$(call check_spares,lane_tile=$(TILE_CI_DEF))
 
-check-spares: $(SPARE_DEF_lane_tile) $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF)
-	$(call check_spares,lane_tile=$(SPARE_DEF_lane_tile) flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF))
+check-spares: $(SPARE_DEF_lane_tile) $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF) $(SPARE_USED)
+	$(call check_spares,lane_tile=$(SPARE_DEF_lane_tile) flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF)) \
+	  --used flood_detector=$(SPARE_USED)
 
 spare-tables: $(SPARE_TABLES) $(HANDOFF_TABLES)/spares.rst
 
 $(SPARE_TABLES) $(HANDOFF_TABLES)/spares.rst &: $(SPARE_DEF_lane_tile) $(SPARE_DEF_flood_detector) $(SPARE_TILE_LEF) \
-  scripts/check_spares.py
+  $(SPARE_USED) scripts/check_spares.py
 	mkdir -p $(HANDOFF) $(HANDOFF_TABLES)
 	$(call check_spares,lane_tile=$(SPARE_DEF_lane_tile) flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF)) \
+	  --used flood_detector=$(SPARE_USED) \
 	  --table lane_tile=$(HANDOFF)/lane_tile_spares.csv --table flood_detector=$(HANDOFF)/flood_detector_spares.csv \
 	  --report $(HANDOFF_TABLES)/spares.rst
 
@@ -356,23 +359,18 @@ selftest-spares: $(TILE_CI_DEF)
 	@$(call selftest_spares,spare_flop_on_clock,not clocked,a spare flop on the clock net)
 	@$(call selftest_spares,spare_group_unfixed,placement,a spare group that is placed but not fixed)
 
-# SPARES AFTER THE ECO
-# The ECO's top against its list of used spares: those connected as listed, every other one still tied and
-# open, and the reach of the groups' free cells. The inventory of free cells goes to the hand-off.
-SPARE_USED    ?= eco/spares_used.txt
-SPARE_DEF_eco ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
+# SPARES AFTER THE CHANGE
+# check-spares holds the changed top to its list of used spares: those connected as listed, every other one
+# still tied and open, and the reach of the groups' free cells. The inventory of free cells goes to the hand-off.
 SPARE_FREE    := $(HANDOFF)/flood_detector_spares_free.csv
 
-.PHONY: check-spares-eco spare-inventory selftest-spares-used
-
-check-spares-eco: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF)
-	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED)
+.PHONY: spare-inventory selftest-spares-used
 
 spare-inventory: $(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst
 
-$(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst &: $(SPARE_DEF_eco) $(SPARE_USED) $(SPARE_TILE_LEF) scripts/check_spares.py
+$(SPARE_FREE) $(HANDOFF_TABLES)/spares_free.rst &: $(SPARE_DEF_flood_detector) $(SPARE_USED) $(SPARE_TILE_LEF) scripts/check_spares.py
 	mkdir -p $(HANDOFF) $(HANDOFF_TABLES)
-	$(call check_spares,flood_detector=$(SPARE_DEF_eco),$(SPARE_TILE_LEF)) --used $(SPARE_USED) \
+	$(call check_spares,flood_detector=$(SPARE_DEF_flood_detector),$(SPARE_TILE_LEF)) --used $(SPARE_USED) \
 	  --inventory $(SPARE_FREE) --inventory-report $(HANDOFF_TABLES)/spares_free.rst
 
 # The cases start from the 2.1 top, in which tests/cases/spare_used.sed connects the cells of
@@ -407,7 +405,7 @@ selftest-spares-used: $(SPARE_START_DEF) $(SPARE_TILE_LEF)
 # Only M1 to M6 and V1 to V5 may change, with the pin and label datatypes of those metals, since the ECO
 # reuses the V6 to M9 masks of release 2.1.
 MASK_BEFORE ?= $(TOP_FINAL)/flood_detector.gds
-MASK_AFTER  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.gds
+MASK_AFTER  ?= $(SIGNED_FINAL)/flood_detector.gds
 MASK_ALLOW  := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
 MASK_LIST   := $(HANDOFF)/flood_detector_masks.txt
 
@@ -450,8 +448,8 @@ ECO_SIGNOFF      ?= signoff/flood_detector_eco.toml
 ECO_SIGNOFF_OUT  ?= build/signoff/flood_detector_eco
 DRC_SEEDS        ?=
 DRC_RUNS         ?= seed0=$(ECO_SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(ECO_SIGNOFF_OUT)_drc_seed$(seed)/drc)
-DRC_WINDOWS_DEF  ?= $(CURDIR)/build/flood_detector_eco/final/flood_detector.def
-DRC_WINDOWS_NETS ?= $(CURDIR)/build/flood_detector_eco/reports/eco_nets.txt
+DRC_WINDOWS_DEF  ?= $(SIGNED_FINAL)/flood_detector.def
+DRC_WINDOWS_NETS ?= $(ECO_REPORTS)/eco_nets.txt
 DRC_WINDOWS      := build/reports/eco_drc_windows
 
 drc_windows = $(PYTHON) scripts/drc_windows.py --def $(1) --nets $(2) $(addprefix --drc ,$(3)) \
