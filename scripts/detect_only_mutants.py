@@ -20,8 +20,9 @@ def read_mutants(folder):
             first = handle.readline()
         match = re.match(r"#\s*(\S+):\s*(.+)", first)
         if not match:
-            sys.exit(f"FAIL: {name}: the first line must be '# FILE: what the mutant does'")
-        mutants.append((name[:-4], os.path.join(folder, name), match.group(1), match.group(2).strip()))
+            sys.exit(f"FAIL: {name}: the first line must be '# FILE[,FILE]: what the mutant does'")
+        targets = match.group(1).split(",")
+        mutants.append((name[:-4], os.path.join(folder, name), targets, match.group(2).strip()))
     if not mutants:
         sys.exit(f"FAIL: {folder} holds no mutant")
     return mutants
@@ -43,7 +44,10 @@ def run_bench(sim, files, plusargs, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design description whose files and bench are run")
-    parser.add_argument("--mutants", required=True, help="folder of sed scripts, each starting '# FILE: what the mutant does'")
+    parser.add_argument("--mutants", required=True,
+                        help="folder of sed scripts, each starting '# FILE[,FILE]: what the mutant does'")
+    parser.add_argument("--sources", default=".", help="folder that the mutants' file names are relative to")
+    parser.add_argument("--name", default="detect-only", help="the logic that the mutants change, for the report")
     parser.add_argument("--work", required=True, help="work folder, emptied first")
     parser.add_argument("--sim", required=True, help="simulator command line before the files")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models put before the sources")
@@ -73,27 +77,33 @@ def main():
     print(f"the sources without a mutant pass {len(runs)} runs")
 
     # MUTANTS
-    # Each mutant runs on a copy of the design's files. A run that does not build fails the check rather than
-    # counting as a catch.
+    # Each mutant runs on a copy of the design's files, and must change every file that it names. A run that
+    # does not build fails the check rather than counting as a catch.
     survivors = []
     errors = []
-    for name, script, target, what in mutants:
-        if target not in rtl:
-            errors.append(f"{name}: {target} is not a source of {arguments.design}")
+    for name, script, targets, what in mutants:
+        paths = [os.path.normpath(os.path.join(arguments.sources, target)) for target in targets]
+        missing = [target for target, path in zip(targets, paths) if path not in rtl]
+        if missing:
+            errors.append(f"{name}: {', '.join(missing)} not a source of {arguments.design} in {arguments.sources}")
             continue
         root = os.path.join(arguments.work, name)
         for path in sources:
             os.makedirs(os.path.join(root, os.path.dirname(path)), exist_ok=True)
             shutil.copyfile(path, os.path.join(root, path))
-        path = os.path.join(root, target)
-        with open(path) as handle:
-            before = handle.read()
-        after = subprocess.run(["sed", "-f", script, path], capture_output=True, text=True, check=True).stdout
-        if after == before:
-            errors.append(f"{name}: changes nothing in {target}")
+        unchanged = []
+        for target, path in zip(targets, paths):
+            with open(os.path.join(root, path)) as handle:
+                before = handle.read()
+            after = subprocess.run(["sed", "-f", script, os.path.join(root, path)], capture_output=True, text=True,
+                                   check=True).stdout
+            if after == before:
+                unchanged.append(target)
+            with open(os.path.join(root, path), "w") as handle:
+                handle.write(after)
+        if unchanged:
+            errors.append(f"{name}: changes nothing in {', '.join(unchanged)}")
             continue
-        with open(path, "w") as handle:
-            handle.write(after)
         verdict = "survived"
         for index, run in enumerate(runs):
             result = run_bench(arguments.sim, files_in(root), run, os.path.join(root, f"run_{index}.log"))
@@ -111,10 +121,11 @@ def main():
     caught = len(mutants) - len(survivors) - len(errors)
     for error in errors:
         print(f"FAIL: {error}")
+    label = arguments.name.upper()
     if survivors or errors:
-        print(f"DETECT-ONLY MUTANTS FAIL: {caught} of {len(mutants)} caught, survivors: {', '.join(survivors) or 'none'}")
+        print(f"{label} MUTANTS FAIL: {caught} of {len(mutants)} caught, survivors: {', '.join(survivors) or 'none'}")
         return 1
-    print(f"DETECT-ONLY MUTANTS PASS: {caught} of {len(mutants)} mutants of the detect-only logic caught")
+    print(f"{label} MUTANTS PASS: {caught} of {len(mutants)} mutants of the {arguments.name} logic caught")
     return 0
 
 
