@@ -14,7 +14,7 @@ POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
 # ones; a placed netlist can be given instead.
 SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
-SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(SIGNED_RESULTS)/6_final.v
 SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
 SCAN_CHAINS_lane_tile       := 4
 SCAN_CHAINS_flood_detector  := 24
@@ -49,8 +49,9 @@ selftest-scan: $(SCAN_NETLIST_lane_tile)
 	else echo "pass: the scan shift check fails on a chain flop with its scan enable tied low"; fi
 
 # FOUR-STATE RESET
-# The RTL in four states, both resets applied and released with every input known, then a register write
-# and a burst of packets. No control output may be unknown after its domain's reset.
+# The RTL in four states, both resets applied and released, then a register write and packets that insert and
+# hit, with and without tag bit 15. The stream's data, keep, tag and last are unknown whenever tvalid is low,
+# from time 0. No control output may be unknown after its domain's reset.
 RESET_X_RTL := $(sort $(wildcard rtl/*.v))
 
 # $(1) RTL or netlist files, $(2) work folder, $(3) options of the cell models
@@ -96,6 +97,34 @@ selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x); then \
 	  echo "FAIL: the four-state check passed a delay line without reset"; exit 1; \
 	else echo "pass: the four-state check fails on a delay line without reset"; fi
+
+# RELEASE 2.2
+# The same run on the patched copy of the RTL, and on the top netlist of the metal-only change with its tiles on
+# the 2.1 tile's netlist.
+RESET_X_ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RESET_X_RTL)))
+RESET_X_ECO_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
+RESET_X_ECO_GATES    = $(RESET_X_ECO_NETLIST) $(TILE_VIEWS)/lane_tile.v
+
+.PHONY: check-reset-x-eco check-reset-x-eco-netlist selftest-reset-x-eco
+
+check-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_ECO_RTL),$(CHECKS)/reset_x_eco)
+
+check-reset-x-eco-netlist: $(RESET_X_ECO_GATES) tests/reset_x_tb.sv
+	@$(call reset_x,$(RESET_X_ECO_GATES),$(CHECKS)/reset_x_eco_netlist,--clock-to-q 0.01)
+
+# The exempt gate written as (old drop OR tag) AND NOT tag has the right function, but gives an unknown drop
+# under an unknown tag while the old drop term is 0.
+selftest-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv tests/cases/exempt_gate_unknown_tag.sed
+	rm -rf $(CHECKS)/selftest/reset_x_eco_rtl
+	mkdir -p $(CHECKS)/selftest/reset_x_eco_rtl
+	cp $(RESET_X_ECO_RTL) $(CHECKS)/selftest/reset_x_eco_rtl
+	sed -i -f tests/cases/exempt_gate_unknown_tag.sed $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v
+	@if cmp -s $(ECO_SRC)/rtl/verdict_merge.v $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v; then \
+	  echo "FAIL: tests/cases/exempt_gate_unknown_tag.sed changed nothing"; exit 1; fi
+	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_eco_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x_eco); then \
+	  echo "FAIL: the four-state check passed an exempt gate that passes an unknown tag"; exit 1; \
+	else echo "pass: the four-state check fails on an exempt gate that passes an unknown tag"; fi
 
 # STATISTICS CARRY
 # The PACKETS counter is preset just below its 32-bit carry by a deposit from the testbench, then read
@@ -181,8 +210,8 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 # The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
 # The tile's insertion delay comes from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
-CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_TOP_DB      ?= $(SIGNED_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(SIGNED_RESULTS)/6_final.spef
 CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
 
 check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \
@@ -220,6 +249,42 @@ selftest-detect-only-mutants: $(TOP_RTL) design.json
 	@if $(call detect_only_mutants,tests/cases/detect_only_mutant_equivalent,$(CHECKS)/selftest/detect_only_mutants); then \
 	  echo "FAIL: the detect-only mutant check passed a mutant that no run catches"; exit 1; \
 	else echo "pass: the detect-only mutant check fails on a mutant that no run catches"; fi
+
+# MUTANT COMPARE
+# The mutants that the benches leave alive because they change nothing at the ports. Each one is a sed script
+# on a copy of the RTL whose modules are renamed, so that the original and the mutant run side by side in one
+# simulation on the same random inputs, with every output compared each cycle. The macro models plant a fault
+# of each kind in both copies, at the top in the tiles that mutants 0 and 93 change. Outside CI and the own
+# checks: about four minutes at the defaults on four threads.
+COMPARE_SEEDS       ?= 1 2 3
+COMPARE_TILE_CYCLES ?= 400000
+COMPARE_TOP_CYCLES  ?= 200000
+COMPARE_TILE_FAULTS ?= +mbist_fault=rows[4],macros[1] +mbist_coupling=ways[2] +mbist_neighbour=rows[0],macros[0] \
+  +mbist_mask=rows[2],macros[0]
+COMPARE_TOP_FAULTS  ?= +mbist_fault=rows[4],macros[1] +mbist_coupling=u_tile_nw,macros[0] \
+  +mbist_neighbour=u_tile_sw,macros[1] +mbist_mask=u_tile_ne,rows[2],macros[0]
+COMPARE_SURVIVORS   := $(sort $(wildcard tests/compare_mutants/*.sed))
+COMPARE_KILLED      := $(addprefix tests/cases/compare_mutant_,lane_tile_0.sed flood_detector_0.sed flood_detector_93.sed)
+
+.PHONY: compare-mutants selftest-compare-mutants
+
+# $(1) sed scripts, $(2) work folder, $(3) outcome that every run must give (same or differ)
+compare_mutants = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(TOP_RTL) > $(2)/cells.log \
+  && $(PYTHON) scripts/compare_mutants.py --rtl $(TOP_RTL) --mutants $(1) --expect $(3) --work $(2)/runs \
+       --sim "$(POPPY) sim --threads 1 --build-threads 1 --top {top}" \
+       --models $(2)/cells.v $(MACRO_MODELS) model/flood_model.sv tb/flood_tb_pkg.sv \
+       --bench lane_tile=tests/compare_tile_tb.sv --bench flood_detector=tests/compare_top_tb.sv \
+       --cycles lane_tile=$(COMPARE_TILE_CYCLES) --cycles flood_detector=$(COMPARE_TOP_CYCLES) \
+       --plusargs "lane_tile=$(COMPARE_TILE_FAULTS)" --plusargs "flood_detector=$(COMPARE_TOP_FAULTS)" \
+       --seeds $(COMPARE_SEEDS) --jobs $(CHECK_THREADS)
+
+compare-mutants: $(TOP_RTL) $(COMPARE_SURVIVORS) tests/compare_tile_tb.sv tests/compare_top_tb.sv
+	@$(call compare_mutants,$(COMPARE_SURVIVORS),$(CHECKS)/compare_mutants,same)
+
+# Tile mutant 0 and top mutants 0 and 93 are killed by the bench, so the compare must see them differ.
+selftest-compare-mutants: $(TOP_RTL) $(COMPARE_KILLED) tests/compare_tile_tb.sv tests/compare_top_tb.sv
+	@$(call compare_mutants,$(COMPARE_KILLED),$(CHECKS)/selftest/compare_mutants,differ)
 
 # EXEMPT MUTANTS
 # The exempt class and VERSION of release 2.2 on the patched copy. Each sed script in tests/exempt_mutants
