@@ -290,7 +290,6 @@ selftest-compare-mutants: $(TOP_RTL) $(COMPARE_KILLED) tests/compare_tile_tb.sv 
 # The exempt class and VERSION of release 2.2 on the patched copy. Each sed script in tests/exempt_mutants
 # changes the copy's RTL, its file names taken from the copy's root, and the exempt and VERSION runs of the
 # patched bench must catch it.
-ECO_RTL     = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 EXEMPT_RUNS := +test=exempt,version|+test=workload +exempt_percent=25
 
 .PHONY: check-exempt-mutants selftest-exempt-mutants
@@ -303,19 +302,19 @@ exempt_mutants = rm -rf $(2) && mkdir -p $(2) \
        --sim "$(POPPY) sim $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb" \
        --models $(2)/cells.v $(MACRO_MODELS) --runs "$(EXEMPT_RUNS)" --period-ns 0.889
 
-check-exempt-mutants: eco-sources designs/flood_detector_eco.json
+check-exempt-mutants: $(ECO_SRC)/applied designs/flood_detector_eco.json
 	@$(call exempt_mutants,tests/exempt_mutants,$(CHECKS)/exempt_mutants)
 
 # A mutant that changes no function survives every run, so the check fails.
-selftest-exempt-mutants: eco-sources designs/flood_detector_eco.json
+selftest-exempt-mutants: $(ECO_SRC)/applied designs/flood_detector_eco.json
 	@if $(call exempt_mutants,tests/cases/exempt_mutant_equivalent,$(CHECKS)/selftest/exempt_mutants); then \
 	  echo "FAIL: the exempt mutant check passed a mutant that no run catches"; exit 1; \
 	else echo "pass: the exempt mutant check fails on a mutant that no run catches"; fi
 
 # PATCHED BENCH ON GATES
-# The exempt and VERSION runs of the patched bench on the ECO's routed netlist, its tiles on the tile's
-# netlist, with the kit's cell models and 10 ps of clock-to-output as in the four-state netlist run.
-ECO_BENCH_NETLIST ?= build/flood_detector_eco/final/flood_detector.v
+# The exempt and VERSION runs of the patched bench on the changed top's routed netlist, its tiles on the 2.1
+# tile's netlist, with the kit's cell models and 10 ps of clock-to-output as in the four-state netlist run.
+ECO_BENCH_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
 ECO_BENCH_TILES   ?= $(TILE_VIEWS)/lane_tile.v
 ECO_BENCH_BASE    ?= $(TOP_RESULTS)/6_final.v
 ECO_BENCH_RUN     := +test=exempt,version +period_ns=0.889
@@ -329,13 +328,14 @@ eco_bench_netlist = rm -rf $(2) && mkdir -p $(2) \
   && { $(POPPY) sim -nospecify $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb $(2)/cells.v $(MACRO_MODELS) \
          $(1) $(ECO_BENCH_TILES) $(ECO_BENCH_FILES) $(ECO_BENCH_RUN) > $(2)/bench.log 2>&1; status=$$?; \
        grep -h '^\(exempt\|version\|BENCH\)' $(2)/bench.log | head -40; \
-       [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/bench.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(2)/bench.log; }
+       [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/bench.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(2)/bench.log \
+         || { tail -3 $(2)/bench.log; false; }; }
 
-check-eco-bench-netlist: eco-sources $(ECO_BENCH_NETLIST) $(ECO_BENCH_TILES)
+check-eco-bench-netlist: $(ECO_SRC)/applied $(ECO_BENCH_NETLIST) $(ECO_BENCH_TILES)
 	@$(call eco_bench_netlist,$(ECO_BENCH_NETLIST),$(CHECKS)/eco_bench_netlist)
 
 # The 2.1 netlist drops exempt packets and reads VERSION as 0x0000_0101, so the run must fail on both.
-selftest-eco-bench-netlist: eco-sources $(ECO_BENCH_BASE) $(ECO_BENCH_TILES)
+selftest-eco-bench-netlist: $(ECO_SRC)/applied $(ECO_BENCH_BASE) $(ECO_BENCH_TILES)
 	@if $(call eco_bench_netlist,$(ECO_BENCH_BASE),$(CHECKS)/selftest/eco_bench_netlist) > /dev/null; then \
 	  echo "FAIL: the patched bench passed the 2.1 netlist"; exit 1; fi
 	@if ! grep -q 'register 001c reads 00000101' $(CHECKS)/selftest/eco_bench_netlist/bench.log \
