@@ -61,3 +61,4 @@ flood_detector_signoff_11,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766
 own_checks_7,2026-12-26,flood_detector,own checks,35.8,0,5.0,,,,58278,release 2.1 clone: flat timing and every own check pass with the lines of own_checks_6 (record release_4)
 lane_tile_release_4,2026-12-26,lane_tile,release,169.8,0,9.3,0,0,1602.8,9892,release 2.1 at 1f6d500: SIGNOFF PASS 29 checks with record
 flood_detector_release_3,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,2766.8,18710,release 2.1 at 1f6d500: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2
+bench_exempt_1,2026-12-26,flood_detector,bench,,,,,,,,patched copy of release 2.2 at 43e20bf: lock design bench coverage and mutants pass; lines and branches 100%; mutants 30 of 30 and 17 of 20; 13 of 13 exempt mutants; exempt and VERSION tests pass on the changed top netlist and fail on the 2.1 top
