@@ -223,7 +223,7 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 ci: ci-function ci-function-eco ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-reset-x-eco \
-  selftest-reset-x-eco
+  selftest-reset-x-eco check-exempt-mutants selftest-exempt-mutants
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -259,12 +259,13 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector_eco/report.json
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
   check-stat-carry check-stat-counters check-detect-only-mutants check-spares check-eco-start check-eco-spare-list \
-  check-reset-x-eco check-reset-x-eco-netlist mask-list drc-windows
+  check-reset-x-eco check-reset-x-eco-netlist check-exempt-mutants check-eco-bench-netlist mask-list drc-windows
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
   selftest-detect-only-mutants selftest-spares selftest-spares-used selftest-stat-counters selftest-eco-start \
-  selftest-eco-spare-list selftest-reset-x-eco selftest-mask-list selftest-drc-windows
+  selftest-eco-spare-list selftest-reset-x-eco selftest-exempt-mutants selftest-eco-bench-netlist selftest-mask-list \
+  selftest-drc-windows
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
