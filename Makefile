@@ -126,6 +126,7 @@ signoff: all
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/flood_detector_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || touch $(SIGNOFF_FAILED)
+	$(MAKE) drc-seeds || touch $(SIGNOFF_FAILED)
 	$(MAKE) flat-timing checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
@@ -447,7 +448,7 @@ selftest-mask-list: $(MASK_BEFORE)
 # seeds in DRC_SEEDS, which make drc-seed SEED=N runs, each in its own folder.
 ECO_SIGNOFF      ?= signoff/flood_detector_eco.toml
 ECO_SIGNOFF_OUT  ?= build/signoff/flood_detector_eco
-DRC_SEEDS        ?=
+DRC_SEEDS        ?= 3
 DRC_RUNS         ?= seed0=$(ECO_SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(ECO_SIGNOFF_OUT)_drc_seed$(seed)/drc)
 DRC_WINDOWS_DEF  ?= $(SIGNED_FINAL)/flood_detector.def
 DRC_WINDOWS_NETS ?= $(ECO_REPORTS)/eco_nets.txt
@@ -456,11 +457,15 @@ DRC_WINDOWS      := build/reports/eco_drc_windows
 drc_windows = $(PYTHON) scripts/drc_windows.py --def $(1) --nets $(2) $(addprefix --drc ,$(3)) \
   --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: drc-windows drc-seed selftest-drc-windows
+.PHONY: drc-windows drc-seed drc-seeds selftest-drc-windows
 
 drc-seed:
 	@test -n "$(SEED)" || { echo "FAIL: give the seed, as in make drc-seed SEED=1"; exit 1; }
 	$(SIGNOFF) run $(ECO_SIGNOFF) --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)_drc_seed$(SEED)
+
+# Seed 3 draws the one window that the sign-off run leaves out (runs/flood_detector_eco_2.rst).
+drc-seeds:
+	for seed in $(DRC_SEEDS); do $(MAKE) --no-print-directory drc-seed SEED=$$seed || exit 1; done
 
 drc-windows: $(DRC_WINDOWS_DEF) $(DRC_WINDOWS_NETS) $(SPARE_USED)
 	mkdir -p $(dir $(DRC_WINDOWS))
