@@ -48,8 +48,8 @@ include tools/handoff.mk
 
 .PHONY: all ci ci-function ci-function-eco ci-function-lane_tile signoff check-floorplan check-selftest
 
-all: views-lane_tile gds-flood_detector gds-flood_detector_eco views-flood_detector_eco handoff tile-ports spare-tables \
-  spare-inventory mask-list pictures floorplan-study hold-cells flat-timing
+all: views-lane_tile gds-flood_detector gds-flood_detector_eco views-flood_detector_eco synth-flood_detector_eco handoff \
+  tile-ports spare-tables spare-inventory mask-list pictures floorplan-study hold-cells flat-timing
 
 # RELEASE 2.2 START
 # The change is made on the 2.1 top that make rebuilds, which must be the layout of release 2.1.
