@@ -1216,7 +1216,7 @@ The change touches 15 nets:
 Their wires are removed and routed again with M6 as the top layer, and every other net keeps its 2.1 wiring.
 The masks of V6, M7, V7, M8, V8 and M9 are therefore those of release 2.1.
 V6 is kept with M7 because every V6 via carries an M7 landing.
-The mask list is in the hand-off folder.
+The mask list in the hand-off folder (``make mask-list``) names M2 to M6 and V1 to V5, and M1 and every layer from V6 up are unchanged.
 
 Timing
 ~~~~~~
@@ -1225,8 +1225,9 @@ Timing may be repaired only by another choice of spares, by free spare buffers a
 A path that still fails is a reason to redesign the change, never to add a cell.
 In the change's own session, on global-route estimates, the touched nets keep at least 207 ps of setup slack (at ``read_held[0]``) and 41.8 ps of hold slack (run flood_detector_eco_2).
 The sign-off slack check on the changed top gives +43.3 ps of setup at SS and +4.3 ps of hold at FF, as in release 2.1, whose worst setup path is the carry of a 48-bit statistics counter that a metal change cannot move (run flood_detector_eco_2).
+In shift mode the worst flat path is now the bounded crossing path into ``read_held[0]``, through the new OAI22 and inverter, with 197.9 ps to spare.
 
-The release 2.1 column is from its release run on a fresh clone (runs flood_detector_signoff_11 and own_checks_7), and the release 2.2 column from ``make signoff`` on the changed top (run @FIGURE@).
+The release 2.1 column is from its release run on a fresh clone (runs flood_detector_signoff_11 and own_checks_7), and the release 2.2 column from ``make signoff`` on the changed top (runs flood_detector_eco_signoff_2 and own_checks_8).
 
 .. list-table::
    :header-rows: 1
@@ -1237,22 +1238,25 @@ The release 2.1 column is from its release run on a fresh clone (runs flood_dete
      - release 2.2
    * - top setup at SS, sign-off
      - +43.3 ps
-     - @FIGURE@
+     - +43.3 ps
    * - top hold at FF, sign-off
      - +4.3 ps
-     - @FIGURE@
+     - +4.3 ps
    * - flat setup at SS
      - +35.8 ps
-     - @FIGURE@
+     - +35.7 ps
    * - flat hold at FF
      - +5.0 ps
-     - @FIGURE@
+     - +5.0 ps
+   * - flat setup at SS, shift mode
+     - +209.5 ps
+     - +197.9 ps
    * - static IR drop of the top, ``VDD`` / ``VSS``
      - 1.80% / 1.72%
-     - @FIGURE@
+     - 1.80% / 1.72%
    * - power at TT on the workload
      - 223.6 mW
-     - @FIGURE@
+     - 223.6 mW
 
 Sign-off
 ~~~~~~~~
@@ -1264,7 +1268,8 @@ The frozen check counts 15 nets rerouted and 0 cells added, removed, moved or re
 The changed top's netlist is proved equal to the synthesized patched copy by the sign-off equivalence check.
 
 The sign-off DRC judges a sample of the die's 10 um windows, which can miss the windows that the change's wires cross.
-The change's record lists those windows and the seeded DRC runs that judged each of them (run flood_detector_eco_2).
+The change's nets and cells cross 13 windows, and the sign-off draw leaves out one of them, the window of group 4.
+``make signoff`` therefore also runs the DRC deck with seed 3, whose draw holds that window, and ``make drc-windows`` fails unless every window of the change is judged (run flood_detector_eco_2).
 
 Floorplan study of release 2.0
 ==============================

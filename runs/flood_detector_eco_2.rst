@@ -65,12 +65,60 @@ M6 and V1 to V5, all within x 111.1 to 131.9 um and y 22.7 to 72.8 um, and none 
 Slack
 -----
 
-@SLACK@
+=========================================  ===============  ===============
+                                           2.1 top          2.2 top
+=========================================  ===============  ===============
+Sign-off, setup at SS                      +43.3 ps         +43.3 ps
+Sign-off, hold at FF                       +4.3 ps          +4.3 ps
+Flat timing, setup at SS (func and bist)   +35.8 ps         +35.7 ps
+Flat timing, hold at FF                    +5.0 ps          +5.0 ps
+Flat timing, setup at SS (shift)           +209.5 ps        +197.9 ps
+Static drop, VDD / VSS                     1.80% / 1.72%    1.80% / 1.72%
+Power, workload at TT                      223.6 mW         223.6 mW
+=========================================  ===============  ===============
+
+The 2.1 figures are those of flood_detector_signoff_11 and own_checks_7, the 2.2 figures those of
+flood_detector_eco_signoff_2 and own_checks_8. The top's worst setup path is still the carry of a 48-bit
+statistics counter, which the change does not touch; flat timing moved by 0.1 ps. In shift mode the worst
+flat path is now the bridge's bounded path into ``read_held[0]`` (a ``set_max_delay`` of the register
+crossing), which passes the new OAI22 and inverter: 197.9 ps to spare, 11.6 ps less than the 2.1 worst
+(``read_held[8]``, 209.0 ps now). In the stage's own
+session, on global-route estimates for the touched nets, the worst slack through them is:
+
+.. code-block:: text
+
+   _02889_                  setup   626.1  hold    41.8
+   _04800_                  setup   440.9  hold    52.7
+   _04845_                  setup   269.9  hold     inf
+   _04870_                  setup   207.2  hold    43.5
+   _04913_                  setup   218.9  hold    47.7
+   _12878_                  setup   390.6  hold    68.4
+
+The drop gate's path from ``delay_tag[111]`` (``_02889_``, about 52 um of new wire up to M6) keeps 626 ps
+of setup slack, and the ``VERSION`` bits at ``read_held[0]`` keep 207 ps, the least of the change.
 
 DRC windows
 -----------
 
-@DRC@
+The sign-off drc judges 104 of the die's 520 windows, a draw that depends on the seed. The change's 15 nets
+and six cells cross 13 windows (``make drc-windows``, from the window files of each run's drc folder):
+
+==========  =======================================  ======================================
+Window      Change in it                             Judged by
+==========  =======================================  ======================================
+c11_r02     group 4, the drop gate                   seed 3
+c12_r02     ``read_held[0]``, group 13               seed 0, seed 3
+c13_r02     group 13                                 seed 0, seed 3
+c12_r03 ..  the tapped nets and ``read_held[1]``     seed 0 (all ten), seed 3 (some)
+c13_r07     with group 14
+==========  =======================================  ======================================
+
+Seed 0 is the sign-off run of flood_detector_eco_signoff_2. It leaves out window c11_r02, which holds the
+drop gate's two cells. We ran ``--only drc`` with seeds 1, 2 and 3, each in its own out folder
+(build/signoff/flood_detector_eco_drc_seed1 to seed3), on the same DEF: seeds 1 and 2 also left c11_r02
+out, and seed 3 judged it. Every run passed, with no marker outside the rules that stock blocks break.
+``make signoff`` runs seed 3 after the top's sign-off (``DRC_SEEDS``), and the own checks hold every
+window of the change to a judging run. Each run took 26 to 41 minutes on 2 to 4 cores.
 
 Not done
 --------

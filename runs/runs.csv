@@ -62,3 +62,8 @@ own_checks_7,2026-12-26,flood_detector,own checks,35.8,0,5.0,,,,58278,release 2.
 lane_tile_release_4,2026-12-26,lane_tile,release,169.8,0,9.3,0,0,1602.8,9892,release 2.1 at 1f6d500: SIGNOFF PASS 29 checks with record
 flood_detector_release_3,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,2766.8,18710,release 2.1 at 1f6d500: SIGNOFF PASS 30 checks with levels; goals and record; die 51057.9 um2
 bench_exempt_1,2026-12-26,flood_detector,bench,,,,,,,,patched copy of release 2.2 at 43e20bf: lock design bench coverage and mutants pass; lines and branches 100%; mutants 30 of 30 and 17 of 20; 13 of 13 exempt mutants; exempt and VERSION tests pass on the changed top netlist and fail on the 2.1 top
+flood_detector_eco_2,2026-12-26,flood_detector,metal-only change,43.3,0,4.3,0,0,2766.8,18710,release 2.2 on the routed 2.1 top: six spares of groups 4 13 14; 15 nets rerouted on M1 to M6; no cell added removed moved or resized; masks M2 to M6 and V1 to V5; drc seeds 1 to 3 judge the one window seed 0 leaves out
+lane_tile_signoff_11,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,make signoff of release 2.2 on the working checkout: SIGNOFF PASS 28 checks; the tile of release 2.1 unchanged
+flood_detector_eco_signoff_2,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,changed top of release 2.2 on the working checkout: SIGNOFF PASS 30 checks with frozen and goals; 15 nets rerouted; mutants 30 of 30 and 17 of 20
+own_checks_8,2026-12-26,flood_detector,own checks,35.7,0,5.0,,,,58278,release 2.2 working checkout: flat timing with the changed top and every own check pass with the start check spare list mask list and drc windows (record flood_detector_eco_2)
+compare_mutants_1,2026-12-26,flood_detector,compare,,,,,,,,make compare-mutants on the 2.1 RTL: tile 9 13 18 97 98 and top 96 give no output difference in 18 runs; tile 0 top 0 and top 93 differ in each of 9 runs
