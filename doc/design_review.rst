@@ -303,7 +303,7 @@ Its findings are C1 to C5.
 
 The review found no fault in the alignment of tag and drop bit at one edge, in the old drop function (reset, detect-only mode and busy lanes are already in it, so reset, BIST and the table clear stay free of drops), in the distances from the registers to their groups, or in hold, since the worst flat hold is a station scan hop in the west channel on no net of the change and every change adds delay to its own hold paths.
 Nor did it find one in the load enable of ``read_held``, which includes the core reset, in the register-port crossing, whose 889 ps bound covers the new read-back logic, or in the frozen keep list.
-It judged that one more function run of the patched top fits CI's 20 minutes, which has not been measured.
+It judged that one more function run of the patched top fits CI's 20 minutes; a trial of CI on a clean clone with that run took 18.2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ It judged that one more function run of the patched top fits CI's 20 minutes, wh
      - The sign-off DRC judges a sample of the top's 10 um windows (104 of 520). The window of group 4, the group nearest ``verdict_drop``, lies far from the sample, and the window of ``verdict_drop`` and ``read_held[0]`` at its edge, so the change's new wires might never be judged.
      - medium
      - The change's record lists the windows that its nets cross and the DRC run that judged each. Further DRC runs with their own seeds, each in its own output folder, judge the rest, and their seeds are recorded.
-     - The DRC runs listed in run flood_detector_eco_2.
+     - The sign-off DRC run and the run of seed 3 in ``make signoff``, which together judge all 13 windows of the change, held to that by ``make drc-windows`` (run flood_detector_eco_2).
    * - C3
      - The four-state reset simulation drove ``s_axis_tuser`` to 0 from time 0 and sent tags 0 to 39, so the tag delay line held 0 when the reset ended and tag bit 15 was never 1. A drop gate that let an unknown tag through would have passed.
      - medium
