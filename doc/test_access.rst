@@ -7,6 +7,7 @@ A memory BIST in each tile tests its macros at the core clock, started and read 
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
 This note describes release 2.1 (run record release_4), whose chains, BIST and scan ports are those of release 2.0 as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
 Release 2.1 adds spare flops for metal-only ECOs, which stay outside the chains (section Spare flops).
+Release 2.2 is a metal-only change of the 2.1 top that uses no spare flop and changes no chain, BIST path or scan port, so everything here holds for it too (run record release_5; the scan shift of all 24 chains passed on its netlist).
 The BIST, its registers and the scan ports are the same in every release.
 
 Memory BIST

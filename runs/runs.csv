@@ -67,3 +67,8 @@ lane_tile_signoff_11,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,m
 flood_detector_eco_signoff_2,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,changed top of release 2.2 on the working checkout: SIGNOFF PASS 30 checks with frozen and goals; 15 nets rerouted; mutants 30 of 30 and 17 of 20
 own_checks_8,2026-12-26,flood_detector,own checks,35.7,0,5.0,,,,58278,release 2.2 working checkout: flat timing with the changed top and every own check pass with the start check spare list mask list and drc windows (record flood_detector_eco_2)
 compare_mutants_1,2026-12-26,flood_detector,compare,,,,,,,,make compare-mutants on the 2.1 RTL: tile 9 13 18 97 98 and top 96 give no output difference in 18 runs; tile 0 top 0 and top 93 differ in each of 9 runs
+lane_tile_signoff_12,2026-12-26,lane_tile,sign-off,169.8,0,9.3,0,0,1602.8,9892,make signoff on a fresh clone of release 2.2 (d124b0b): SIGNOFF PASS 28 checks with the lock compared; the tile of release 2.1
+flood_detector_eco_signoff_3,2026-12-26,flood_detector,sign-off,43.3,0,4.3,0,0,2766.8,18710,make signoff on a fresh clone of release 2.2 (d124b0b): SIGNOFF PASS 30 checks; 15 nets rerouted; changed top's DEF equal to flood_detector_eco_signoff_2
+own_checks_9,2026-12-26,flood_detector,own checks,35.7,0,5.0,,,,58278,release 2.2 clone: start check and every own check pass with the lines of own_checks_8 (record release_5)
+lane_tile_release_5,2026-12-26,lane_tile,release,169.8,0,9.3,0,0,1602.8,9892,release 2.2 at d124b0b: SIGNOFF PASS 29 checks with record
+flood_detector_eco_release_1,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,2766.8,18710,release 2.2 at d124b0b: SIGNOFF PASS 31 checks with levels; goals and record; frozen 0 cells and 15 nets
