@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
   set core_period 10000
   set register_period 10000
 } else {
-  set core_period 889
+  set core_period 750
   set register_period 4000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -71,12 +71,13 @@ set register_scan_inputs [get_ports {scan_in[23]}]
 set register_scan_outputs [get_ports {scan_out[23]}]
 
 # CORE CLOCK PORTS
-# In func and bist the scan ports carry nothing that is sampled. They keep 40% of the core period outside, as the
-# tile's ports do, so that every chain path stays constrained without an exception.
+# In func and bist the scan ports carry nothing that is sampled, but the paths stay constrained without an exception.
+# A scan port reaches a tile's first or last chain flop with no spine flop between, and the tile keeps 60% of the
+# period inside its pin, so the port takes 20% outside and leaves the top's wire the other 20%.
 if {$mode eq "shift"} {
   set scan_budget 2000
 } else {
-  set scan_budget [expr {0.4 * $core_period}]
+  set scan_budget [expr {0.2 * $core_period}]
 }
 set core_outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
@@ -122,7 +123,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # The register bridge holds address, write data and read data steady while its request and acknowledge pass two-flop
 # synchronizers. Every path between the clocks is bounded by one functional core period in every mode, and hold is not
 # checked across them.
-set crossing_bound 889
+set crossing_bound 750
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode ni {func bist shift layout}} {
   error "lane_tile.sdc: unknown mode $mode"
 }
-set period [expr {$mode eq "shift" ? 10000.0 : 889.0}]
+set period [expr {$mode eq "shift" ? 10000.0 : 750.0}]
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]

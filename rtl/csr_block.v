@@ -171,7 +171,7 @@ module csr_block #(
         WORD_EPOCH:       read_data = {24'd0, cfg_epoch};
         WORD_OFFSETS:     read_data = {16'd0, cfg_offsets};
         WORD_MODE:        read_data = {31'd0, detect_only};
-        WORD_VERSION:     read_data = 32'h0000_0101;
+        WORD_VERSION:     read_data = 32'h0000_0102;
         WORD_BIST_STATUS: read_data = {29'd0, |fail, &done, |busy};
         WORD_BIST_FAIL0:  read_data = fail_map[31:0];
         WORD_BIST_FAIL1:  read_data = fail_map[63:32];

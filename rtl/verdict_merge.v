@@ -67,7 +67,9 @@ module verdict_merge (
       verdict_examined <= 1'b0;
     end else begin
       verdict_valid <= line_packet;
-      verdict_drop <= |lane_mask & ~detect_only;
+      // Tag bit 15 marks a packet that is never dropped. The bit is read from the line's last stage,
+      // as verdict_tag is.
+      verdict_drop <= |lane_mask & ~detect_only & ~delay_tag[16*DEPTH-1];
       verdict_lane_mask <= lane_mask;
       verdict_examined <= line_packet & delay_examined[DEPTH-1];
     end

@@ -210,9 +210,9 @@ def check_tile(design, settings, sizes, classes, report, stage):
     report.check(len(sketch) >= 6 and len(sketch) % 2 == 0, "sketch macros in pairs (found %d)" % len(sketch))
 
     core = core_box(design)
-    rows = int(settings.get("TILE_CORE_ROWS", "0") or 0)
-    report.check(rows > 0 and abs((core[3] - core[1]) - rows * 0.27) < 0.01,
-                 "core %.2f um tall, %d rows (TILE_CORE_ROWS = %s)" % (core[3] - core[1], round((core[3] - core[1]) / 0.27), settings.get("TILE_CORE_ROWS")))
+    fixed = (float(settings.get("TILE_DIE_WIDTH", "0") or 0), float(settings.get("TILE_DIE_HEIGHT", "0") or 0))
+    report.check(abs(urx - llx - fixed[0]) < 0.001 and abs(ury - lly - fixed[1]) < 0.001,
+                 "die %.3f x %.3f um, the fixed outline (TILE_DIE_WIDTH, _HEIGHT = %s, %s)" % (urx - llx, ury - lly, settings.get("TILE_DIE_WIDTH"), settings.get("TILE_DIE_HEIGHT")))
     die_area = (urx - llx) * (ury - lly)
     report.check(die_area <= 9705.0, "die %.1f um2, within the tile goal of 9,705 um2" % die_area)
 
@@ -282,8 +282,9 @@ def check_tile(design, settings, sizes, classes, report, stage):
     utilization = 100.0 * (cells + macros) / core_area
     target = float(settings.get("TILE_UTILIZATION", "0") or 0)
     report.check(target == 54.0, "starting utilization is set to 54%% (TILE_UTILIZATION = %s)" % settings.get("TILE_UTILIZATION"))
-    low, high = (50.0, 58.0) if stage == "floorplan" else (50.0, 70.0)
-    report.check(low <= utilization <= high, "utilization %.1f%% of the core within %.0f to %.0f%% at %s" % (utilization, low, high, stage))
+    # At the floorplan, 54% to the whole percent; placement adds spares, ties and buffers.
+    low, high = (target - 0.5, target + 0.5) if stage == "floorplan" else (50.0, 70.0)
+    report.check(low <= utilization < high, "utilization %.2f%% of the core within %.1f to %.1f%% at %s" % (utilization, low, high, stage))
 
     if stage != "floorplan":
         chains = scan_chains(design)

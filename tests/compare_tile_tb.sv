@@ -3,7 +3,7 @@ module compare_tile_tb;
 
   import flood_tb_pkg::*;
 
-  localparam real PERIOD = 0.889;
+  localparam real PERIOD = 0.75;
   localparam int  POOL   = 32;   // windows that repeat
   localparam int  SHOWN  = 10;   // differing cycles printed before the run stops
 

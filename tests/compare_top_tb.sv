@@ -4,7 +4,7 @@ module compare_top_tb;
   import flood_model_pkg::*;
   import flood_tb_pkg::*;
 
-  localparam real CORE_PERIOD     = 0.889;
+  localparam real CORE_PERIOD     = 0.75;
   localparam real REGISTER_PERIOD = 4.0;
   localparam int  FLOWS           = 24;   // payloads that repeat
   localparam int  SHOWN           = 10;   // differing cycles printed before the run stops

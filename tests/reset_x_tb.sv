@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.889;
+  localparam real CORE_PERIOD = 0.75;
   localparam real REGISTER_PERIOD = 4.0;
   localparam int  REPEATS = 24;   // one window past the insert threshold of 16
   localparam int  PACKETS = 3 * REPEATS;

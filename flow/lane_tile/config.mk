@@ -28,10 +28,12 @@ export TILE_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # FLOORPLAN
-# Cells and macros over the core at the floorplan, in percent; outline.tcl sizes the core from it. The row
-# count is the floorplan study's (specification, "Floorplan study of release 2.0").
+# The die of release 2.0 (329 rows and 1,935 sites inside a margin of four rows), fixed in the top's
+# floorplan. outline.tcl measures the starting utilization of cells and macros on its core, in percent, and
+# stops outside 0.5 points of the figure.
+export TILE_DIE_WIDTH       = 106.650
+export TILE_DIE_HEIGHT      = 90.990
 export TILE_UTILIZATION     = 54
-export TILE_CORE_ROWS       = 329
 export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -25,26 +25,36 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # CORE
-# The row count comes from the floorplan study: the lowest tile within the area goal whose outline leaves the
-# spine its floor. The macros stand in a north and a south band with the logic strip between them, and the
-# width then gives the starting utilization of cells and macros together.
-set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
+# The outline is fixed: the tile must fit the die of release 2.0, whose place in the top and whose pins
+# every neighbour relies on. The macros stand in a north and a south band with the logic strip between
+# them. The starting utilization of cells and macros together is measured on this core, and the flow
+# stops rather than grow the outline when it leaves the specification's band.
+set margin [expr {4 * $row_height}]
+set die_width $::env(TILE_DIE_WIDTH)
+set die_height $::env(TILE_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "outline.tcl: the core of [format %.3f $core_width] x [format %.3f $core_height] um is not a whole number of sites and rows"
+}
 set sketch_height [dict get $macro_height fakeregfile_128x64]
-set core_height [expr {$::env(TILE_CORE_ROWS) * $row_height}]
 set strip [expr {$core_height - 2 * $sketch_height}]
 if {$strip < 10.0} {
-  error "outline.tcl: $::env(TILE_CORE_ROWS) rows leave a logic strip of [format %.2f $strip] um between the bands"
+  error "outline.tcl: [expr {round($rows)}] rows leave a logic strip of [format %.2f $strip] um between the bands"
 }
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set low [expr {$::env(TILE_UTILIZATION) - 0.5}]
+set high [expr {$::env(TILE_UTILIZATION) + 0.5}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
+if {$utilization < $low || $utilization >= $high} {
+  error [format "outline.tcl: starting utilization %.2f%% lies outside %.1f%% to %.1f%% on the fixed outline" \
+    $utilization $low $high]
+}
 
 # DIE
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
