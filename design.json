@@ -60,10 +60,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +exempt_percent=25",
       "+test=mixed,table +detect_only",
       "+test=bist",
-      "+test=reset_core,reset_register,reset_transfer",
+      "+test=reset_core,reset_register,reset_transfer,exempt,version +exempt_percent=25",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,detect_only,wrap,scrub_order",
       "+test=bist_fault +mbist_fault=u_tile_nw,ways +mbist_coupling=u_tile_nw,macros[0] +mbist_neighbour=u_tile_nw,macros[1] +expect_fail=0-13",

@@ -17,24 +17,6 @@ flood_detector,setup_slack_ns,0.043301
 flood_detector,synth_cells,13410
 flood_detector,timed_endpoints,28597
 flood_detector,wire_length_um,248908
-flood_detector_eco,bench_bist_cycles,2093
-flood_detector_eco,bench_packets_per_cycle,1
-flood_detector_eco,bench_ptb_latency,2
-flood_detector_eco,bench_verdict_latency,11
-flood_detector_eco,bench_windows_unexamined,0
-flood_detector_eco,cell_area_um2,2766.85
-flood_detector_eco,core_area_um2,49107.5
-flood_detector_eco,die_area_um2,51057.9
-flood_detector_eco,excepted_endpoints,3896
-flood_detector_eco,exceptions,12
-flood_detector_eco,hold_slack_ns,0.004266
-flood_detector_eco,max_delays_ns,14.889
-flood_detector_eco,period_ns,0.889
-flood_detector_eco,power_mw,223.599
-flood_detector_eco,setup_slack_ns,0.043272
-flood_detector_eco,synth_cells,13416
-flood_detector_eco,timed_endpoints,28597
-flood_detector_eco,wire_length_um,249089
 lane_tile,bench_bist_cycles,2058
 lane_tile,bench_cycles,6000
 lane_tile,bench_packets_per_cycle,1

@@ -31,6 +31,9 @@ WEAK_CELLS = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI3
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4_*
 
 # FLOORPLAN
+# The die of release 2.0, fixed by the block's place in the chip.
+export TOP_DIE_WIDTH = 257.634
+export TOP_DIE_HEIGHT = 198.180
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

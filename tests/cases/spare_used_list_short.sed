@@ -1,1 +1,0 @@
-/^spare_13_inv0 / s/ Y=eco_drop_d$//
