@@ -14,7 +14,7 @@ POPPY_OPTIONS := --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # in shift mode. The top runs its tiles on the tile's own netlist. The netlists default to the routed
 # ones; a placed netlist can be given instead.
 SCAN_NETLIST_lane_tile      ?= $(TILE_RESULTS)/6_final.v
-SCAN_NETLIST_flood_detector ?= $(SIGNED_RESULTS)/6_final.v
+SCAN_NETLIST_flood_detector ?= $(TOP_RESULTS)/6_final.v
 SCAN_TILE_NETLIST           ?= $(TILE_VIEWS)/lane_tile.v
 SCAN_CHAINS_lane_tile       := 4
 SCAN_CHAINS_flood_detector  := 24
@@ -98,31 +98,20 @@ selftest-reset-x: $(RESET_X_RTL) tests/reset_x_tb.sv
 	  echo "FAIL: the four-state check passed a delay line without reset"; exit 1; \
 	else echo "pass: the four-state check fails on a delay line without reset"; fi
 
-# RELEASE 2.2
-# The same run on the patched copy of the RTL, and on the top netlist of the metal-only change with its tiles on
-# the 2.1 tile's netlist.
-RESET_X_ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RESET_X_RTL)))
-RESET_X_ECO_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
-RESET_X_ECO_GATES    = $(RESET_X_ECO_NETLIST) $(TILE_VIEWS)/lane_tile.v
-
-.PHONY: check-reset-x-eco check-reset-x-eco-netlist selftest-reset-x-eco
-
-check-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv
-	@$(call reset_x,$(RESET_X_ECO_RTL),$(CHECKS)/reset_x_eco)
-
-check-reset-x-eco-netlist: $(RESET_X_ECO_GATES) tests/reset_x_tb.sv
-	@$(call reset_x,$(RESET_X_ECO_GATES),$(CHECKS)/reset_x_eco_netlist,--clock-to-q 0.01)
-
 # The exempt gate written as (old drop OR tag) AND NOT tag has the right function, but gives an unknown drop
 # under an unknown tag while the old drop term is 0.
-selftest-reset-x-eco: $(ECO_SRC)/applied tests/reset_x_tb.sv tests/cases/exempt_gate_unknown_tag.sed
-	rm -rf $(CHECKS)/selftest/reset_x_eco_rtl
-	mkdir -p $(CHECKS)/selftest/reset_x_eco_rtl
-	cp $(RESET_X_ECO_RTL) $(CHECKS)/selftest/reset_x_eco_rtl
-	sed -i -f tests/cases/exempt_gate_unknown_tag.sed $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v
-	@if cmp -s $(ECO_SRC)/rtl/verdict_merge.v $(CHECKS)/selftest/reset_x_eco_rtl/verdict_merge.v; then \
+.PHONY: selftest-reset-x-exempt
+
+selftest-reset-x: selftest-reset-x-exempt
+
+selftest-reset-x-exempt: $(RESET_X_RTL) tests/reset_x_tb.sv tests/cases/exempt_gate_unknown_tag.sed
+	rm -rf $(CHECKS)/selftest/reset_x_exempt_rtl
+	mkdir -p $(CHECKS)/selftest/reset_x_exempt_rtl
+	cp $(RESET_X_RTL) $(CHECKS)/selftest/reset_x_exempt_rtl
+	sed -i -f tests/cases/exempt_gate_unknown_tag.sed $(CHECKS)/selftest/reset_x_exempt_rtl/verdict_merge.v
+	@if cmp -s rtl/verdict_merge.v $(CHECKS)/selftest/reset_x_exempt_rtl/verdict_merge.v; then \
 	  echo "FAIL: tests/cases/exempt_gate_unknown_tag.sed changed nothing"; exit 1; fi
-	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_eco_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x_eco); then \
+	@if $(call reset_x,$(addprefix $(CHECKS)/selftest/reset_x_exempt_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/reset_x_exempt); then \
 	  echo "FAIL: the four-state check passed an exempt gate that passes an unknown tag"; exit 1; \
 	else echo "pass: the four-state check fails on an exempt gate that passes an unknown tag"; fi
 
@@ -210,8 +199,8 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 # The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
 # The tile's insertion delay comes from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
-CLOCK_TOP_DB      ?= $(SIGNED_RESULTS)/6_final.odb
-CLOCK_TOP_SPEF    ?= $(SIGNED_RESULTS)/6_final.spef
+CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
 CLOCK_TILE_REPORT ?= $(TILE_BUILD)/clock_report.txt
 
 check-clock-flood_detector: $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF) $(TOP_SDC) $(CLOCK_TILE_REPORT) scripts/top_clock.tcl \
@@ -239,7 +228,7 @@ detect_only_mutants = rm -rf $(2) && mkdir -p $(2) \
   && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(TOP_RTL) > $(2)/cells.log \
   && $(PYTHON) scripts/detect_only_mutants.py --design design.json --mutants $(1) --work $(2)/runs \
        --sim "$(POPPY) sim $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb" \
-       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(DETECT_ONLY_RUNS)" --period-ns 0.889
+       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(DETECT_ONLY_RUNS)" --period-ns 0.75
 
 check-detect-only-mutants: $(TOP_RTL) design.json
 	@$(call detect_only_mutants,tests/detect_only_mutants,$(CHECKS)/detect_only_mutants)
@@ -287,69 +276,33 @@ selftest-compare-mutants: $(TOP_RTL) $(COMPARE_KILLED) tests/compare_tile_tb.sv 
 	@$(call compare_mutants,$(COMPARE_KILLED),$(CHECKS)/selftest/compare_mutants,differ)
 
 # EXEMPT MUTANTS
-# The exempt class and VERSION of release 2.2 on the patched copy. Each sed script in tests/exempt_mutants
-# changes the copy's RTL, its file names taken from the copy's root, and the exempt and VERSION runs of the
-# patched bench must catch it.
+# The exempt class and VERSION of release 2.2. Each sed script in tests/exempt_mutants changes the RTL, and the
+# bench's exempt and VERSION runs must catch it.
 EXEMPT_RUNS := +test=exempt,version|+test=workload +exempt_percent=25
 
 .PHONY: check-exempt-mutants selftest-exempt-mutants
 
 # $(1) folder of mutants, $(2) work folder
 exempt_mutants = rm -rf $(2) && mkdir -p $(2) \
-  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(ECO_RTL) > $(2)/cells.log \
-  && $(PYTHON) scripts/detect_only_mutants.py --name exempt --design designs/flood_detector_eco.json \
-       --sources $(ECO_SRC) --mutants $(1) --work $(2)/runs \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(TOP_RTL) > $(2)/cells.log \
+  && $(PYTHON) scripts/detect_only_mutants.py --name exempt --design design.json --mutants $(1) --work $(2)/runs \
        --sim "$(POPPY) sim $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb" \
-       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(EXEMPT_RUNS)" --period-ns 0.889
+       --models $(2)/cells.v $(MACRO_MODELS) --runs "$(EXEMPT_RUNS)" --period-ns 0.75
 
-check-exempt-mutants: $(ECO_SRC)/applied designs/flood_detector_eco.json
+check-exempt-mutants: $(TOP_RTL) design.json
 	@$(call exempt_mutants,tests/exempt_mutants,$(CHECKS)/exempt_mutants)
 
 # A mutant that changes no function survives every run, so the check fails.
-selftest-exempt-mutants: $(ECO_SRC)/applied designs/flood_detector_eco.json
+selftest-exempt-mutants: $(TOP_RTL) design.json
 	@if $(call exempt_mutants,tests/cases/exempt_mutant_equivalent,$(CHECKS)/selftest/exempt_mutants); then \
 	  echo "FAIL: the exempt mutant check passed a mutant that no run catches"; exit 1; \
 	else echo "pass: the exempt mutant check fails on a mutant that no run catches"; fi
 
-# PATCHED BENCH ON GATES
-# The exempt and VERSION runs of the patched bench on the changed top's routed netlist, its tiles on the 2.1
-# tile's netlist, with the kit's cell models and 10 ps of clock-to-output as in the four-state netlist run.
-ECO_BENCH_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
-ECO_BENCH_TILES   ?= $(TILE_VIEWS)/lane_tile.v
-ECO_BENCH_BASE    ?= $(TOP_RESULTS)/6_final.v
-ECO_BENCH_RUN     := +test=exempt,version +period_ns=0.889
-ECO_BENCH_FILES    = $(addprefix $(ECO_SRC)/,model/flood_model.sv tb/flood_tb_pkg.sv tb/flood_detector_tb.sv)
-
-.PHONY: check-eco-bench-netlist selftest-eco-bench-netlist
-
-# $(1) top netlist, $(2) work folder
-eco_bench_netlist = rm -rf $(2) && mkdir -p $(2) \
-  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --clock-to-q 0.01 --out $(2)/cells.v $(1) $(ECO_BENCH_TILES) \
-  && { $(POPPY) sim -nospecify $(POPPY_OPTIONS) --timescale 1ns/1ps --top flood_detector_tb $(2)/cells.v $(MACRO_MODELS) \
-         $(1) $(ECO_BENCH_TILES) $(ECO_BENCH_FILES) $(ECO_BENCH_RUN) > $(2)/bench.log 2>&1; status=$$?; \
-       grep -h '^\(exempt\|version\|BENCH\)' $(2)/bench.log | head -40; \
-       [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/bench.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(2)/bench.log \
-         || { tail -3 $(2)/bench.log; false; }; }
-
-check-eco-bench-netlist: $(ECO_SRC)/applied $(ECO_BENCH_NETLIST) $(ECO_BENCH_TILES)
-	@$(call eco_bench_netlist,$(ECO_BENCH_NETLIST),$(CHECKS)/eco_bench_netlist)
-
-# The 2.1 netlist drops exempt packets and reads VERSION as 0x0000_0101, so the run must fail on both.
-selftest-eco-bench-netlist: $(ECO_SRC)/applied $(ECO_BENCH_BASE) $(ECO_BENCH_TILES)
-	@if $(call eco_bench_netlist,$(ECO_BENCH_BASE),$(CHECKS)/selftest/eco_bench_netlist) > /dev/null; then \
-	  echo "FAIL: the patched bench passed the 2.1 netlist"; exit 1; fi
-	@if ! grep -q 'register 001c reads 00000101' $(CHECKS)/selftest/eco_bench_netlist/bench.log \
-	  || ! grep -q 'and the exempt tag' $(CHECKS)/selftest/eco_bench_netlist/bench.log; then \
-	  grep -h 'BENCH' $(CHECKS)/selftest/eco_bench_netlist/bench.log | head -5; \
-	  echo "FAIL: the patched bench failed the 2.1 netlist, but not on VERSION and an exempt drop"; exit 1; fi
-	@echo "pass: the patched bench fails the 2.1 netlist on VERSION and on exempt packets that drop"
-
 # BENCH SWEEP
-# Every run of both levels' benches, on the 2.1 sources and on the patched copy of release 2.2, at 889 and
-# 750 ps over eight seeds, in Verilator as the sign-off command builds the bench and in poppy. Verilator
-# compiles at -O0 here, because the bench's main process becomes one C++ function that takes it 20 minutes
-# at -O1. Outside CI and the own checks. A run that fails and is to stay so is listed in
-# tests/bench_sweep_misses.txt.
+# Every run of both levels' benches at 889 and 750 ps over eight seeds, in Verilator as the sign-off command
+# builds the bench and in poppy. Verilator compiles at -O0 here, because the bench's main process becomes one
+# C++ function that takes it 20 minutes at -O1. Outside CI and the own checks. A run that fails and is to stay
+# so is listed in tests/bench_sweep_misses.txt.
 SWEEP_PERIODS   ?= 0.889,0.75
 SWEEP_SEEDS     ?= 1-8
 SWEEP_JOBS      ?= $(CHECK_THREADS)
@@ -360,7 +313,6 @@ SWEEP_VERILATOR := verilator --cc --main --exe --prefix Vbench $(SWEEP_OPTIONS) 
   --output-split-cfuncs 1000 {files} && make -s -C {obj} -f Vbench.mk -j {jobs} OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 SWEEP_POPPY     := $(POPPY) verilate --binary $(SWEEP_OPTIONS) -j {jobs} {files}
 SWEEP_SIMS      := --sim "verilator=$(SWEEP_VERILATOR)" --sim "poppy=$(SWEEP_POPPY)"
-SWEEP_PATCHED   := $(foreach folder,rtl tb model,--map 2.2-tile:$(folder)/=$(ECO_SRC)/$(folder)/)
 SWEEP_MODELS    := $(CHECKS)/bench_sweep_models
 
 .PHONY: bench-sweep selftest-bench-sweep
@@ -369,9 +321,8 @@ $(SWEEP_MODELS)/cells.v: $(TOP_RTL)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $@ $(TOP_RTL) > $(@D)/cells.log
 
-bench-sweep: $(ECO_SRC)/applied $(SWEEP_MODELS)/cells.v design.json designs/lane_tile.json designs/flood_detector_eco.json
-	@$(PYTHON) scripts/bench_sweep.py --set 2.1-top=design.json --set 2.1-tile=designs/lane_tile.json \
-	  --set 2.2-top=designs/flood_detector_eco.json --set 2.2-tile=designs/lane_tile.json $(SWEEP_PATCHED) $(SWEEP_SIMS) \
+bench-sweep: $(SWEEP_MODELS)/cells.v design.json designs/lane_tile.json
+	@$(PYTHON) scripts/bench_sweep.py --set top=design.json --set tile=designs/lane_tile.json $(SWEEP_SIMS) \
 	  --models $(SWEEP_MODELS)/cells.v $(MACRO_MODELS) --periods $(SWEEP_PERIODS) --seeds $(SWEEP_SEEDS) \
 	  --misses tests/bench_sweep_misses.txt --jobs $(SWEEP_JOBS) --work $(CHECKS)/bench_sweep
 
@@ -381,22 +332,24 @@ bench-sweep: $(ECO_SRC)/applied $(SWEEP_MODELS)/cells.v design.json designs/lane
 SWEEP_RELEASE := d124b0b
 SWEEP_CASE    := mbist_fault=rows[4],macros[1]
 SWEEP_CASES   := $(CHECKS)/selftest/bench_sweep_cases
+SWEEP_FOLDERS := rtl tb model
 
-selftest-bench-sweep: $(ECO_SRC)/applied $(SWEEP_MODELS)/cells.v designs/flood_detector_eco.json tests/cases/sketch_rows_unguarded.sed
+selftest-bench-sweep: $(SWEEP_MODELS)/cells.v design.json tests/cases/sketch_rows_unguarded.sed
 	@rm -rf $(SWEEP_CASES) && mkdir -p $(SWEEP_CASES)/release/src $(SWEEP_CASES)/unguarded \
 	  && git archive $(SWEEP_RELEASE) rtl tb model eco | tar -x -C $(SWEEP_CASES)/release \
-	  && cp -r $(SWEEP_CASES)/release/rtl $(SWEEP_CASES)/release/tb $(SWEEP_CASES)/release/model $(SWEEP_CASES)/release/src/ \
+	  && cp -r $(addprefix $(SWEEP_CASES)/release/,$(SWEEP_FOLDERS)) $(SWEEP_CASES)/release/src/ \
 	  && for patch in $(SWEEP_CASES)/release/eco/*.patch; do \
 	       patch -d $(SWEEP_CASES)/release/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
-	  && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(SWEEP_CASES)/unguarded/ \
+	  && cp -r $(SWEEP_FOLDERS) $(SWEEP_CASES)/unguarded/ \
 	  && sed -i -f tests/cases/sketch_rows_unguarded.sed $(SWEEP_CASES)/unguarded/tb/flood_detector_tb.sv \
-	  && if cmp -s $(SWEEP_CASES)/unguarded/tb/flood_detector_tb.sv $(ECO_SRC)/tb/flood_detector_tb.sv; then \
+	  && if cmp -s $(SWEEP_CASES)/unguarded/tb/flood_detector_tb.sv tb/flood_detector_tb.sv; then \
 	       echo "FAIL: tests/cases/sketch_rows_unguarded.sed changes nothing"; exit 1; fi \
-	  && $(PYTHON) scripts/bench_sweep.py --set release-2.2=designs/flood_detector_eco.json \
-	       --map release-2.2:$(ECO_SRC)/=$(SWEEP_CASES)/release/src/ --sim "verilator=$(SWEEP_VERILATOR)" \
+	  && $(PYTHON) scripts/bench_sweep.py --set release-2.2=design.json \
+	       $(foreach folder,$(SWEEP_FOLDERS),--map release-2.2:$(folder)/=$(SWEEP_CASES)/release/src/$(folder)/) \
+	       --sim "verilator=$(SWEEP_VERILATOR)" \
 	       --models $(SWEEP_MODELS)/cells.v $(MACRO_MODELS) --periods 0.75 --seeds 1 --only "$(SWEEP_CASE)" \
 	       --expect fail --jobs $(SWEEP_JOBS) --work $(CHECKS)/selftest/bench_sweep_release \
-	  && $(PYTHON) scripts/bench_sweep.py --set unguarded=designs/flood_detector_eco.json \
-	       --map unguarded:$(ECO_SRC)/=$(SWEEP_CASES)/unguarded/ $(SWEEP_SIMS) \
+	  && $(PYTHON) scripts/bench_sweep.py --set unguarded=design.json \
+	       $(foreach folder,$(SWEEP_FOLDERS),--map unguarded:$(folder)/=$(SWEEP_CASES)/unguarded/$(folder)/) $(SWEEP_SIMS) \
 	       --models $(SWEEP_MODELS)/cells.v $(MACRO_MODELS) --periods 0.75 --seeds 2 --only "$(SWEEP_CASE)" \
 	       --expect fail --jobs $(SWEEP_JOBS) --work $(CHECKS)/selftest/bench_sweep_unguarded

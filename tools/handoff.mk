@@ -14,8 +14,7 @@ TOP_HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/flood_detector,$(HANDOFF_VIEWS) $(S
 TILE_HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lane_tile_$(mode).sdc)
 TOP_HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/flood_detector_$(mode).sdc)
 HANDOFF_FILES      := $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SHIFT) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
-  $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv $(HANDOFF)/flood_detector_spares_free.csv \
-  $(HANDOFF)/flood_detector_masks.txt
+  $(HANDOFF)/lane_tile_spares.csv $(HANDOFF)/flood_detector_spares.csv
 
 .PHONY: handoff handoff-sdc
 
@@ -34,7 +33,7 @@ $(TILE_HANDOFF_SHIFT): $(HANDOFF)/%: $(TILE_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(SIGNED_BUILD)/%
+$(TOP_HANDOFF_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -66,9 +65,9 @@ write_mode_sdc = mkdir -p $(HANDOFF_WORK)/logs $(dir $(7)) \
 $(TILE_HANDOFF_SDC): $(HANDOFF)/lane_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
 	@$(call write_mode_sdc,lane_tile,$*,$<,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(TILE_LIBS_slow),$@)
 
-$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final.spef $(TOP_SDC) \
+$(TOP_HANDOFF_SDC): $(HANDOFF)/flood_detector_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
   $(TILE_VIEWS)/lane_tile_slow.lib
-	@$(call write_mode_sdc,flood_detector,$*,$<,$(SIGNED_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
+	@$(call write_mode_sdc,flood_detector,$*,$<,$(TOP_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_LIBS_slow),$@)
 
 # MANIFEST
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
@@ -85,8 +84,6 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
 	      .v) view=netlist; detail=- ;; \
 	      .spef) view=parasitics; detail=- ;; \
 	      _spares.csv) view=spares; detail=- ;; \
-	      _spares_free.csv) view=spares; detail=free ;; \
-	      _masks.txt) view=masks; detail=- ;; \
 	    esac; \
 	    echo "$$name,$$level,$$view,$$detail,$$(stat -c %s $$path),$$(sha256sum $$path | cut -d' ' -f1)"; \
 	  done; } > $@.tmp

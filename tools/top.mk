@@ -174,21 +174,20 @@ $(TOP_BUILD)/flood_detector.%: $(TOP_RESULTS)/6_final.%
 
 # FLAT TIMING
 # Both levels from their routed netlists and extracted parasitics, one session for each mode and corner:
-# setup at the slow corner, hold at the slow and the fast one. Any negative slack fails the target. The top
-# is the signed-off one.
-FLAT_TIMING := $(SIGNED_BUILD)/flat_timing
+# setup at the slow corner, hold at the slow and the fast one. Any negative slack fails the target.
+FLAT_TIMING := $(TOP_BUILD)/flat_timing
 FLAT_MODES  ?= func bist shift
 
 flat-timing: $(FLAT_TIMING)/summary.txt
 
-$(FLAT_TIMING)/summary.txt: $(SIGNED_RESULTS)/6_final.v $(SIGNED_RESULTS)/6_final.spef $(TILE_VIEWS)/lane_tile.v \
+$(FLAT_TIMING)/summary.txt: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_VIEWS)/lane_tile.v \
   $(TILE_VIEWS)/lane_tile.spef $(TOP_SDC) $(TOP_FLOW)/flat_timing.tcl
 	rm -rf $(FLAT_TIMING)
 	mkdir -p $(FLAT_TIMING)
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  SIGNOFF_MODE=$$mode CORNER_NAME=$$corner LIBERTY_slow="$(call corner_libs,SS)" LIBERTY_fast="$(call corner_libs,FF)" \
-	  TOP_NETLIST=$(SIGNED_RESULTS)/6_final.v TOP_SPEF=$(SIGNED_RESULTS)/6_final.spef TILE_NETLIST=$(TILE_VIEWS)/lane_tile.v \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef TILE_NETLIST=$(TILE_VIEWS)/lane_tile.v \
 	  TILE_SPEF=$(TILE_VIEWS)/lane_tile.spef TOP_SDC=$(CURDIR)/$(TOP_SDC) REPORT_DIR=$(FLAT_TIMING) \
 	    $(LAYPNR) -threads $(THREADS) -exit $(TOP_FLOW)/flat_timing.tcl > $(FLAT_TIMING)/$${mode}_$$corner.log 2>&1 \
 	    || status=1; \
