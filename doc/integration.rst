@@ -9,9 +9,12 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 2.2: the tile of release 2.1, and the top of release 2.1 changed in metal only, so that packets whose tag has bit 15 set are not dropped (section Release 2.2).
+The hand-off is that of release 3.0, the block in the chip's second speed grade with the core clock at 750 ps (section Release 3.0).
+Both levels are built from the RTL, with the function, outlines, signal pins, pin orders, register map and ``VERSION`` of release 2.2.
+Release 2.2 remains the block of the first speed grade, at 889 ps, made of the tile of release 2.1 and the top of release 2.1 changed in metal only, so that packets whose tag has bit 15 set are not dropped (section Release 2.2).
 Release 2.1 is release 2.0's layout with spare cells at both levels, and has the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
 Release 2.0 made both levels new layouts, so every view of both levels changed, and with the outline the chip's floorplan around the block (section Release 2.0).
+Figures measured on a layout are marked with their release, and those of releases 2.0 to 2.2 were taken at 889 ps.
 The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
@@ -68,7 +71,7 @@ The files carry the driver (``BUFx4_ASAP7_75t_L``) and load (10 fF) that the bud
 They do not carry the reasons for their exceptions, which are listed here:
 
 - ``rst_n`` and ``reg_rst_n`` are bounded by one period of their own clock from the port (``set_max_delay -ignore_clock_latency``), with no hold check, because they assert asynchronously and are released through a synchronizer inside;
-- paths between ``clk`` and ``reg_clk`` are bounded by 889 ps both ways with no hold check, because the register bridge holds address and data steady while its request and acknowledge pass two-flop synchronizers;
+- paths between ``clk`` and ``reg_clk`` are bounded by one core period, 750 ps, both ways with no hold check, because the register bridge holds address and data steady while its request and acknowledge pass two-flop synchronizers;
 - ``test_mode`` and ``scan_en`` are held by case analysis, at 0 in ``func`` and ``bist`` and at 1 in ``shift``.
 
 Cells and nets are derated by 5% early and late, and the register files inside the tiles by 10%, because they have a typical view only.
@@ -81,8 +84,11 @@ Its abstract is a LEF, summarized in the first table below, with a Liberty view 
 The chip never places the tile itself, but the spine's side of every tile link is budgeted against it, and flat timing reads the tile's netlist and parasitics under each instance.
 
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
-The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist``, and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
-The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7), and the top feeds each tile's clock pin that much earlier than the spine's registers.
+The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist`` (300 ps at 750 ps), and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
+The top feeds each tile's clock pin earlier than the spine's registers by the tile's insertion delay.
+In release 2.0 at 889 ps the mean clock arrival at the tile's registers was 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7).
+
+The tables below are written by make from the final tile layout, and those in this checkout come from the layout of release 2.2 at 889 ps.
 
 .. include:: generated/tile_ports.rst
 
@@ -133,10 +139,10 @@ Clocks
 
    * - clock
      - period
-     - mean arrival at the block's registers, SS / TT / FF
+     - mean arrival at the block's registers, SS / TT / FF, release 2.0 at 889 ps
      - notes
    * - ``clk``
-     - 889 ps in ``func`` and ``bist``, 10 ns in ``shift``
+     - 750 ps in ``func`` and ``bist``, 10 ns in ``shift``
      - 315 / 234 / 188 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
@@ -149,8 +155,8 @@ The timing views carry this insertion delay from the clock pin, with no source l
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
-Registers on port paths are kept within 30 ps of that mean (sign-off allows 44.45 ps), and in release 2.0 they lie within 10.5 ps of it at SS and 12.4 ps at FF (run flood_detector_signoff_8).
-The tiles' registers arrive up to 22.5 ps after the spine's mean at SS and 9.3 ps at FF, within the 30 ps that our clock check allows (run own_checks_4).
+Registers on port paths are kept within 30 ps of that mean (sign-off allows 5% of the period, 37.5 ps at 750 ps).
+In release 2.0 at 889 ps they lay within 10.5 ps of it at SS and 12.4 ps at FF (run flood_detector_signoff_8), and the tiles' registers arrived up to 22.5 ps after the spine's mean at SS and 9.3 ps at FF, within the 30 ps that our clock check allows (run own_checks_4).
 
 Resets
 ======
@@ -163,10 +169,10 @@ Resets
      - minimum length
      - requirement
    * - ``rst_n``
-     - 16 ``clk`` cycles, ``clk`` running
+     - 16 ``clk`` cycles (12 ns at 750 ps), ``clk`` running
      - active low, asserted and released at any time
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles, ``reg_clk`` running
+     - 8 ``reg_clk`` cycles (32 ns), ``reg_clk`` running
      - active low, asserted and released at any time
 
 The resets need no order between them, and either may be asserted alone.
@@ -190,16 +196,20 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-In release 2.1 the tile's drop is 0.78% on ``VDD`` and 0.68% on ``VSS`` (run lane_tile_signoff_9, 0.62% and 0.73% in release 2.0).
-The top's drop is 1.80% on ``VDD`` and 1.72% on ``VSS``, read at ``u_tile_nw`` (run flood_detector_signoff_10, the same in release 2.0), so the two levels together reach 2.58% and 2.39% of the 3% (run own_checks_6).
+In releases 2.1 and 2.2 at 889 ps the tile's drop was 0.78% on ``VDD`` and 0.68% on ``VSS`` (runs lane_tile_signoff_9 and lane_tile_signoff_12, 0.62% and 0.73% in release 2.0).
+The top's drop was 1.80% on ``VDD`` and 1.72% on ``VSS``, read at ``u_tile_nw`` (runs flood_detector_signoff_10 and flood_detector_eco_signoff_3, the same in release 2.0), so the two levels together reached 2.58% and 2.39% of the 3% (runs own_checks_6 and own_checks_9).
+Static drop follows the switching rate, so at 750 ps these figures scale to about 2.13% at the top and 0.92% in the tile on ``VDD``, 3.05% together.
+Release 3.0 buys that margin in the tile's M6 supply straps and in the top's M7 straps over the tiles where the pass-through bus and the stream leave room (*Flood detector specification*, section Power and IR).
+The bump sites stay as given above.
 The smaller die holds 30 bump pads a rail against 39, which feed 180 source points a rail.
 The first sign-off run of release 2.0, at commit ``002b117``, failed the top's drop at 3.14% and 2.87%, because the top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre and the pins' resistance made most of the drop.
 The tile's M6 supply pins were therefore widened from 0.288 um to 0.576 um (run flood_detector_signoff_8).
 In release 1.0 the drops were 0.53% and 0.77% in the tile and 1.68% and 1.70% at the top (runs lane_tile_signoff_5 and flood_detector_signoff_6).
 
-The block draws 223.8 mW at TT under the testbench's workload, with each tile counted at the 52.3 mW of its own bench's workload (225.5 mW and 52.4 mW in release 1.0).
-The register files take 44.1 mW of each tile's power.
-Their power is the Liberty figure, about 3 mW a macro at full rate, which exceeds the 2.5 mW and 1.2 mW of the requirements' estimates.
+In release 2.2 at 889 ps the block drew 223.6 mW at TT under the testbench's workload (run flood_detector_eco_signoff_3), with each tile counted at the 52.3 mW of its own bench's workload (225.5 mW and 52.4 mW in release 1.0).
+Scaled to 750 ps, that is about 265 mW, an estimate and not a measurement.
+The register files took 44.1 mW of each tile's power in release 2.0.
+Their power is the Liberty figure, about 3 mW a macro at full rate at 889 ps, which exceeds the requirements' estimates of 2.5 mW and 1.2 mW at 1.125 GHz, or 2.96 mW and 1.42 mW scaled to 1.333 GHz.
 
 Port budgets
 ============
@@ -207,7 +217,9 @@ Port budgets
 The top's budgets are given in *Flood detector interface*, section Top ports, and the tile's in the table under Tile abstract.
 In short, the neighbours get 400 ps into the stream, 355 ps from the verdict, 445 ps each way on the pass-through bus and 1.6 ns each way on the register port, in ``func`` and ``bist``.
 In ``shift`` every data port gets 2 ns of the 10 ns period.
-The scan ports keep 40% of the core period (355.6 ps) in ``func`` and ``bist``, so that their paths stay constrained.
+The scan ports keep 20% of the core period (150 ps) in ``func`` and ``bist``, so that their paths stay constrained.
+Chains 0 to 15 run from the port straight to a tile's first or last chain flop, and the tile keeps 60% of the period inside its pin, so the other 20% is left for the top's wire between port and tile pin.
+Release 2.2 gave these ports 40% (355.6 ps).
 Every minimum input and output delay is 0, every input is driven as by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 
 Spare cells
@@ -219,7 +231,8 @@ The top's groups serve only the spine and the west channel, where some of them s
 
 The hand-off folder holds a spare table of each level, ``lane_tile_spares.csv`` and ``flood_detector_spares.csv``, with the instance, cell, placement origin (x and y in um) and orientation of every spare cell.
 Each table is in its own level's coordinates, so the tile's table holds for all four tiles, mirrored for the two west tiles.
-Every spare input is tied low in the netlist and every output is open, except in the six cells of the top that release 2.2 uses, and the spare flops are on no clock and no scan chain.
+Every spare input is tied low in the netlist and every output is open, and the spare flops are on no clock and no scan chain.
+Release 2.2 used six of the top's spare cells for its change, and in release 3.0 all of them are free again.
 
 Estimates
 =========
@@ -287,8 +300,9 @@ The tables of doc/generated are generated from the final layout of release 2.1.
 Release 2.2
 ===========
 
-Release 2.2 adds one rule to the verdict, and ``VERSION`` reads 0x0000_0102 (*Flood detector interface*, section Release 2.2).
-It is made in metal and vias alone on the routed top of release 2.1, with spare cells that already stand there, so the base layers and the masks from V6 up are those of release 2.1 (*Flood detector specification*, section Release 2.2).
+Release 2.2 added one rule to the verdict, and ``VERSION`` reads 0x0000_0102 (*Flood detector interface*, section Release 2.2).
+It was made in metal and vias alone on the routed top of release 2.1, with spare cells that already stood there, so its base layers and its masks from V6 up are those of release 2.1 (*Flood detector specification*, section Release 2.2).
+It is rebuilt from commit ``d124b0b``.
 
 Exempt packets
 --------------
@@ -305,20 +319,36 @@ A run of exempt packets can therefore cause an insert that drops later packets w
 A source that uses tag bit 15 for another purpose must clear it on every packet that is to be enforced.
 Software tells release 2.2 from releases 1.1 to 2.1 by ``VERSION`` (0x0000_0102 against 0x0000_0101), and no other register changes.
 
-What the chip sees
-------------------
+What the chip saw
+-----------------
 
-- The outline, the pins and pin orders, the abstract's outline and pins, the supply grid and bump sites, the port budgets and the constraints are those of release 2.1.
-- The tile's views are those of release 2.1.
-- The top's netlist, parasitics, GDS and timing views are written again from the changed layout, in which six spare cells carry logic and 15 nets on M1 to M6 are routed again.
-- No cell is added, removed or moved, and no scan chain or BIST path changes, so *BIST and scan access* is unchanged in content.
+- The outline, the pins and pin orders, the abstract's outline and pins, the supply grid and bump sites, the port budgets and the constraints were those of release 2.1.
+- The tile's views were those of release 2.1.
+- The top's netlist, parasitics, GDS and timing views were written again from the changed layout, in which six spare cells carried logic and 15 nets on M1 to M6 were routed again.
+- No cell was added, removed or moved, and no scan chain or BIST path changed.
 
-Hand-off
---------
+The hand-off folder of release 2.2 held the changed top's views (GDS, netlist, SPEF, SDC of each mode, LEF and Liberty), the tile's views of release 2.1, the spare inventory after the change, and the mask list, which named the layers whose shapes differ between the GDS of release 2.1 and that of release 2.2 and with which the metal-only change was ordered.
 
-The hand-off folder of release 2.2 holds:
+Release 3.0
+===========
 
-- the changed top's views: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty;
-- the tile's views of release 2.1;
-- the spare inventory after the change;
-- the mask list, which names the layers whose shapes differ between the GDS of release 2.1 and that of release 2.2, and with which the metal-only change is ordered.
+Release 3.0 is the block in the chip's second speed grade, in which the core clock that it shares with the parser and the traffic manager runs at 1.333 GHz (750 ps).
+It keeps its place in the chip, and every port behaves cycle for cycle as in release 2.2.
+Software needs no change, since ``VERSION`` still reads 0x0000_0102 and no register changes.
+
+These are the changes that the chip sees:
+
+- ``clk`` is 750 ps in ``func`` and ``bist``, while ``reg_clk`` stays at 4 ns and both clocks at 10 ns in ``shift``;
+- the top's port budgets keep their figures in picoseconds (section Port budgets), and the neighbours must meet them at 750 ps;
+- the scan ports keep 150 ps outside in ``func`` and ``bist`` instead of 355.6 ps, and the tile's budgets are 300 ps;
+- the crossing between ``clk`` and ``reg_clk`` is bounded by 750 ps;
+- both levels are built again from the RTL, so every view of both levels is new: netlists, parasitics, GDS, timing views and constraints;
+- the tile's M6 supply straps, which are its supply pins, and the top's M7 straps over the tiles carry the IR margin for 750 ps (section Power);
+- the hand-off carries no mask list, and both spare tables show every spare cell free.
+
+These stay as in release 2.2:
+
+- the outline, 257.634 x 198.180 um, and the tile's outline, 106.650 x 90.990 um;
+- every signal pin, its layer and position, and the pin orders of the three neighbours;
+- the bump sites;
+- the function, the register map and ``VERSION``.

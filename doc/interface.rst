@@ -3,11 +3,12 @@ Flood detector interface
 ========================
 
 The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
-This document gives everything that can be seen at its ports and registers, for releases 1.1 to 2.2.
+This document gives everything that can be seen at its ports and registers, for releases 1.1 to 3.0.
 Release 1.1 adds a detect-only mode to release 1.0 (section Release 1.1), and the text marks each place where the two differ.
 Release 2.0 has the function and register map of release 1.1 on a smaller layout, so it changes no port, budget or register, and ``VERSION`` still reads 0x0000_0101.
 Release 2.1 adds spare cells to that layout and changes nothing that can be seen here.
 Release 2.2 never drops a packet whose tag has bit 15 set, and ``VERSION`` reads 0x0000_0102 (section Release 2.2).
+Release 3.0 runs the core clock at 750 ps instead of 889 ps, with the function, pins and registers of release 2.2 (section Release 3.0).
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -16,7 +17,7 @@ Top ports
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF, in every mode.
 Budgets are the delay outside the block, counted from the mean clock arrival at the registers.
 Every minimum input and output delay is 0.
-The functional budgets hold in ``func`` and ``bist``.
+The functional budgets hold in ``func`` and ``bist``, in which ``scan_in`` and ``scan_out`` keep 150 ps (20% of the core period).
 In ``shift`` both clocks run at 10 ns, ``scan_in`` has an input delay of 2 ns and ``scan_out`` an output delay of 2 ns.
 
 .. list-table::
@@ -35,7 +36,7 @@ In ``shift`` both clocks run at 10 ns, ``scan_in`` has an input delay of 2 ns an
      - 1
      -
      - south, at the spine
-     - 889 ps period
+     - 750 ps period
      - BUFx4
    * - ``rst_n``
      - in
@@ -210,14 +211,14 @@ In ``shift`` both clocks run at 10 ns, ``scan_in`` has an input delay of 2 ns an
      - 24
      - shift clock of the chain
      - south, at the spine
-     - input 2 ns in ``shift``
+     - input 2 ns in ``shift``, 150 ps otherwise
      - BUFx4
    * - ``scan_out``
      - out
      - 24
      - shift clock of the chain
      - south, at the spine
-     - output 2 ns in ``shift``
+     - output 2 ns in ``shift``, 150 ps otherwise
      - 10 fF
 
 There is no ``s_axis_tready``, and the block never applies backpressure.
@@ -228,7 +229,7 @@ Tile ports
 
 ``lane_tile`` has all its pins on its spine edge.
 Every input is captured in a register on the tile side, and every output comes straight from a register.
-The tile's budgets are 40% of the period outside the tile, both ways, with the same driver and load as the top.
+The tile's budgets are 40% of the period outside the tile (300 ps at 750 ps), both ways, with the same driver and load as the top.
 Cycle *k* below is the cycle in which a window is on ``win_*``.
 
 .. list-table::
@@ -582,10 +583,10 @@ Either may be asserted alone or with the other, at any time.
      - minimum length
      - effect
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles (12 ns at 750 ps)
      - clears the core: verdict pipeline, configuration, statistics, BIST status, tiles
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles (32 ns)
      - aborts the register side of the port
 
 Core reset
@@ -624,7 +625,7 @@ Test ports
    * - ``func``
      - 0
      - 0
-     - ``clk`` 889 ps, ``reg_clk`` 4 ns
+     - ``clk`` 750 ps, ``reg_clk`` 4 ns
    * - ``bist``
      - 0
      - 0
@@ -726,7 +727,7 @@ Resets
 Software for release 1.0
 ------------------------
 
-Software written for release 1.0 runs unchanged on releases 1.1 to 2.1, and on release 2.2 with the difference given in section Release 2.2:
+Software written for release 1.0 runs unchanged on releases 1.1 to 2.1, and on releases 2.2 and 3.0 with the difference given in section Release 2.2:
 
 - ``MODE`` resets to 0, and only a write to ``MODE`` sets it, so software that never writes there sees the verdicts and statistics of release 1.0;
 - ``ID`` reads 0x464C_4431 in both releases, and no bit that release 1.0 ignores in its registers gains a meaning, so a write of 0xFFFF_FFF5 to ``CONTROL`` still enables lanes 0 and 2 and nothing else;
@@ -747,7 +748,7 @@ Release 2.2
 
 Release 2.2 adds a class of exempt packets, which the block examines and counts like any other but does not drop.
 The traffic manager uses it to keep packets that repeat by nature, such as keepalives and routing updates, out of enforcement.
-The change is made in metal on the layout of release 2.1 (*Flood detector specification*, section Release 2.2).
+It was made in metal on the layout of release 2.1 (*Flood detector specification*, section Release 2.2).
 The ports, their budgets, the verdict latency, the scan chains, the BIST and every register except ``VERSION`` are those of release 2.1.
 
 Exempt packets
@@ -785,7 +786,7 @@ In enforcing mode it is no longer the count of verdicts with ``verdict_drop`` hi
      - 0, unmapped
    * - 1.1, 2.0 and 2.1
      - 0x0000_0101
-   * - 2.2
+   * - 2.2 and 3.0
      - 0x0000_0102
 
 Software for earlier releases
@@ -799,4 +800,21 @@ A source that uses that bit for another purpose must clear it on every packet th
 Test
 ----
 
-The change adds no flop, so the chains, their lengths and polarities, and the BIST are those of release 2.1 (*BIST and scan access*).
+The change added no flop, so in release 2.2 the chains, their lengths and polarities, and the BIST were those of release 2.1 (*BIST and scan access*).
+
+Release 3.0
+===========
+
+Release 3.0 is the block in the chip's second speed grade, with the core clock at 750 ps (1.333 GHz).
+The function, the pins and their order, the register map and ``VERSION`` (0x0000_0102) are those of release 2.2, and every port behaves cycle for cycle as in release 2.2.
+Software cannot tell release 3.0 from release 2.2 by a register, and needs no change.
+
+These are the changes at the ports:
+
+- ``clk`` runs at 750 ps in ``func`` and ``bist``, and ``reg_clk`` (4 ns) and the shift clocks (10 ns) are unchanged;
+- the top's port budgets keep their figures in picoseconds, so the neighbours' shares of the cycle are those of release 2.2 (section Top ports);
+- ``scan_in`` and ``scan_out`` keep 150 ps outside in ``func`` and ``bist``, where they had 40% of the period before (355.6 ps), and 2 ns in ``shift`` as before;
+- the tile's budgets stay 40% of the period, now 300 ps.
+
+Every limit that is given in ``clk`` cycles holds in cycles, so the time that it takes shrinks with the period, for example the minimum length of ``rst_n`` (12 ns).
+The register port keeps its protocol, and a transfer still takes about five ``reg_clk`` cycles.

@@ -3,7 +3,7 @@ Flood detector specification
 ============================
 
 The flood detector watches the packets of one 400GbE port and marks those whose payload repeats too often.
-It takes one packet per cycle at 1.125 GHz (889 ps), which is 1.125 Gpkt/s against the 595 Mpps of minimum-size 400GbE.
+It takes one packet per cycle at 1.333 GHz (750 ps), which is 1.333 Gpkt/s against the 595 Mpps of minimum-size 400GbE.
 The chip carries four of these blocks, one per port.
 
 Each packet arrives as a 512-bit AXI4-Stream with no backpressure.
@@ -31,7 +31,7 @@ We build the block in ASAP7 as two levels:
    * - tile instances
      - ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``, ``u_tile_se`` (lanes 0, 1, 2 and 3)
    * - clocks
-     - ``clk`` (core, 889 ps), ``reg_clk`` (register port, 4 ns, asynchronous to ``clk``)
+     - ``clk`` (core, 750 ps), ``reg_clk`` (register port, 4 ns, asynchronous to ``clk``)
    * - resets
      - ``rst_n`` (core), ``reg_rst_n`` (register side), both active low
    * - modes
@@ -52,9 +52,11 @@ This document covers the function behind the ports and the implementation.
 Release 1.1 adds a detect-only mode to release 1.0, made as an ECO on its layout (section Release 1.1).
 Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline, which section Floorplan study of release 2.0 derives.
 Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout and changes nothing else (section Spare cells).
-Release 2.2 does not drop a packet whose tag has bit 15 set, and is made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
+Release 2.2 does not drop a packet whose tag has bit 15 set, and was made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
+Release 3.0 is the block in the chip's second speed grade, with the function of release 2.2 at a core clock of 750 ps instead of 889 ps, built from the RTL on the outlines and pins of release 2.0 (section Release 3.0).
 The function described in the rest of this document holds for every release, with the exempt rule from release 2.2 on.
-Sections Implementation and Sizes and margins describe the layout of release 2.0 with the spare cells of release 2.1, which release 2.2 changes only in metal.
+Sections Implementation and Sizes and margins describe release 3.0, which keeps the floorplan of release 2.0 and the spare groups of release 2.1.
+Where a figure is measured on a layout, it is marked with its release, and figures of releases 2.0 to 2.2 were taken at 889 ps.
 The layout of releases 1.0 and 1.1 is kept in the run record layout_1_0.
 
 Normal operation
@@ -279,14 +281,14 @@ The outcome of an access in flight at each reset is given in *Flood detector int
 
 Minimum reset lengths:
 
-- ``rst_n`` low for at least 16 ``clk`` cycles;
-- ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles.
+- ``rst_n`` low for at least 16 ``clk`` cycles (12 ns at 750 ps);
+- ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles (32 ns).
 
 The pipeline itself clears in one edge, and the tiles one edge later.
 With 16 ``clk`` cycles of ``rst_n`` the internal core reset is seen low at the 18 edges from A+2 to F+3, far more than the two that the spine and the tiles need.
 The bridge's core side holds its acknowledge through the reset, so no handshake sets this length.
 The register side sets the other one.
-After 8 ``reg_clk`` cycles of ``reg_rst_n`` the register-side request stays low from G-6 until at least G+4, which is 10 ``reg_clk`` cycles (40 ns, 45 ``clk`` cycles).
+After 8 ``reg_clk`` cycles of ``reg_rst_n`` the register-side request stays low from G-6 until at least G+4, which is 10 ``reg_clk`` cycles (40 ns, 53 ``clk`` cycles at 750 ps).
 That is far longer than the core's request synchronizer and its answer, so the core side has lowered its acknowledge before the register side can start again.
 Either reset may be asserted alone or with the other, at any time.
 
@@ -325,9 +327,9 @@ The drop-table rule needs a visit to each set within 128 epochs of an entry's ex
 Under the sketch rule each set is visited at least 16 times in 15 epochs, so the sketch rule is the binding one.
 
 For software we state a simpler, safe form.
-Advance ``cfg_epoch`` at most once every 65,536 ``clk`` cycles (58.3 us), and only while at least 1 cycle in 64 of the port carries no window on average.
+Advance ``cfg_epoch`` at most once every 65,536 ``clk`` cycles (49.2 us at 750 ps), and only while at least 1 cycle in 64 of the port carries no window on average.
 That gives at least 1,024 scrub slots, one full pass, in every epoch.
-At the 400GbE line rate at least 47% of cycles carry no window (595 Mpps against 1.125 G cycles a second).
+At the 400GbE line rate at least 55% of cycles carry no window (595 Mpps against 1.333 G cycles a second).
 Under traffic above the line rate with no free slot, the scrub stalls and the rule is broken.
 We state this rather than take slots from windows.
 
@@ -373,7 +375,7 @@ Addresses run 0 to 127 in lockstep for all macros, and the 64x64 macros are idle
 A read-and-write step reads and writes one address in the same cycle, and the read returns the old word.
 A read mismatch sets the macro's sticky fail bit.
 ``mbist_start`` clears the fail bits and done, and the table clear does not touch them.
-The run takes 2,058 cycles in the tile from the start to done, as derived under Sizes and margins.
+The run takes 2,058 cycles in the tile from the start to done (1.54 us at 750 ps), as derived under Sizes and margins.
 A BIST run erases the drop table and the sketch.
 
 Configuration changes in flight
@@ -456,6 +458,17 @@ The tile contains:
 
 The spine contains ``stream_input``, ``pkt_parser``, ``window_cutter``, four ``window_station`` instances, ``verdict_merge``, ``csr_block`` with its ``stat_counter`` instances, ``reg_bridge``, a ``reset_sync`` for each domain and the two ``ptb_station`` instances.
 
+Statistics counters
+-------------------
+
+Each statistic in ``csr_block`` is a ``stat_counter`` of 48 bits, split into a low part and a high part so that no path crosses all 48 bits in one cycle.
+A registered flag is high while the low part is all ones.
+The flag is set one cycle early, so the high part increments on that flag and the increment alone, in the same cycle in which the low part wraps.
+Every read therefore returns the same value in every cycle as a plain 48-bit counter, and the high-word latch works as before (*Flood detector interface*, section Statistics).
+The plain increment carried the worst setup path of release 2.2 (+43.3 ps at the top's sign-off at 889 ps), which the 139 ps shorter period of release 3.0 would have turned negative.
+
+A formal proof shows the split counter equal to the plain one in every cycle (``make check-stat-counter-proof``, on abc pdr).
+
 Memories and wrappers
 ---------------------
 
@@ -500,9 +513,8 @@ We build these leaves ourselves because the tree builder does not place buffers 
 
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
 The tile's timing view carries that delay, and the tree builder takes it from the view.
-The mean clock arrival at the tile's registers is 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7).
 Registers on port paths must lie within 30 ps of the mean clock arrival.
-On the routed top the tiles' registers are clocked up to 22.5 ps after the spine's mean at SS and up to 9.3 ps after it at FF (run own_checks_4).
+In release 2.0 at 889 ps the mean clock arrival at the tile's registers was 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7), and on the routed top the tiles' registers were clocked up to 22.5 ps after the spine's mean at SS and up to 9.3 ps after it at FF (run own_checks_4).
 
 Inside the tile the clock port feeds two branches, and the tree builder balances each on its own with a skew target of 30 ps:
 
@@ -511,13 +523,13 @@ Inside the tile the clock port feeds two branches, and the tree builder balances
 
 The delay buffers make the register-file clock pins lead the registers, so that the lead and the launching flop's clock-to-output cover the 50 ps macro hold.
 The lead must be at least 30 ps at FF.
-It is 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
+In release 2.0 at 889 ps it was 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
 This figure is an estimate, because the register files have a typical-only timing model.
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 57 ps at SS (run flood_detector_signoff_8).
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 57 ps at SS in release 2.0 (run flood_detector_signoff_8).
 In ``shift`` both clocks run at 10 ns.
 The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
-Spare flops are not clocked (section Spare cells), so the trees have the sinks of release 2.0.
+Spare flops are not clocked (section Spare cells), so the spares add no sinks to the trees.
 
 After the tree the flow orders the scan chains by clock leaf (section Scan) and repairs setup only.
 Hold is repaired once, on extracted wires after detailed routing, with a margin of 5 ps at both levels.
@@ -560,8 +572,8 @@ Floorplan
 The tile
 ~~~~~~~~
 
-The tile is 106.650 x 90.990 um, a core of 329 rows (88.83 um) by 104.49 um with a margin of 4 rows round it (run lane_tile_place_4).
-Its width follows from 54% utilization of its cells and macros at the floorplan (section Tile outline), and its height from section Floorplan study of release 2.0.
+The tile's die is fixed at 106.650 x 90.990 um, a core of 329 rows (88.83 um) by 104.49 um with a margin of 4 rows round it.
+Release 2.0 derived this outline (sections Tile outline and Floorplan study of release 2.0), and the flow now takes it as given and stops rather than grow it.
 
 The macros stand in two bands, 33.6 um tall, against the north and south edges of the core.
 Each sketch row's two macros and each pair of drop-table ways face each other across a channel of 9.99 um that holds their logic, and each band holds three such pair columns from the east edge, back to back 1.944 um apart:
@@ -589,9 +601,8 @@ Scan chain *k* enters at the top of the *k*-th quarter of the edge and leaves at
 The top
 ~~~~~~~
 
-The top is 257.634 x 198.180 um, 1.30 times as wide as tall, with a margin of 8 rows and 40 sites (2.16 um) round its core (run flood_detector_place_4).
-The outline step derives it from the tile's abstract (section Die outline and channels).
-It takes the spine's width from the 1.3 rule, with a floor of 40 um that the stream pins need, and on the tile of release 2.0 the floor does not bind.
+The top's die is fixed at 257.634 x 198.180 um, 1.30 times as wide as tall, with a margin of 8 rows and 40 sites (2.16 um) round its core.
+The outline step takes it as given and stops if the tiles would leave the spine under 40 um, the floor that the stream pins need, or a channel over 12 um (section Die outline and channels).
 
 The tiles stand in the four corners of the core.
 The NE and SE tiles are placed R0 and the NW and SW tiles MY, so all tile pins face the spine.
@@ -608,7 +619,7 @@ The spine's cells follow the data flow:
 The two pass-through stations sit in the west channel, under the bus.
 The channel is the region ``ptb_stations``, from the west edge of the core to the east edge of the west tiles, and the placer keeps every cell that does not belong to it out of the channel.
 Its members are the stations' flops with the inverter or buffer beside each, the pass-through port buffers, the station clock leaves and the spare groups of the channel.
-At the floorplan the region holds 2,176 cells (run flood_detector_place_4).
+At the floorplan of release 2.0 the region held 2,176 cells (run flood_detector_place_4).
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
 
 Every switching port gets a ``BUFx2`` before global placement, held through it so that the placer does not take it out again, and released for sizing before the resizer runs.
@@ -647,7 +658,7 @@ We stitch 24 chains of at most 1,600 flops each:
 - chains 16 to 22 hold the spine's ``clk`` flops, 580 in each of chains 16 to 21 and 575 in chain 22;
 - chain 23 holds the 70 ``reg_clk`` flops.
 
-These are the lengths of run own_checks_4.
+These are the lengths of release 2.0 at 889 ps (run own_checks_4), which releases 2.1 and 2.2 kept.
 Each tile's chains enter and leave on its spine edge, and chains 0 to 15 pass through the top with no spine flop on the way.
 Chains never mix clocks, so no lockup latch is needed for a change of clock.
 Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which is chain 22 alone.
@@ -727,7 +738,8 @@ Every input of a group, the flops' D, SI, SE and CLK included, is on its tie net
 One tie cell holds the group's 29 inputs, since ``TIELOx1`` has no fanout or capacitance limit in the Liberty and the constraints set none.
 The spare flops are not clock-tree sinks and are on no chain, so the clock trees, the chains and shift timing keep the sinks and hops of release 2.0.
 Every spare cell and tie net is dont_touch, so repair neither sizes nor removes them, and the cells are placed at legal sites and fixed, so no later stage moves them.
-Release 2.2 connects six of the top's spare cells to its change, in groups 4, 13 and 14 (section Release 2.2).
+Release 2.2 connected six of the top's spare cells to its change (section Release 2.2).
+Release 3.0 is built from the RTL, so every spare of both levels is free again.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -748,14 +760,15 @@ At the top a candidate that overlaps ``ptb_stations`` must lie wholly inside it,
 Without that the region would push the group out to the channel's mouth on the spine, and the station cells at the channel's far west end would lie about 100 um from any group (*Design review*, section Release 2.1, finding S2).
 
 In the tile the groups fall in the logic strip, in the channels between the macro columns and in the rows between the single macros and the spine edge.
-The cover takes 15 groups in the tile and 25 at the top.
-The count does not fall steadily with the margin, since the cover is greedy: at the tile a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gives 15 at 1.69%.
-After routing the farthest cell of the tile lies 19.6 um from a group, because the cells that legalization moved by about a micron stand at the edge of the cover.
+In release 2.1 the cover took 15 groups in the tile and 25 at the top.
+The count does not fall steadily with the margin, since the cover is greedy: at the tile a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gave 15 at 1.69%.
+After routing the farthest cell of that tile lay 19.6 um from a group, because the cells that legalization moved by about a micron stand at the edge of the cover.
 At the top the groups fall in the spine and in the west channel, and their count follows from the spine's cells and the stations in the same way.
 
-The spares do not move the tile's starting utilization, which is measured on the synthesized netlist before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
+The spares do not move the tile's starting utilization, which is measured at the floorplan before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
 
 ``make spare-tables`` (``scripts/check_spares.py``) reads the final DEF of each level and writes the figures below: the groups and spare cells, their area and its share of the level's cell area after routing, and the worst and mean reach.
+The figures below are those of release 2.2 at 889 ps, written from its final DEFs.
 
 .. include:: generated/spares.rst
 
@@ -774,7 +787,9 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures of the release 2.0 and 2.1 layouts.
+The plan's estimates are replaced by these figures of the release 2.0 and 2.1 layouts, both at 889 ps.
+Release 2.2 changed the 2.1 top in metal only, so its sizes are those of release 2.1.
+Release 3.0 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
 Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff`` (the tile's row is lane_tile_signoff_7), and those of release 2.1 from run flood_detector_signoff_10 at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9), with their own checks and the flow's logs of the same builds.
 Cell counts leave out tap and fill cells, and those of release 2.1 include the spare cells.
 The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
@@ -786,7 +801,7 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
    * - figure
      - plan
      - release 2.0
-     - release 2.1
+     - release 2.1 and 2.2
    * - ``lane_tile`` cells
      - 21,000
      - 8,157 synthesized, 9,685 placed after routing
@@ -852,19 +867,39 @@ At that commit the die outline is 296.298 x 227.880 um, 67,520 um2, with the til
 The one RTL change since is release 1.1's detect-only change, which release 2.0 folds into rtl/.
 Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
 Release 2.1 keeps both goals and changes no RTL, since its spare cells are added in the layout.
-Release 2.2 leaves rtl/ at release 2.1 too, and its RTL change is a patch that make applies to a copy (section Release 2.2).
+Release 2.2 left rtl/ at release 2.1 too, and its RTL change was a patch that make applied to a copy (section Release 2.2).
+Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0).
+A later RTL change again needs a reason from a report, a review or a failing test.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
 Tile outline
 ------------
 
-A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745 um2 in all, and 1,266.6 um2 of cells at the floorplan, as the tile's outline step prints it.
-At 54% the core's area is fixed, and only its shape is free.
-We take the lowest core that leaves the spine its floor (section Floorplan study of release 2.0)::
+The tile's die is fixed at 106.650 x 90.990 um (``TILE_DIE_WIDTH`` and ``TILE_DIE_HEIGHT`` in the tile's flow settings), because the block keeps its place in the chip and the top's outline and pins rest on it.
+The flow stops rather than grow it.
+
+Release 2.0 derived this outline from the tile's cells and macros at exactly 54%.
+A tile holds 4 x 234.1 um2 of drop-table macros and 10 x 280.9 um2 of sketch macros, 3,745.3 um2 in all, and release 2.0 had 1,266.6 um2 of cells at the floorplan.
+At 54% the core's area is fixed, and only its shape is free, so release 2.0 took the lowest core that leaves the spine its floor (section Floorplan study of release 2.0)::
 
     core height = 329 rows x 0.27 um                                      =  88.83 um
     core width  = (1,266.6 + 3,745.3) / (0.54 x 88.83), in whole sites    = 104.49 um (1,935 sites)
     tile        = core + 2 x 1.08 (margin)                                = 106.650 x 90.990 um, 9,704.1 um2
+
+That tile lies 0.9 um2 under its goal of 9,705 um2.
+A netlist only a few cells larger would have added a site column, and with it broken the tile's goal and widened the top (*Design review*, section Release 3.0, finding G1).
+From release 3.0 on, the outline is therefore fixed and the starting utilization is measured on it::
+
+    core         = 104.49 x 88.83 um                                                = 9,281.8 um2
+    utilization  = (cells + 3,745.3) / 9,281.8 at the floorplan, 53.5% to 54.5%
+    cells        = 0.535 x 9,281.8 - 3,745.3  to  0.545 x 9,281.8 - 3,745.3         = 1,220 to 1,313 um2
+
+The starting utilization must be 54% to the whole percent.
+The outline step measures it on the synthesized netlist and stops outside the band.
+The floorplan check (``make check-floorplan``, in CI) measures it again on the floorplan DEF, after the tie cells are inserted, and fails outside the band.
+Its failing case replaces every ``DFFHQNx1`` of the tile with the larger ``DFFHQNx3``, which gives 54.85%.
+On the 750 ps netlist the outline step measured 53.98% and the floorplan check 54.12%.
+Speed is bought after the floorplan, by sizing and threshold voltage during placement, by buffering and by the clock tree, and not by a larger synthesized netlist.
 
 Each band holds three pair columns and one single macro, 94.32 um, which leaves 10.17 um of rows on the spine edge.
 The logic strip between the two bands is 21.60 um tall as placed, because each band moves to the height that puts its macro pins on the M4 tracks.
@@ -872,18 +907,20 @@ The logic strip between the two bands is 21.60 um tall as placed, because each b
 Die outline and channels
 ------------------------
 
-::
+The top's die is fixed at 257.634 x 198.180 um (``TOP_DIE_WIDTH`` and ``TOP_DIE_HEIGHT`` in the top's flow settings), and the flow stops rather than grow it.
+Release 2.0 derived it from the tile's outline::
 
     core height = 2 x 90.99 (tiles) + 12 (channel), rounded down to whole rows    = 193.86 um
     die height  = 193.86 + 2 x 2.16 (edge margin)                                 = 198.18 um
     die width   = 1.3 x 198.18, core rounded up to whole sites                     = 257.634 um
     spine       = 257.634 - 2 x 106.650 (tiles) - 2 x 2.16 (edge margin)           = 40.014 um
 
+The outline step now checks the fixed die against the tile's abstract instead, and stops if the spine would fall under 40 um or a channel exceed 12 um.
 The die is 51,058 um2, 24.4% below the 67,520 um2 of releases 1.0 and 1.1 and within the goal of 56,000 um2.
 The top's floorplan places the tiles with channels of 11.92 um on both sides.
-The spine's cells, the stations aside, take 2,157 um2 and fill 27.8% of the spine column.
-The west channel holds both stations, 4,086 cells of 624 um2 with their hold cells.
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
+
+In release 2.0 at 889 ps the spine's cells, the stations aside, took 2,157 um2 and filled 27.8% of the spine column, and the west channel held both stations, 4,086 cells of 624 um2 with their hold cells.
 These areas are counted in the top's final DEF of run flood_detector_signoff_8, with the cell sizes of the kit's LEFs.
 
 Pins per edge
@@ -944,6 +981,7 @@ Scan chains
      - register side of ``reg_bridge``
 
 Chains of one group are balanced, each holding at most ``ceil(flops / chains)``.
+The flop counts are those of releases 2.0 to 2.2.
 
 BIST cycles
 -----------
@@ -955,11 +993,11 @@ BIST cycles
     March C-, 2 backgrounds x 6 x 128       1,536
     write-mask elements, 3 x 128              384
     table clear                               128
-    total in the tile, start to done        2,058 cycles
+    total in the tile, start to done        2,058 cycles, 1.54 us at 750 ps
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
-The testbench measures 2,093 cycles (``+test=bist``) from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
-Every release since 1.0 measures the same figure.
+The testbench (``+test=bist``) counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
+At 750 ps the locked bench measured 2,090 cycles (1.57 us) in its trial, and releases 1.0 to 2.2 measured 2,093 cycles at 889 ps.
 
 Scrub period and epoch length
 -----------------------------
@@ -972,11 +1010,11 @@ Scrub period and epoch length
      - full sketch pass
      - every drop-table set
    * - idle port
-     - 1,024 cycles (0.91 us)
+     - 1,024 cycles (0.77 us)
      - 64 cycles
-   * - 400GbE line rate, 47% free slots
-     - 2,180 cycles (1.94 us)
-     - 136 cycles
+   * - 400GbE line rate, 55% free slots
+     - 1,850 cycles (1.39 us)
+     - 116 cycles
    * - every cycle a window
      - stalls
      - stalls
@@ -991,6 +1029,10 @@ Every budget counts from the mean clock arrival at the registers, and every mini
 The uncertainty is 25 ps for setup and 10 ps for hold.
 Cells and nets are derated by 5% early and late, and the typical-only macros by 10%.
 
+The top's port budgets keep their figures of release 2.2 in picoseconds, because they are the neighbours' shares of the cycle.
+The block's own share therefore shrinks by the whole 139 ps between 889 and 750 ps, and what is left inside is the period less the budget and the 25 ps of uncertainty.
+The tile's budgets stay fractions of the period, 40% outside its pins, so 60% less the uncertainty remains inside.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 25 40
@@ -1000,41 +1042,69 @@ Cells and nets are derated by 5% early and late, and the typical-only macros by 
      - inside, after 25 ps uncertainty
    * - ``s_axis_*`` in
      - 400 ps
-     - 464 ps
+     - 325 ps
    * - ``verdict_*`` out
      - 355 ps
-     - 509 ps
+     - 370 ps
    * - ``ptb_in_*`` in, ``ptb_out_*`` out
      - 445 ps each
-     - 419 ps each
+     - 280 ps each, on either side of the two stations
    * - ``reg_*`` in and out
      - 1.6 ns of 4 ns
      - 2,375 ps
    * - tile ports, both ways
-     - 356 ps (40% of 889)
-     - 508 ps
+     - 300 ps (40% of 750)
+     - 425 ps
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``bist``
+     - 150 ps (20% of 750)
+     - 575 ps, 150 ps of it for the top's wire and 425 ps inside the tile
    * - ``scan_in``, ``scan_out`` in ``shift``
      - 2 ns of 10 ns
      - 7,975 ps
 
-The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 419 ps.
+Chains 0 to 15 run from a top scan port straight to a tile's first chain flop, and from its last one straight to a port, with no spine flop between.
+With 40% outside the top's port and 40% outside the tile's pin, as in release 2.2, the 100 um of top wire between them would get no share of the cycle.
+On the 2.2 layout at 750 ps these paths would keep only about +7 and +15 ps in ``func`` (*Design review*, section Release 3.0, finding G3).
+The top's scan ports therefore keep 20% outside in ``func`` and ``bist``, and the wire gets the other 20%.
+In ``shift`` they keep 2 ns of the 10 ns period.
+
+Paths between ``clk`` and ``reg_clk`` are bounded by one core period, 750 ps, with the clock latency ignored and no hold check, because the register bridge holds address and data steady while its request and acknowledge pass two-flop synchronizers.
+
+The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 280 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-SLVT cells are 2.1% of the whole design (1,205 of 57,586 cells, run own_checks_4).
+In release 2.2 at 889 ps SLVT cells were 2.0% of the whole design (run own_checks_9).
 
 Macro paths at SS, by the plan's 60 ps lead:
 
-- register to macro input: 889 - 25 (uncertainty) - 60 (macro clock lead) - 55 (setup with derate) - 45 (required slack) leaves 704 ps for the register, the BIST mux and the wire;
-- macro read to register: 889 - 25 - 240 (218 ps read with derate) + 60 (lead) - 45 leaves 639 ps for the wire and the register's setup;
-- sketch loop: 889 - 25 less the register's clock-to-output and setup (about 80 ps) leaves about 780 ps for the forward mux, decay and saturating add.
+- register to macro input: 750 - 25 (uncertainty) - 60 (macro clock lead) - 55 (setup with derate) - 45 (required slack) leaves 565 ps for the register, the BIST mux and the wire;
+- macro read to register: 750 - 25 - 240 (218 ps read with derate) + 60 (lead) - 45 leaves 500 ps for the wire and the register's setup;
+- sketch loop: 750 - 25 less the register's clock-to-output and setup (about 80 ps) leaves about 645 ps for the forward mux, decay and saturating add.
 
 Hold at a macro input at FF needs 55 ps (50 ps with derate) plus 10 ps of uncertainty, 65 ps in all.
 The plan gave it a lead of at least 30 ps and one hold cell on each of the 1,752 register-file inputs of a tile.
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The clock lead of section Clocking and the launching flop's clock-to-output cover most of that, and hold repair pads what remains like any other path.
-The tile's worst hold after routing is +9.4 ps at FF (run lane_tile_signoff_7).
-The worst setup slack after routing is +167.6 ps in the tile, on the sketch loop of row 2, and +76.0 ps at the top, on the 48-bit statistics counter (run flood_detector_signoff_8), and the register-file pins keep at least 285.2 ps of setup slack at SS (run own_checks_4).
-Flat timing across both levels leaves +70.4 ps of setup at SS in ``func`` and ``bist``, +196.4 ps in ``shift``, and +5.1 ps of hold at FF (run own_checks_4).
+
+Release 2.2 at 889 ps gave these slacks (runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9, record release_5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - release 2.2, 889 ps
+   * - tile, worst setup at SS / hold at FF
+     - +169.8 ps / +9.3 ps
+   * - top, worst setup at SS / hold at FF
+     - +43.3 ps / +4.3 ps, setup on the carry of a 48-bit statistics counter
+   * - register-file pins, worst setup at SS
+     - +271.6 ps
+   * - flat across both levels, setup at SS in ``func`` and ``bist`` / in ``shift``
+     - +35.7 ps / +197.9 ps
+   * - flat across both levels, hold at FF
+     - +5.0 ps
+
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
 Power and IR
@@ -1044,15 +1114,15 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile under its own bench's workload gives these figures (run lane_tile_signoff_7, and those of single macros from run lane_tile_power_1, on the tile of release 1.0 with the same macros and clock gating):
+Sign-off of the routed tile of release 2.0 under its own bench's workload gave these figures at 889 ps (run lane_tile_signoff_7, and those of single macros from run lane_tile_power_1, on the tile of release 1.0 with the same macros and clock gating):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - measured
-     - requirements' estimate
+     - measured, 889 ps
+     - requirements' estimate, 1.125 GHz
    * - tile power
      - 52.3 mW
      -
@@ -1074,13 +1144,41 @@ The 64x64 ways draw as much as the sketch macros because every examined window a
 Free-running macro clocks would double the register-file figure.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
-The block draws 223.8 mW under the workload, the four tiles 209.1 mW of it (run flood_detector_signoff_8).
 Its 30 bump pads a rail feed 180 source points on the M9 straps (run own_checks_4).
-The top's static drop is 1.80% on VDD and 1.72% on VSS against its 2%, read at ``u_tile_nw`` (run flood_detector_signoff_8).
-With the tile's share the drop reaches 2.42% and 2.45% of the 3% (run own_checks_4).
 The top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre, so the resistance of the pins between there and the top's M7 straps makes most of the drop read at the tiles.
 With the pins 0.288 um wide, as the top's own M6 straps are, the first sign-off run of release 2.0 read 3.14% and 2.87% at the top (commit ``002b117``, run flood_detector_signoff_8).
-The tile's M6 straps, which are its supply pins, are therefore 0.576 um wide.
+The tile's M6 straps, which are its supply pins, were therefore widened to 0.576 um.
+
+Release 2.2 at 889 ps gave these figures (runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - release 2.2, 889 ps
+   * - block power on the workload at TT
+     - 223.6 mW
+   * - static IR drop of the tile, ``VDD`` / ``VSS``
+     - 0.78% / 0.68%
+   * - static IR drop of the top, read at ``u_tile_nw``, ``VDD`` / ``VSS``
+     - 1.80% / 1.72%
+   * - both levels together, ``VDD`` / ``VSS``
+     - 2.58% / 2.39%
+
+Static IR drop and power follow the switching rate, which rises by 889 / 750 = 1.185 at 750 ps.
+Scaled from release 2.2, the top's drop becomes about 2.13% on ``VDD`` and 2.04% on ``VSS`` against its 2%, and the tile's about 0.92% and 0.81%, which is 3.05% on ``VDD`` for both levels against the 3%.
+The requirements' macro estimates, given at 1.125 GHz, become 2.96 mW and 1.42 mW, and the block's power on the workload at TT about 265 mW.
+These are scaled estimates, not measurements.
+
+Most of the top's figure is the tile's own M6 strap between the injection point under the tile's centre and the nearest M7 strap, so pitch on M7 to M9 or more bump pads would hardly move it: a 3x narrower M9 with 234 source points a rail moved it by 0.001% (run flood_detector_grid_1, *Design review*, section Release 3.0, finding G2).
+Release 3.0 therefore buys the margin where the drop arises:
+
+- in the tile's M6 straps, by width and count, within the tile's pins and routing;
+- in the top's M7 straps over the tiles, where the pass-through bus and the stream leave room.
+
+The bump sites are the chip's and do not change.
+A strap placed only to meet the analysis's injection point is not a fix, so the tile's straps are judged by the drop along the whole strap, from its far end to the nearest M7 strap, as well as by the sign-off figure.
 
 Release 1.1
 ===========
@@ -1134,8 +1232,9 @@ The tiles examine it as before, but its verdict does not drop it.
 ``VERSION`` reads 0x0000_0102, so that software can tell release 2.2 from release 2.1.
 The rule at the ports, the values of ``VERSION`` and the compatibility with earlier software are given in *Flood detector interface*, section Release 2.2.
 
-We treat the base layers of release 2.1 (commit ``1f6d500``) as made.
-The change is therefore made in metal and vias alone on the routed 2.1 top, with spare cells that already stand in it, and the tile is that of release 2.1.
+Release 2.2 treated the base layers of release 2.1 (commit ``1f6d500``) as made.
+The change was therefore made in metal and vias alone on the routed 2.1 top, with spare cells that already stood in it, and the tile was that of release 2.1.
+Release 3.0 builds the same function from rtl/ (section Release 3.0).
 
 Function
 --------
@@ -1153,38 +1252,41 @@ The rule is fixed from reset, and no register enables it.
 The tag delay line has no reset, and its stages hold unknown tags after power-up until packets fill them.
 The old drop function is 0 through a reset and outside a packet's verdict, and the gate gives 0 whenever the old function is 0, whatever the tag.
 An unknown tag therefore never makes ``verdict_drop`` unknown.
-The four-state reset simulation on the change's netlist (``make check-reset-x-eco-netlist``) is set up to show it.
+The four-state reset simulation shows it on the RTL and on the top's netlist (``make check-reset-x`` and ``make check-reset-x-netlist``).
 It drives the stream's data and ``s_axis_tuser`` to X whenever ``tvalid`` is low, from time 0 through the reset, and sends hit packets with tag bit 15 set (*Design review*, section Release 2.2, finding C3).
+``make selftest-reset-x-exempt`` shows it failing on a gate of the right function that passes an unknown tag.
 
 Metal-only change on the 2.1 layout
 -----------------------------------
 
-rtl/, tb/ and model/ stay at release 2.1, so make rebuilds the 2.1 tile and top, which are the change's start.
-The changes are patches in eco/ that make applies to a copy of rtl/, tb/ and model/.
-Synthesis turns the patched RTL into the reference netlist for equivalence, and it is never laid out.
+This section records how release 2.2 was built at commit ``d124b0b``.
+The ECO stage, its patches in eco/ and the make targets named here left the project with release 3.0.
 
-Before the change runs, make holds the final DEF of the rebuilt 2.1 top to a SHA-256 fingerprint recorded from a clean build of commit ``1f6d500``, and stops on a mismatch (``make check-eco-start``).
-The frozen check alone would accept any start that make rebuilds, so a flow or tool change that moved one cell would pass it while the masks no longer fitted the base layers of release 2.1.
-``make selftest-eco-start`` shows the start check failing on a start in which the ``verdict_drop`` register has moved by one site (tests/cases/move_start_cell.sed).
+In release 2.2, rtl/, tb/ and model/ stayed at release 2.1, so make rebuilt the 2.1 tile and top, which were the change's start.
+The changes were patches in eco/ that make applied to a copy of rtl/, tb/ and model/.
+Synthesis turned the patched RTL into the reference netlist for equivalence, and that netlist was never laid out.
 
-The change script works on the routed 2.1 top database.
-It uses only spare cells that are already placed, and no cell is added, removed, moved or resized, fill and decap included.
-It finds registers by their RTL names and chooses each group by its distance from the pin to be driven, among the groups that have the kinds free.
-ASAP7's scan flop has only a QN output, so the polarity of every net that the change uses is read from the netlist.
+Before the change ran, make held the final DEF of the rebuilt 2.1 top to a SHA-256 fingerprint recorded from a clean build of commit ``1f6d500``, and stopped on a mismatch (``make check-eco-start``).
+The frozen check alone would have accepted any start that make rebuilt, so a flow or tool change that moved one cell would have passed it while the masks no longer fitted the base layers of release 2.1.
+``make selftest-eco-start`` showed the start check failing on a start in which the ``verdict_drop`` register had moved by one site.
+
+The change script worked on the routed 2.1 top database.
+It used only spare cells that were already placed, and no cell was added, removed, moved or resized, fill and decap included.
+It found registers by their RTL names and chose each group by its distance from the pin to be driven, among the groups that had the kinds free.
+ASAP7's scan flop has only a QN output, so the polarity of every net that the change used was read from the netlist.
 
 Gates
 ~~~~~
 
-- ``verdict_drop``: D = INV(NAND2(old D, NOT tag 15)). NOT tag 15 is the QN output net of the ``delay_tag[111]`` register, on M1 to M3. The D net of ``verdict_tag[15]`` carries the true tag but runs 20 um on M7, so it is not touched (*Design review*, section Release 2.2, finding C1).
-- ``read_held`` bit 0 loses the ``VERSION`` term: D0 = INV(OAI22(NOT load, NOT word 7, old D0, old D0)).
-- ``read_held`` bit 1 gains it: D1 = OAI22(NOT load, NOT word 7, NOT old D1, NOT old D1), with one INV for NOT old D1.
+- ``verdict_drop``: D = INV(NAND2(old D, NOT tag 15)). NOT tag 15 was the QN output net of the ``delay_tag[111]`` register, on M1 to M3. The D net of ``verdict_tag[15]`` carried the true tag but ran 20 um on M7, so it was not touched (*Design review*, section Release 2.2, finding C1).
+- ``read_held`` bit 0 lost the ``VERSION`` term: D0 = INV(OAI22(NOT load, NOT word 7, old D0, old D0)).
+- ``read_held`` bit 1 gained it: D1 = OAI22(NOT load, NOT word 7, NOT old D1, NOT old D1), with one INV for NOT old D1.
 
-``read_held`` merges its load enable into its D logic, so both bits are gated with that enable, and a held value never changes.
-NOT word 7 is the register decode's existing OR2 output, which is exactly NOT(word == 0x07), and NOT load is the existing OR2 that gives the inverse of the load enable.
-The netlist gives neither net a name of its own, so eco/named_nets.txt names both with their function.
-That holds because the start is fingerprinted and rebuilt byte for byte.
+``read_held`` merges its load enable into its D logic, so both bits were gated with that enable, and a held value never changes.
+NOT word 7 was the register decode's existing OR2 output, which is exactly NOT(word == 0x07), and NOT load the existing OR2 that gives the inverse of the load enable.
+The netlist gave neither net a name of its own, so a list in eco/ named both with their function, which held because the start was fingerprinted and rebuilt byte for byte.
 
-The spares used are listed once in eco/spares_used.txt, and ``make check-eco-spare-list`` holds the script's choice to that list:
+The spares used were listed once in eco/, and ``make check-eco-spare-list`` held the script's choice to that list:
 
 .. list-table::
    :header-rows: 1
@@ -1206,28 +1308,28 @@ The spares used are listed once in eco/spares_used.txt, and ``make check-eco-spa
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-The change touches 15 nets:
+The change touched 15 nets:
 
 - six new nets between the spares and the registers: ``eco_drop_nand``, ``eco_drop_d``, ``eco_version0_oai``, ``eco_version0_d``, ``eco_version1_inv`` and ``eco_version1_d``;
 - the old D nets of the three registers, ``_12878_`` (``verdict_drop``), ``_04870_`` (``read_held[0]``) and ``_04913_`` (``read_held[1]``);
 - the three tapped nets, ``_02889_`` (NOT tag 15), ``_04845_`` (NOT word 7) and ``_04800_`` (NOT load);
 - the tie nets of the three groups, ``spare_4_low``, ``spare_13_low`` and ``spare_14_low``.
 
-Their wires are removed and routed again with M6 as the top layer, and every other net keeps its 2.1 wiring.
-The masks of V6, M7, V7, M8, V8 and M9 are therefore those of release 2.1.
-V6 is kept with M7 because every V6 via carries an M7 landing.
-The mask list in the hand-off folder (``make mask-list``) names M2 to M6 and V1 to V5, and M1 and every layer from V6 up are unchanged.
+Their wires were removed and routed again with M6 as the top layer, and every other net kept its 2.1 wiring.
+The masks of V6, M7, V7, M8, V8 and M9 were therefore those of release 2.1.
+V6 was kept with M7 because every V6 via carries an M7 landing.
+The mask list in the hand-off folder of release 2.2 (``make mask-list``) named M2 to M6 and V1 to V5, and M1 and every layer from V6 up were unchanged.
 
 Timing
 ~~~~~~
 
-Timing may be repaired only by another choice of spares, by free spare buffers and inverter pairs, or by routing.
-A path that still fails is a reason to redesign the change, never to add a cell.
-In the change's own session, on global-route estimates, the touched nets keep at least 207 ps of setup slack (at ``read_held[0]``) and 41.8 ps of hold slack (run flood_detector_eco_2).
-The sign-off slack check on the changed top gives +43.3 ps of setup at SS and +4.3 ps of hold at FF, as in release 2.1, whose worst setup path is the carry of a 48-bit statistics counter that a metal change cannot move (run flood_detector_eco_2).
-In shift mode the worst flat path is now the bounded crossing path into ``read_held[0]``, through the new OAI22 and inverter, with 197.9 ps to spare.
+Timing could be repaired only by another choice of spares, by free spare buffers and inverter pairs, or by routing.
+A path that still failed would have been a reason to redesign the change, never to add a cell.
+In the change's own session, on global-route estimates, the touched nets kept at least 207 ps of setup slack (at ``read_held[0]``) and 41.8 ps of hold slack (run flood_detector_eco_2).
+The sign-off slack check on the changed top gave +43.3 ps of setup at SS and +4.3 ps of hold at FF, as in release 2.1, whose worst setup path is the carry of a 48-bit statistics counter that a metal change cannot move (run flood_detector_eco_2).
+In shift mode the worst flat path became the bounded crossing path into ``read_held[0]``, through the new OAI22 and inverter, with 197.9 ps to spare.
 
-The release 2.1 column is from its release run on a fresh clone (runs flood_detector_signoff_11 and own_checks_7), and the release 2.2 column from ``make signoff`` on the changed top (runs flood_detector_eco_signoff_2 and own_checks_8).
+The release 2.1 column is from its release run on a fresh clone (runs flood_detector_signoff_11 and own_checks_7), and the release 2.2 column from ``make signoff`` on the changed top (runs flood_detector_eco_signoff_2 and own_checks_8), both at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1261,15 +1363,74 @@ The release 2.1 column is from its release run on a fresh clone (runs flood_dete
 Sign-off
 ~~~~~~~~
 
-The changed top has its own sign-off configuration with the top's locked limits.
-Its ``[frozen]`` table starts from the rebuilt 2.1 routed top, keeps the ports, clock tree, base layers, pins, pin order and outline, and freezes the layers V6, M7, V7, M8, V8 and M9.
-Its own targets are 0 cells added, removed, moved and resized, and at most 17 nets rerouted, the change's 15 and two for a neighbour that the router moves aside on M1 to M6.
-The frozen check counts 15 nets rerouted and 0 cells added, removed, moved or resized, and finds V6, V7, V8 and M7 to M9 unchanged (run flood_detector_eco_2).
-The changed top's netlist is proved equal to the synthesized patched copy by the sign-off equivalence check.
+The changed top had its own sign-off configuration with the top's locked limits.
+Its ``[frozen]`` table started from the rebuilt 2.1 routed top, kept the ports, clock tree, base layers, pins, pin order and outline, and froze the layers V6, M7, V7, M8, V8 and M9.
+Its own targets were 0 cells added, removed, moved and resized, and at most 17 nets rerouted, the change's 15 and two for a neighbour that the router moves aside on M1 to M6.
+The frozen check counted 15 nets rerouted and 0 cells added, removed, moved or resized, and found V6, V7, V8 and M7 to M9 unchanged (run flood_detector_eco_2).
+The changed top's netlist was proved equal to the synthesized patched copy by the sign-off equivalence check.
 
-The sign-off DRC judges a sample of the die's 10 um windows, which can miss the windows that the change's wires cross.
-The change's nets and cells cross 13 windows, and the sign-off draw leaves out one of them, the window of group 4.
-``make signoff`` therefore also runs the DRC deck with seed 3, whose draw holds that window, and ``make drc-windows`` fails unless every window of the change is judged (run flood_detector_eco_2).
+The sign-off DRC judges a sample of the die's 10 um windows, which could miss the windows that the change's wires crossed.
+The change's nets and cells crossed 13 windows, and the sign-off draw left out one of them, the window of group 4.
+``make signoff`` of release 2.2 therefore also ran the DRC deck with seed 3, whose draw held that window, and ``make drc-windows`` failed unless every window of the change was judged (run flood_detector_eco_2).
+
+Release 3.0
+===========
+
+Release 3.0 is the block in the chip's second speed grade, in which the core clock that the block shares with the parser and the traffic manager runs at 1.333 GHz (750 ps).
+The block keeps its place in the chip.
+The outline (257.634 x 198.180 um), the tile's outline (106.650 x 90.990 um), every signal pin and its order, the function of release 2.2, the register map and ``VERSION`` (0x0000_0102) therefore stay.
+Release 2.2 remains the block of the first speed grade, at 889 ps.
+
+Every port behaves cycle for cycle as in release 2.2, with the verdict 11 cycles after the first beat, the pass-through bus exactly 2 cycles behind and one packet a cycle.
+The testbench and the reference model are locked at the function of release 2.2.
+The targets are those of the requirements with the period changed, so the macro pins keep 45 ps of setup slack at SS, the static IR limit stays 3% a rail shared as 1% and 2%, and BIST must finish in under 20,000 cycles at 750 ps.
+
+What changed
+------------
+
+- ``clk`` is 750 ps in ``func`` and ``bist`` at both levels. ``reg_clk`` stays at 4 ns and the shift clock at 10 ns, with the uncertainty (25 ps setup, 10 ps hold), SS at 0.63 V and 100 C with 5% OCV, and hold at FF as before.
+- The top's port budgets keep their figures in picoseconds, so the block's own share of each port path shrinks by 139 ps, and the crossing between the clocks is bounded by 750 ps (section Timing budgets).
+- The top's scan ports keep 20% of the period outside in ``func`` and ``bist``, so that the top's wire to the tiles' chain ends has its share (section Timing budgets).
+- rtl/ holds the function of release 2.2 directly. The exempt class and ``VERSION`` are folded in from the release 2.2 patch, and the metal-only change stage and its checks are retired. All 325 spare cells of the top and every spare of the tiles are free again.
+- Both outlines are fixed in the flow, and the tile's starting utilization is measured on the fixed outline (sections Tile outline and Die outline and channels).
+- The statistics counters split their 48-bit increment (section Statistics counters).
+- IR margin is bought in the tile's M6 straps and the top's M7 over the tiles (section Power and IR).
+
+The sketch loop stays a one-cycle loop, because pipelining it would break the rule that every update sees all earlier ones.
+
+Earlier releases
+----------------
+
+Each earlier release is rebuilt from its own commit, by ``git checkout`` of the commit and ``make signoff`` with build/ empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 60
+
+   * - release
+     - commit
+     - ``clk``
+     - what make builds
+   * - 1.0
+     - ``bfcc7ec``
+     - 889 ps
+     - both levels from the RTL
+   * - 1.1
+     - ``6f1875f``
+     - 889 ps
+     - the 1.0 tile and top, then the ECO of release 1.1 on the top
+   * - 2.0
+     - ``e21adfe``
+     - 889 ps
+     - both levels from the RTL on the outline of release 2.0
+   * - 2.1
+     - ``1f6d500``
+     - 889 ps
+     - both levels from the RTL, with the spare groups
+   * - 2.2
+     - ``d124b0b``
+     - 889 ps
+     - the 2.1 tile and top, then the metal-only change on the top
 
 Floorplan study of release 2.0
 ==============================

@@ -5,9 +5,11 @@ BIST and scan access
 The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
-This note describes release 2.1 (run record release_4), whose chains, BIST and scan ports are those of release 2.0 as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), and gives the chain lengths of releases 1.0 and 1.1 where they differ.
-Release 2.1 adds spare flops for metal-only ECOs, which stay outside the chains (section Spare flops).
-Release 2.2 is a metal-only change of the 2.1 top that uses no spare flop and changes no chain, BIST path or scan port, so everything here holds for it too (run record release_5; the scan shift of all 24 chains passed on its netlist).
+This note describes release 3.0, which runs the core clock at 750 ps.
+Its BIST, the BIST registers, the scan ports and the way the chains are built are those of releases 2.0 to 2.2.
+The chain lengths are those of releases 2.0 to 2.2 at 889 ps, as routed and signed off in run flood_detector_signoff_8 (``make signoff`` on the working checkout at commit ``b84c4ff``), with those of releases 1.0 and 1.1 where they differ.
+From release 2.1 on, the spare flops for metal-only ECOs stay outside the chains (section Spare flops).
+Release 2.2 was a metal-only change of the 2.1 top that used no spare flop and changed no chain, BIST path or scan port (run record release_5, in which the scan shift of all 24 chains passed on its netlist).
 The BIST, its registers and the scan ports are the same in every release.
 
 Memory BIST
@@ -16,7 +18,7 @@ Memory BIST
 Running it
 ----------
 
-The run needs ``clk`` at speed (889 ps), with ``test_mode`` and ``scan_en`` low and both resets released.
+The run needs ``clk`` at speed (750 ps), with ``test_mode`` and ``scan_en`` low and both resets released.
 Every access goes through the register port on ``reg_clk`` with the protocol of *Flood detector interface*, section Register port.
 
 1. Read ``BIST_STATUS`` until busy is 0. After a core reset the tiles clear their tables for about 130 cycles, and a start in that time is ignored.
@@ -190,15 +192,17 @@ After a drain of 8 cycles it runs March C- with a solid 0 background and then a 
     March C-, 2 backgrounds x 6 x 128       1,536
     write-mask elements, 3 x 128              384
     table clear                               128
-    total in the tile, start to done        2,058 cycles (1.83 us at 889 ps)
+    total in the tile, start to done        2,058 cycles, 1.54 us at 750 ps
 
-The testbench measures 2,093 cycles in its ``+test=bist`` run (the top's sign-off in run flood_detector_signoff_8, and run flood_detector_signoff_6 for release 1.0), from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
+The testbench's ``+test=bist`` run counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
 That span adds the register port crossing both ways and the polling.
+At 750 ps the locked bench measured 2,090 cycles (1.57 us) in its trial.
+Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps (the top's sign-off in run flood_detector_signoff_8 for release 2.0, and run flood_detector_signoff_6 for release 1.0).
 The limit is 20,000 cycles.
 
-Everything of the test runs on ``clk`` at 889 ps: the controller, the multiplexer, the macros with their clock gates, the read data registers and compare, the fail bits and the copies of busy, done and fail in the spine.
+Everything of the test runs on ``clk`` at 750 ps: the controller, the multiplexer, the macros with their clock gates, the read data registers and compare, the fail bits and the copies of busy, done and fail in the spine.
 Only the register port transfers that start the run and read its result cross from ``reg_clk``.
-Sign-off times the ``bist`` mode at 889 ps with the same constraints as ``func``.
+Sign-off times the ``bist`` mode at 750 ps with the same constraints as ``func``.
 
 Scan
 ====
@@ -223,6 +227,9 @@ Shift mode
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - 2 ns of the 10 ns period outside the block, on the south edge
 
+In ``func`` and ``bist`` the scan ports carry nothing that is sampled, but their paths stay timed with 150 ps outside the block (20% of 750 ps).
+Chains 0 to 15 run from the port straight to a tile's first chain flop, and from its last one straight to the port, with no spine flop between, and that share leaves the top's wire its part of the cycle.
+
 In ``test_mode`` the internal reset of each domain is the AND of its port reset and the synchronizer's last plain stage, which is on a chain.
 A port reset held high therefore leaves the internal reset to the scanned value.
 ``test_mode`` also holds every macro clock gate open.
@@ -235,7 +242,8 @@ Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
 Each chain keeps its flops and its ends, and after the clock tree is built the layout orders its flops leaf by leaf.
-The lengths and polarities are those of release 2.0, from the scan shift check on its routed netlists in run own_checks_4, and every chain holds at most 1,600 flops.
+The lengths and polarities below are those of release 2.0 at 889 ps, which releases 2.1 and 2.2 kept, from the scan shift check on its routed netlists in run own_checks_4, and every chain holds at most 1,600 flops.
+Release 3.0 adds a registered flag to each statistics counter, and these flops join the spine's ``clk`` chains.
 Chain 22 inverts its data, so a pattern leaves ``scan_out[22]`` inverted, and no other chain inverts.
 The ``MODE`` register of release 1.1 adds one flop to the spine's ``clk`` chains.
 In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that chain 16 held 581 flops and no chain inverted (run own_checks_3).
@@ -249,7 +257,7 @@ In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that
      - scan out
      - clock
      - level
-     - flops
+     - flops, releases 2.0 to 2.2
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -395,7 +403,7 @@ In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that
      - ``flood_detector``, register side of the register port
      - 70
 
-The spine's ``clk`` chains hold 4,055 flops (4,054 in release 1.0), the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
+In releases 2.0 to 2.2 the spine's ``clk`` chains hold 4,055 flops (4,054 in release 1.0), the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
 
 Spare flops
 -----------
@@ -414,7 +422,7 @@ The lengths and polarities in this note must then be brought up to date.
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1 and own_checks_4 for release 2.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1, own_checks_4 for release 2.0 and own_checks_9 for release 2.2) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
@@ -424,6 +432,7 @@ It ran on these netlists:
 - the routed top netlist of flood_detector_signoff_6 (release 1.0), with the four tile instances taken from the tile's hand-off netlist of the same routed tile, for all 24 chains;
 - the ECO'd top netlist of flood_detector_eco_signoff_1 (release 1.1), in the same way, for all 24 chains (own_checks_3);
 - the routed tile and top netlists of flood_detector_signoff_8 (release 2.0), in the same way, for the tile's 4 chains and all 24 (own_checks_4);
+- the tile netlist of lane_tile_signoff_12 and the changed top netlist of flood_detector_eco_signoff_3 (release 2.2), in the same way, for all 24 chains (own_checks_9);
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:
