@@ -736,7 +736,7 @@ Groups are numbered from west to east, and from south to north where two stand a
 
 Every input of a group, the flops' D, SI, SE and CLK included, is on its tie net ``spare_<group>_low``, and every output is left open.
 One tie cell holds the group's 29 inputs, since ``TIELOx1`` has no fanout or capacitance limit in the Liberty and the constraints set none.
-The spare flops are not clock-tree sinks and are on no chain, so the clock trees, the chains and shift timing keep the sinks and hops of release 2.0.
+The spare flops are not clock-tree sinks and are on no chain, so they add no sink to the clock trees and no hop to the chains or to shift timing.
 Every spare cell and tie net is dont_touch, so repair neither sizes nor removes them, and the cells are placed at legal sites and fixed, so no later stage moves them.
 Release 2.2 connected six of the top's spare cells to its change (section Release 2.2).
 Release 3.0 is built from the RTL, so every spare of both levels is free again.
