@@ -143,7 +143,7 @@ check-selftest: $(TILE_CI_DEF) $(TILE_CI_FLOORPLAN_DEF)
 	sed -f tests/cases/tile_flops_upsized.sed $(TILE_CI_FLOORPLAN_DEF) > build/selftest_flops_upsized.def
 	@if $(PYTHON) scripts/check_floorplan.py lane_tile build/selftest_flops_upsized.def flow/lane_tile/config.mk --stage floorplan \
 	  > build/selftest_utilization.log 2>&1; then \
-	  echo "FAIL: the floorplan check passed a tile floorplan whose flops are all one size up"; exit 1; \
+	  echo "FAIL: the floorplan check passed a tile floorplan whose x1 flops are all x3"; exit 1; \
 	else grep FAIL build/selftest_utilization.log; echo "pass: the floorplan check fails on a starting utilization over 54.5%"; fi
 
 # OWN CHECKS
