@@ -200,13 +200,27 @@ selftest-ir-split:
 	  echo "FAIL: the IR split check passed 3.23% on VDD"; exit 1; \
 	else echo "pass: the IR split check fails on 3.23% on VDD"; fi
 
+# Each case must fail the check at its own line, since the layout's tile report could fail it too.
+# $(1) case, $(2) tile report, $(3) top report or none, $(4) the failing line's start, $(5) what the case holds
+selftest_clock = if $(PYTHON) scripts/check_clock.py --tile-report $(2) $(if $(3),--top-report $(3)) \
+    > $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the clock check passed $(5)"; exit 1; fi; \
+  if ! grep "^$(4)" $(CHECKS)/selftest/$(1).log; then \
+    echo "FAIL: the clock check failed $(5), but not at its line"; exit 1; fi; \
+  echo "pass: the clock check fails on $(5)"
+
 selftest-clock: $(CLOCK_TILE_REPORT)
-	@if $(PYTHON) scripts/check_clock.py --tile-report tests/cases/clock_short_lead.txt; then \
-	  echo "FAIL: the clock check passed a macro lead of 18 ps at FF"; exit 1; \
-	else echo "pass: the clock check fails on a macro lead of 18 ps at FF"; fi
-	@if $(PYTHON) scripts/check_clock.py --tile-report $(CLOCK_TILE_REPORT) --top-report tests/cases/clock_tile_late.txt; then \
-	  echo "FAIL: the clock check passed a tile clock pin 42 ps late"; exit 1; \
-	else echo "pass: the clock check fails on a tile clock pin 42 ps late"; fi
+	mkdir -p $(CHECKS)/selftest
+	@$(call selftest_clock,clock_short_lead,tests/cases/clock_short_lead.txt,,FAIL tile fast: macro clock pins lead \
+	  the register leaves by 18.3 ps,a macro lead of 18 ps at FF)
+	@$(call selftest_clock,clock_tile_late,$(CLOCK_TILE_REPORT),tests/cases/clock_tile_late.txt,FAIL top slow: \
+	  u_tile_se pin 161.3,a tile clock pin 42 ps late)
+	@$(call selftest_clock,clock_loop_spread,tests/cases/clock_loop_spread.txt,,FAIL tile slow: sketch loop row 2 \
+	  spread 13.4 ps,a sketch loop spread of 13.4 ps at SS)
+	@$(call selftest_clock,clock_groups_lost,$(CLOCK_TILE_REPORT),tests/cases/clock_groups_lost.txt,FAIL top slow: \
+	  counters holds no flop,a counter group of no flops)
+	@$(call selftest_clock,clock_groups_lost,$(CLOCK_TILE_REPORT),tests/cases/clock_groups_lost.txt,FAIL top slow: \
+	  no skew line for stations,a report without the stations)
 
 # SPARE CELLS
 # The spare groups of a placed or routed level against the specification's contents, ties and reach. CI

@@ -9,6 +9,20 @@ MAX_TILE_OFFSET_PS = 30.0
 TILES = ("u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se")
 NUMBER = r"(-?[0-9.]+)"
 
+# SKEW TARGETS AT SS
+# The sketch loop ends the tile's worst setup paths at its result registers, and a capture clocked early
+# comes straight off their slack, so each row's loop keeps a third of its branch's 30 ps tree target.
+MAX_LOOP_SPREAD_PS = 10.0
+# A counter carries from its low flops into its high ones, the top's worst path in release 2.2, so the
+# counters keep the 20 ps that the spine's tree is built to.
+MAX_COUNTER_SPREAD_PS = 20.0
+# The stations launch and capture the neighbour's bus at both its ends, whose budgets count from one mean
+# arrival, so they keep the spine's 20 ps as well.
+MAX_STATION_SPREAD_PS = 20.0
+
+SKEW = re.compile(r"(slow|fast): skew (.+?): (\d+) flops(?:, arrival %s / %s ps \(min / max\), spread %s ps)?" % (
+    NUMBER, NUMBER, NUMBER))
+
 
 def read_lines(path):
     with open(path) as handle:
@@ -21,6 +35,45 @@ def find(lines, pattern, what):
         if match:
             return [float(value) for value in match.groups()]
     raise ValueError("no line gives %s" % what)
+
+
+def skew_groups(lines):
+    groups = {}
+    for line in lines:
+        if not re.match(r"(slow|fast): skew ", line):
+            continue
+        match = SKEW.fullmatch(line)
+        if not match or (match.group(1), match.group(2)) in groups:
+            raise ValueError("cannot read the skew line '%s'" % line)
+        corner, group, count = match.group(1), match.group(2), int(match.group(3))
+        spread = float(match.group(6)) if match.group(6) is not None else None
+        if count > 0 and spread is None:
+            raise ValueError("no spread on the skew line '%s'" % line)
+        groups[(corner, group)] = (count, spread)
+    return groups
+
+
+# A group that is missing or holds no flop fails at both corners. The fast corner's spread is a note.
+def judge_skew(level, groups, names, limit):
+    failures = 0
+    for corner in ("slow", "fast"):
+        for name in names:
+            if (corner, name) not in groups:
+                print("FAIL %s %s: no skew line for %s" % (level, corner, name))
+                failures += 1
+                continue
+            count, spread = groups[(corner, name)]
+            if count == 0:
+                print("FAIL %s %s: %s holds no flop" % (level, corner, name))
+                failures += 1
+            elif corner == "slow":
+                ok = spread <= limit
+                failures += 0 if ok else 1
+                print("%s %s %s: %s spread %.1f ps over %d flops (at most %.0f)" % (
+                    "pass" if ok else "FAIL", level, corner, name, spread, count, limit))
+            else:
+                print("note %s %s: %s spread %.1f ps over %d flops" % (level, corner, name, spread, count))
+    return failures
 
 
 def main():
@@ -51,6 +104,15 @@ def main():
             else:
                 print("note tile %s: macro lead %.1f ps at worst, %.1f ps on the mean" % (corner, worst, mean))
 
+        # SKETCH LOOPS
+        # The report counts the rows from their macros, and every row must have its loop at both corners.
+        slow_rows, = find(tile, r"slow: sketch rows (\d+)", "the number of sketch rows at SS")
+        fast_rows, = find(tile, r"fast: sketch rows (\d+)", "the number of sketch rows at FF")
+        if slow_rows == 0 or slow_rows != fast_rows:
+            raise ValueError("the tile report finds %d sketch rows at SS and %d at FF" % (slow_rows, fast_rows))
+        loops = ["sketch loop row %d" % row for row in range(int(slow_rows))]
+        failures += judge_skew("tile", skew_groups(tile), loops, MAX_LOOP_SPREAD_PS)
+
         # TILE INSERTION AT THE TOP
         # A tile's registers are clocked at its pin's arrival plus its own insertion delay, which must land
         # near the spine registers' mean arrival.
@@ -70,6 +132,11 @@ def main():
                     failures += 0 if ok else 1
                     print("%s top %s: %s pin %.1f + insertion %.1f = %.1f ps, %+.1f ps from the spine mean (within %.0f)" % (
                         "pass" if ok else "FAIL", corner, name, pin, latency, pin + latency, offset, MAX_TILE_OFFSET_PS))
+
+            # COUNTERS AND STATIONS
+            groups = skew_groups(top)
+            failures += judge_skew("top", groups, ["counters"], MAX_COUNTER_SPREAD_PS)
+            failures += judge_skew("top", groups, ["stations"], MAX_STATION_SPREAD_PS)
     except ValueError as error:
         print("FAIL: %s" % error)
         return 1

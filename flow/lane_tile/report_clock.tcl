@@ -28,6 +28,18 @@ proc summary {values} {
   list [lindex $sorted 0] $mean [lindex $sorted end]
 }
 
+# An empty group is printed with its count alone, for the check to fail.
+proc skew_line {corner group values} {
+  if {[llength $values] == 0} {
+    return [format "%s: skew %s: 0 flops" $corner $group]
+  }
+  set sorted [lsort -real $values]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  format "%s: skew %s: %d flops, arrival %.1f / %.1f ps (min / max), spread %.1f ps" \
+    $corner $group [llength $values] $low $high [expr {$high - $low}]
+}
+
 proc arrival {pin} {
   get_property $pin arrival_max_rise
 }
@@ -93,6 +105,31 @@ puts [format "%s: macro clock pins %d: latency %.1f / %.1f / %.1f ps" \
 set lead_mean [expr {$register_mean - $macro_mean}]
 set lead_worst [expr {$register_min - $macro_max}]
 puts [format "%s: macro lead %.1f ps mean, %.1f ps worst" $corner $lead_mean $lead_worst]
+
+# SKETCH LOOPS
+# The rows are found from their macros. Each row's loop runs from the read data registers of its two
+# macros and the merge stage into the result, and from the result back into itself.
+set loop_rows {}
+foreach pin $macros {
+  if {[regexp {^rows\[([0-9]+)\]\.u_row\.} [get_full_name [get_property $pin instance]] -> row]} {
+    lappend loop_rows $row
+  }
+}
+set loop_rows [lsort -integer -unique $loop_rows]
+foreach row $loop_rows {
+  set loop($row) {}
+}
+foreach pin $registers {
+  set name [get_full_name [get_property $pin instance]]
+  if {[regexp {^rows\[([0-9]+)\]\.u_row\.(macros\[[0-9]+\]\.u_ram\.read_data|merge_|result)} $name -> row]
+      && [info exists loop($row)]} {
+    lappend loop($row) [arrival $pin]
+  }
+}
+puts [format "%s: sketch rows %d" $corner [llength $loop_rows]]
+foreach row $loop_rows {
+  puts [skew_line $corner "sketch loop row $row" $loop($row)]
+}
 
 # MACRO PINS
 set hold_worst 1e30
