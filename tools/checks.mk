@@ -196,8 +196,9 @@ selftest-macro-slack: $(MACRO_SLACK_DB) $(MACRO_SLACK_SPEF) $(TILE_SDC) tests/ca
 	  echo "pass: the macro slack check fails on cells 60% slower than the slow corner"; fi
 
 # TOP CLOCK
-# The arrival at each tile's clock pin, at the slow and the fast corner, and the spine registers' own.
-# The tile's insertion delay comes from its clock report.
+# The arrival at each tile's clock pin and at the spine's registers, at the slow and the fast corner, and
+# the arrival spread over the statistics counters and over the stations. The tile's insertion delay comes
+# from its clock report.
 TOP_CLOCK         := $(CHECKS)/clock_flood_detector
 CLOCK_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
 CLOCK_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef

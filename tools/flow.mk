@@ -136,8 +136,8 @@ $(TILE_FINAL)/lane_tile.gds $(TILE_FINAL)/lane_tile.def &: $(TILE_RESULTS)/6_fin
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/lane_tile.gds
 
 # CLOCK REPORT
-# The lead of the register-file clock pins over the registers, and hold at their inputs, at each corner
-# on the routed wires. The fast corner fails under a lead of 30 ps.
+# The lead of the register-file clock pins over the registers, hold at their inputs and the arrival spread
+# over each sketch row's loop, at each corner on the routed wires. The fast corner fails under a lead of 30 ps.
 report-clock-lane_tile: $(TILE_BUILD)/clock_report.txt
 
 $(TILE_BUILD)/clock_report.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
