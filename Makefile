@@ -216,11 +216,11 @@ selftest-clock: $(CLOCK_TILE_REPORT)
 	@$(call selftest_clock,clock_tile_late,$(CLOCK_TILE_REPORT),tests/cases/clock_tile_late.txt,FAIL top slow: \
 	  u_tile_se pin 161.3,a tile clock pin 42 ps late)
 	@$(call selftest_clock,clock_loop_spread,tests/cases/clock_loop_spread.txt,,FAIL tile slow: sketch loop row 2 \
-	  spread 13.4 ps,a sketch loop spread of 13.4 ps at SS)
+	  spread 18.4 ps,a sketch loop spread of 18.4 ps at SS)
 	@$(call selftest_clock,clock_groups_lost,$(CLOCK_TILE_REPORT),tests/cases/clock_groups_lost.txt,FAIL top slow: \
 	  counters holds no flop,a counter group of no flops)
 	@$(call selftest_clock,clock_groups_lost,$(CLOCK_TILE_REPORT),tests/cases/clock_groups_lost.txt,FAIL top slow: \
-	  no skew line for stations,a report without the stations)
+	  no skew line for station pairs,a report without the station pairs)
 
 # SPARE CELLS
 # The spare groups of a placed or routed level against the specification's contents, ties and reach. CI

@@ -10,18 +10,16 @@ TILES = ("u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se")
 NUMBER = r"(-?[0-9.]+)"
 
 # SKEW TARGETS AT SS
-# The sketch loop ends the tile's worst setup paths at its result registers, and a capture clocked early
-# comes straight off their slack, so each row's loop keeps a third of its branch's 30 ps tree target.
-MAX_LOOP_SPREAD_PS = 10.0
-# A counter carries from its low flops into its high ones, the top's worst path in release 2.2, so the
-# counters keep the 20 ps that the spine's tree is built to.
-MAX_COUNTER_SPREAD_PS = 20.0
-# The stations launch and capture the neighbour's bus at both its ends, whose budgets count from one mean
-# arrival, so they keep the spine's 20 ps as well.
-MAX_STATION_SPREAD_PS = 20.0
+# A capture clocked early comes straight off a path's setup slack and a late one off its hold slack, so each
+# group of flops that launch into each other keeps its spread within 15 ps: under half of the hold that the
+# shortest of these paths (a station's flop, an inverter and the next station's flop) has at FF without
+# repair, and a fifth of the sketch loop's setup slack at 750 ps.
+MAX_LOOP_SPREAD_PS = 15.0
+MAX_COUNTER_SPREAD_PS = 15.0
+MAX_STATION_SPREAD_PS = 15.0
 
-SKEW = re.compile(r"(slow|fast): skew (.+?): (\d+) flops(?:, arrival %s / %s ps \(min / max\), spread %s ps)?" % (
-    NUMBER, NUMBER, NUMBER))
+SKEW = re.compile(r"(slow|fast): skew (.+?): (\d+) (?:flops|pairs)(?:, (?:arrival|capture less launch) %s / %s ps "
+                  r"\(min / max\), spread %s ps)?" % (NUMBER, NUMBER, NUMBER))
 
 
 def read_lines(path):
@@ -136,7 +134,7 @@ def main():
             # COUNTERS AND STATIONS
             groups = skew_groups(top)
             failures += judge_skew("top", groups, ["counters"], MAX_COUNTER_SPREAD_PS)
-            failures += judge_skew("top", groups, ["stations"], MAX_STATION_SPREAD_PS)
+            failures += judge_skew("top", groups, ["station pairs"], MAX_STATION_SPREAD_PS)
     except ValueError as error:
         print("FAIL: %s" % error)
         return 1

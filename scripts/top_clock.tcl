@@ -50,15 +50,18 @@ foreach tile $tiles {
 
 # RELATED FLOPS
 # The counters are matched by their generate prefix alone, because their registers change names as the
-# counter changes. Every register of a group must be clocked, or the group would shrink unseen.
+# counter changes. Each station-1 register feeds the station-2 register of the same name, so the stations
+# are judged by those pairs: capture less launch. Every register of a group must be clocked, or the group
+# would shrink unseen.
 set counters {}
-set stations {}
+set launch [dict create]
+set capture [dict create]
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name [get_property $pin instance]]
   if {[string match {u_csr_block.g_counter\[*} $name]} {
-    set group counters
-  } elseif {[string match {u_ptb_station[12].*} $name]} {
-    set group stations
+    set kind counter
+  } elseif {[regexp {^u_ptb_station([12])\.(.*)$} $name -> station bit]} {
+    set kind station$station
   } else {
     continue
   }
@@ -66,7 +69,26 @@ foreach pin [all_registers -clock_pins] {
   if {![string is double -strict $arrival] || $arrival < -1e30} {
     error "top_clock.tcl: no clock reaches [get_full_name $pin]"
   }
-  lappend $group $arrival
+  switch $kind {
+    counter  {lappend counters $arrival}
+    station1 {dict set launch $bit $arrival}
+    station2 {dict set capture $bit $arrival}
+  }
 }
 puts [skew_line $corner "counters" $counters]
-puts [skew_line $corner "stations" $stations]
+
+if {[lsort [dict keys $launch]] ne [lsort [dict keys $capture]]} {
+  error "top_clock.tcl: the stations' registers do not pair by name"
+}
+set offsets {}
+dict for {bit arrival} $launch {
+  lappend offsets [expr {[dict get $capture $bit] - $arrival}]
+}
+if {[llength $offsets] == 0} {
+  puts [format "%s: skew station pairs: 0 pairs" $corner]
+} else {
+  set sorted [lsort -real $offsets]
+  set worst [expr {max(abs([lindex $sorted 0]), abs([lindex $sorted end]))}]
+  puts [format "%s: skew station pairs: %d pairs, capture less launch %.1f / %.1f ps (min / max), spread %.1f ps" \
+    $corner [llength $offsets] [lindex $sorted 0] [lindex $sorted end] $worst]
+}
