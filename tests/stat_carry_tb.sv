@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module stat_carry_tb;
 
-  localparam real CORE_PERIOD = 0.889;
+  localparam real CORE_PERIOD = 0.750;
   localparam real REGISTER_PERIOD = 4.0;
   localparam logic [15:0] PACKETS_LOW = 16'h0100;
   localparam logic [15:0] PACKETS_HIGH = 16'h0104;
@@ -77,9 +77,11 @@ module stat_carry_tb;
 
   // COUNTER PRESET
   // The PACKETS counter is written from the testbench between two clk edges, and counts on from there
-  // with the next verdict.
+  // with the next verdict. Both halves and the wrap flag of the low half are written from one value.
   task automatic preset_packets(input logic [47:0] value);
-    dut.u_csr_block.g_counter[0].u_counter.count = value;
+    dut.u_csr_block.g_counter[0].u_counter.low = value[23:0];
+    dut.u_csr_block.g_counter[0].u_counter.high = value[47:24];
+    dut.u_csr_block.g_counter[0].u_counter.low_full = &value[23:0];
   endtask
 
   // A preset that waits for the core cycle of the next register access, so that the access and the

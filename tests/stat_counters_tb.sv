@@ -4,7 +4,7 @@ module stat_counters_tb;
   import flood_model_pkg::*;
   import flood_tb_pkg::*;
 
-  localparam real CORE_PERIOD     = 0.889;
+  localparam real CORE_PERIOD     = 0.750;
   localparam real REGISTER_PERIOD = 4.0;
   localparam int  COUNTERS        = 12;
 
@@ -67,21 +67,30 @@ module stat_counters_tb;
   int errors = 0;
 
   // COUNTER PRESET
-  // A counter is written from the testbench while no packet is in flight, and counts on from there.
+  // A counter is written from the testbench while no packet is in flight, and counts on from there. Both
+  // halves and the wrap flag of the low half are written from one value.
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_preset
+    task automatic write(input logic [47:0] value);
+      dut.u_csr_block.g_counter[counter].u_counter.low = value[23:0];
+      dut.u_csr_block.g_counter[counter].u_counter.high = value[47:24];
+      dut.u_csr_block.g_counter[counter].u_counter.low_full = &value[23:0];
+    endtask
+  end
+
   task automatic preset(input int counter, input logic [47:0] value);
     case (counter)
-      0:  dut.u_csr_block.g_counter[0].u_counter.count = value;
-      1:  dut.u_csr_block.g_counter[1].u_counter.count = value;
-      2:  dut.u_csr_block.g_counter[2].u_counter.count = value;
-      3:  dut.u_csr_block.g_counter[3].u_counter.count = value;
-      4:  dut.u_csr_block.g_counter[4].u_counter.count = value;
-      5:  dut.u_csr_block.g_counter[5].u_counter.count = value;
-      6:  dut.u_csr_block.g_counter[6].u_counter.count = value;
-      7:  dut.u_csr_block.g_counter[7].u_counter.count = value;
-      8:  dut.u_csr_block.g_counter[8].u_counter.count = value;
-      9:  dut.u_csr_block.g_counter[9].u_counter.count = value;
-      10: dut.u_csr_block.g_counter[10].u_counter.count = value;
-      11: dut.u_csr_block.g_counter[11].u_counter.count = value;
+      0:  g_preset[0].write(value);
+      1:  g_preset[1].write(value);
+      2:  g_preset[2].write(value);
+      3:  g_preset[3].write(value);
+      4:  g_preset[4].write(value);
+      5:  g_preset[5].write(value);
+      6:  g_preset[6].write(value);
+      7:  g_preset[7].write(value);
+      8:  g_preset[8].write(value);
+      9:  g_preset[9].write(value);
+      10: g_preset[10].write(value);
+      11: g_preset[11].write(value);
       default: ;
     endcase
   endtask

@@ -1,1 +1,1 @@
-s/count <= count + 48'd1;/count[31:0] <= count[31:0] + 32'd1;/
+s/high <= high + 24'd1;/high <= {high[23:8], high[7:0] + 8'd1};/

@@ -1,1 +1,1 @@
-s/count <= count + 48'd1;/count <= {count[47:45], count[44:0] + 45'd1};/
+s/high <= high + 24'd1;/high <= {high[23:21], high[20:0] + 21'd1};/
