@@ -122,7 +122,7 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-exempt-mutants \
-  selftest-exempt-mutants
+  selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -160,11 +160,13 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
-  check-stat-carry check-stat-counters check-detect-only-mutants check-spares check-exempt-mutants
+  check-stat-carry check-stat-counters check-stat-counter-proof check-detect-only-mutants check-spares \
+  check-exempt-mutants
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
-  selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants
+  selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants \
+  selftest-stat-counter-proof
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -221,6 +223,43 @@ selftest-clock: $(CLOCK_TILE_REPORT)
 	  counters holds no flop,a counter group of no flops)
 	@$(call selftest_clock,clock_groups_lost,$(CLOCK_TILE_REPORT),tests/cases/clock_groups_lost.txt,FAIL top slow: \
 	  no skew line for station pairs,a report without the station pairs)
+
+# STATISTICS COUNTER PROOF
+# The split counter of rtl/stat_counter.v equals a plain 48-bit counter in both words at every cycle after a
+# first cycle in reset. The proof is unbounded (abc pdr), and only a PASS passes: an undecided proof or a
+# time-out fails the check.
+SBY          ?= sby
+COUNTER_PROOF_FILES := tests/formal/stat_counter_equal.sv tests/formal/stat_counter_equal.sby
+
+.PHONY: check-stat-counter-proof selftest-stat-counter-proof
+
+# $(1) folder holding rtl/stat_counter.v and tests/formal/, $(2) work folder
+stat_counter_proof = rm -rf $(2) && mkdir -p $(dir $(2)) \
+  && { ( cd $(1)/tests/formal && $(SBY) -f -d $(2) stat_counter_equal.sby ) > $(2).log 2>&1; status=$$?; \
+       grep -h 'summary: .*failed assertion\|DONE' $(2).log || tail -5 $(2).log; \
+       [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(2).log; }
+
+check-stat-counter-proof: rtl/stat_counter.v $(COUNTER_PROOF_FILES)
+	@$(call stat_counter_proof,$(CURDIR),$(CHECKS)/stat_counter_proof)
+
+# Each broken copy must end the proof with a counterexample, not undecided. A wrap flag set one cycle late
+# is not among them, because its counterexample is 2^24 cycles long.
+# $(1) case, $(2) what the case does
+selftest_stat_counter_proof = rm -rf $(CHECKS)/selftest/$(1) \
+  && mkdir -p $(CHECKS)/selftest/$(1)/rtl $(CHECKS)/selftest/$(1)/tests/formal \
+  && cp $(COUNTER_PROOF_FILES) $(CHECKS)/selftest/$(1)/tests/formal/ \
+  && sed -f tests/cases/$(1).sed rtl/stat_counter.v > $(CHECKS)/selftest/$(1)/rtl/stat_counter.v \
+  && if cmp -s rtl/stat_counter.v $(CHECKS)/selftest/$(1)/rtl/stat_counter.v; then \
+    echo "FAIL: tests/cases/$(1).sed changed nothing"; exit 1; fi \
+  && if $(call stat_counter_proof,$(CHECKS)/selftest/$(1),$(CHECKS)/selftest/$(1)/run); then \
+    echo "FAIL: the counter proof passed $(2)"; exit 1; fi \
+  && if ! grep -q 'DONE (FAIL, rc=2)' $(CHECKS)/selftest/$(1)/run.log; then \
+    echo "FAIL: the counter proof ended without a counterexample on $(2)"; exit 1; fi \
+  && echo "pass: the counter proof fails on $(2)"
+
+selftest-stat-counter-proof: rtl/stat_counter.v $(COUNTER_PROOF_FILES)
+	@$(call selftest_stat_counter_proof,stat_counter_carry_without_flag,a high half that counts on every increment)
+	@$(call selftest_stat_counter_proof,stat_counter_flag_without_reset,a wrap flag that the reset does not clear)
 
 # SPARE CELLS
 # The spare groups of a placed or routed level against the specification's contents, ties and reach. CI
