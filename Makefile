@@ -122,7 +122,7 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-exempt-mutants \
-  selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof
+  selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof selftest-stat-counter-flag
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -166,7 +166,7 @@ checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
   selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants \
-  selftest-stat-counter-proof
+  selftest-stat-counter-proof selftest-stat-counter-flag
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -260,6 +260,25 @@ selftest_stat_counter_proof = rm -rf $(CHECKS)/selftest/$(1) \
 selftest-stat-counter-proof: rtl/stat_counter.v $(COUNTER_PROOF_FILES)
 	@$(call selftest_stat_counter_proof,stat_counter_carry_without_flag,a high half that counts on every increment)
 	@$(call selftest_stat_counter_proof,stat_counter_flag_without_reset,a wrap flag that the reset does not clear)
+
+# A fault of the wrap flag shows only 2^24 increments after the reset, too deep for a counterexample of the
+# proof or for the bench, so the counter testbenches preset the low half next to its wrap. The carry testbench
+# must fail on a flag set one cycle late, and the counter testbench on a flag lost in a cycle without an
+# increment.
+.PHONY: selftest-stat-counter-flag
+
+selftest-stat-counter-flag: $(RESET_X_RTL) tests/stat_carry_tb.sv tests/stat_counters_tb.sv
+	rm -rf $(CHECKS)/selftest/stat_counter_flag_late
+	mkdir -p $(CHECKS)/selftest/stat_counter_flag_late
+	cp $(RESET_X_RTL) $(CHECKS)/selftest/stat_counter_flag_late
+	sed -i -f tests/cases/stat_counter_flag_late.sed $(CHECKS)/selftest/stat_counter_flag_late/stat_counter.v
+	@if cmp -s rtl/stat_counter.v $(CHECKS)/selftest/stat_counter_flag_late/stat_counter.v; then \
+	  echo "FAIL: tests/cases/stat_counter_flag_late.sed changed nothing"; exit 1; fi
+	@if $(call stat_carry,$(addprefix $(CHECKS)/selftest/stat_counter_flag_late/,$(notdir $(RESET_X_RTL))), \
+	  $(CHECKS)/selftest/stat_counter_flag_late/run); then \
+	  echo "FAIL: the statistics carry check passed a wrap flag set one cycle late"; exit 1; \
+	else echo "pass: the statistics carry check fails on a wrap flag set one cycle late"; fi
+	@$(call selftest_stat_counters,stat_counter_flag_idle,stat_counter.v,a wrap flag lost in a cycle without an increment)
 
 # SPARE CELLS
 # The spare groups of a placed or routed level against the specification's contents, ties and reach. CI
