@@ -74,3 +74,4 @@ lane_tile_release_5,2026-12-26,lane_tile,release,169.8,0,9.3,0,0,1602.8,9892,rel
 flood_detector_eco_release_1,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,2766.8,18710,release 2.2 at d124b0b: SIGNOFF PASS 31 checks with levels; goals and record; frozen 0 cells and 15 nets
 bench_sweep_1,2026-12-26,both,bench sweep,,,,,,,,make bench-sweep: 1472 of 1472 runs pass (both levels; 2.1 sources and patched copy; 889 and 750 ps; seeds 1 to 8; Verilator and the project's simulator); the release 2.2 sketch-row check fails its case in make selftest-bench-sweep
 timing_750_read_1,2026-12-26,both,read at 750 ps,-103.3,-4139.7,16.4,,,,,release 2.2 layout flat at 750 ps: counters fail by up to 103 ps; new tile placed +65.6 ps and routed +88.5 ps setup +7.8 ps hold; new top placed +17.7 ps (counters) with the 2.2 tile views
+tile_grid_1,2026-12-26,lane_tile,static drop,86.4,0,9.7,,,,,M5 and M6 supply straps 2.7 um apart: VDD 0.996% to 0.42% and VSS 1.012% to 0.39% at 750 ps (runs tile_ir1 and tile_ir2)
