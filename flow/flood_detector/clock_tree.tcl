@@ -64,6 +64,37 @@ for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
   incr leaf_count
 }
 
+# COUNTER GROUP
+# The statistics counters sit together in the spine and hang on one branch of their own, whose root stands at
+# their centre, so that the tree builder gives all of them one leaf group and their leaves arrive together.
+set counters {}
+set others {}
+foreach iterm $spine {
+  if {[string match u_csr_block.g_counter* [[$iterm getInst] getName]]} {
+    lappend counters $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+if {[llength $counters] == 0} {
+  error "clock_tree.tcl: no statistics counter register on clk"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $counters {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set counter_net [odb::dbNet_create $block clock_counter]
+foreach iterm $counters {
+  $iterm disconnect
+  $iterm connect $counter_net
+}
+set counter_root [new_buffer clock_counter_root BUFx12f_ASAP7_75t_L $clock $counter_net \
+  [ord::dbu_to_microns [expr {$sum_x / [llength $counters]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $counters]}]]]
+set_dont_touch [get_cells clock_counter_root]
+
 detailed_placement
-puts [format "Clock tree: %d station leaves of up to %d registers, and %d other sinks on the port" \
-  $leaf_count $group_size [llength $spine]]
+puts [format "Clock tree: %d station leaves of up to %d registers, %d counter registers on their own branch, and %d other sinks on the port" \
+  $leaf_count $group_size [llength $counters] [llength $others]]

@@ -62,12 +62,13 @@ export SPARE_MARGIN          = 1.5
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/release_port_buffers.tcl
 
 # CLOCK TREE
-# The hook builds the station leaves, and the tree builder then builds both clocks from their ports at the
-# south end of the spine, the station leaves and the tiles' clock pins among the sinks.
+# The hook builds the station leaves and the counters' branch root, and the tree builder then builds both clocks
+# from their ports at the south end of the spine, the station leaves, the counter root and the tiles' clock pins
+# among the sinks, and the counters' branch below its root.
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_tree.tcl
 # The HB delay cells are free for hold repair, but the tree keeps to plain buffers.
 CLOCK_BUFFERS = $(foreach drive,4 4f 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_L)
-export CTS_ARGS               = -clk_nets {clk reg_clk} -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS               = -clk_nets {clk reg_clk clock_counter} -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
