@@ -52,7 +52,7 @@ def skew_groups(lines):
 
 
 # A group that is missing or holds no flop fails at both corners. The fast corner's spread is a note.
-def judge_skew(level, groups, names, limit):
+def judge_skew(level, groups, names, limit, unit="flops"):
     failures = 0
     for corner in ("slow", "fast"):
         for name in names:
@@ -62,15 +62,15 @@ def judge_skew(level, groups, names, limit):
                 continue
             count, spread = groups[(corner, name)]
             if count == 0:
-                print("FAIL %s %s: %s holds no flop" % (level, corner, name))
+                print("FAIL %s %s: %s holds no %s" % (level, corner, name, unit[:-1]))
                 failures += 1
             elif corner == "slow":
                 ok = spread <= limit
                 failures += 0 if ok else 1
-                print("%s %s %s: %s spread %.1f ps over %d flops (at most %.0f)" % (
-                    "pass" if ok else "FAIL", level, corner, name, spread, count, limit))
+                print("%s %s %s: %s spread %.1f ps over %d %s (at most %.0f)" % (
+                    "pass" if ok else "FAIL", level, corner, name, spread, count, unit, limit))
             else:
-                print("note %s %s: %s spread %.1f ps over %d flops" % (level, corner, name, spread, count))
+                print("note %s %s: %s spread %.1f ps over %d %s" % (level, corner, name, spread, count, unit))
     return failures
 
 
@@ -134,7 +134,7 @@ def main():
             # COUNTERS AND STATIONS
             groups = skew_groups(top)
             failures += judge_skew("top", groups, ["counters"], MAX_COUNTER_SPREAD_PS)
-            failures += judge_skew("top", groups, ["station pairs"], MAX_STATION_SPREAD_PS)
+            failures += judge_skew("top", groups, ["station pairs"], MAX_STATION_SPREAD_PS, "pairs")
     except ValueError as error:
         print("FAIL: %s" % error)
         return 1

@@ -32,30 +32,46 @@ foreach iterm [$clock getITerms] {
 
 # STATION LEAVES
 # The station channel is a region that the tree builder does not place into, so from the channel mouth its
-# leaf buffers would drive wires across the whole channel. The leaves are built here instead: the station
-# registers are cut into groups of neighbours along the channel, and each group gets a buffer at its centre,
-# inside the region.
+# leaf buffers would drive wires across the whole channel. The leaves are built here instead: each station-1
+# register and the station-2 register of the same name, which it feeds, form a pair, the pairs are cut into
+# groups of neighbours along the channel, and each group gets a buffer at its centre, inside the region. A
+# pair then shares its leaf.
 set group_size 16
-set ordered {}
+set pairs [dict create]
 foreach iterm $stations {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend ordered [list $x $y $iterm]
+  set name [[$iterm getInst] getName]
+  if {![regexp {^u_ptb_station[12]\.(.*)$} $name -> bit]} {
+    error "clock_tree.tcl: $name is in the station region but in no station"
+  }
+  dict lappend pairs $bit $iterm
+}
+set ordered {}
+dict for {bit members} $pairs {
+  set sum_x 0
+  foreach iterm $members {
+    set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
+  }
+  lappend ordered [list [expr {$sum_x / [llength $members]}] $members]
 }
 set ordered [lsort -integer -index 0 $ordered]
+set pairs_per_leaf [expr {$group_size / 2}]
 set leaf_count 0
-for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
-  set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+for {set first 0} {$first < [llength $ordered]} {incr first $pairs_per_leaf} {
+  set group {}
+  foreach entry [lrange $ordered $first [expr {$first + $pairs_per_leaf - 1}]] {
+    lappend group {*}[lindex $entry 1]
+  }
   set sum_x 0
   set sum_y 0
-  foreach entry $group {
-    set sum_x [expr {$sum_x + [lindex $entry 0]}]
-    set sum_y [expr {$sum_y + [lindex $entry 1]}]
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
   set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
   set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
   set output [odb::dbNet_create $block clock_station_group_$leaf_count]
-  foreach entry $group {
-    set iterm [lindex $entry 2]
+  foreach iterm $group {
     $iterm disconnect
     $iterm connect $output
   }
