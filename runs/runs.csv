@@ -75,3 +75,6 @@ flood_detector_eco_release_1,2026-12-26,flood_detector,release,43.3,0,4.3,0,0,27
 bench_sweep_1,2026-12-26,both,bench sweep,,,,,,,,make bench-sweep: 1472 of 1472 runs pass (both levels; 2.1 sources and patched copy; 889 and 750 ps; seeds 1 to 8; Verilator and the project's simulator); the release 2.2 sketch-row check fails its case in make selftest-bench-sweep
 timing_750_read_1,2026-12-26,both,read at 750 ps,-103.3,-4139.7,16.4,,,,,release 2.2 layout flat at 750 ps: counters fail by up to 103 ps; new tile placed +65.6 ps and routed +88.5 ps setup +7.8 ps hold; new top placed +17.7 ps (counters) with the 2.2 tile views
 tile_grid_1,2026-12-26,lane_tile,static drop,86.4,0,9.7,,,,,M5 and M6 supply straps 2.7 um apart: VDD 0.996% to 0.42% and VSS 1.012% to 0.39% at 750 ps (runs tile_ir1 and tile_ir2)
+lane_tile_signoff_13,2026-12-26,lane_tile,sign-off,86.4,0,9.7,0,0,1591.0,9654,make signoff of release 3.0 at 750 ps on the working checkout (dc9150c): SIGNOFF PASS 28 checks with the lock compared; M5 and M6 straps 2.7 um apart; IR 0.42% and 0.39%
+flood_detector_signoff_12,2026-12-26,flood_detector,sign-off,58.9,0,4.7,0,0,2842.3,19411,make signoff of release 3.0 at 750 ps on the working checkout (dc9150c): SIGNOFF PASS 29 checks; split counters on their own clock branch; IR 1.28% and 1.32%; power 264.4 mW; mutants 29 of 30 and 18 of 20
+own_checks_10,2026-12-26,flood_detector,own checks,54.6,0,3.2,,,,58027,release 3.0 working checkout: flat timing and every own check pass; macro slack 116.5 ps; SLVT 1.9%; IR split 1.70% and 1.71%; skew groups within 8.7 2.3 and 0.9 ps
