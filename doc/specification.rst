@@ -461,9 +461,9 @@ The spine contains ``stream_input``, ``pkt_parser``, ``window_cutter``, four ``w
 Statistics counters
 -------------------
 
-Each statistic in ``csr_block`` is a ``stat_counter`` of 48 bits, split into a low part and a high part so that no path crosses all 48 bits in one cycle.
-A registered flag is high while the low part is all ones.
-The flag is set one cycle early, so the high part increments on that flag and the increment alone, in the same cycle in which the low part wraps.
+Each statistic in ``csr_block`` is a ``stat_counter`` of 48 bits, split into a low part and a high part of 24 bits each so that no carry crosses more than 24 bits in one cycle.
+A registered flag, ``low_full``, is high while the low part is all ones.
+The flag is set one cycle early, from the low part's value and the increment, so the high part increments on that flag and the increment alone, in the same cycle in which the low part wraps.
 Every read therefore returns the same value in every cycle as a plain 48-bit counter, and the high-word latch works as before (*Flood detector interface*, section Statistics).
 The plain increment carried the worst setup path of release 2.2 (+43.3 ps at the top's sign-off at 889 ps), which the 139 ps shorter period of release 3.0 would have turned negative.
 
@@ -510,6 +510,29 @@ The tree builder balances both clocks with a skew target of 20 ps and builds the
 
 The 1,088 station registers in the west channel are cut into 68 groups of 16 neighbours along the channel, each with a ``BUFx4f`` leaf buffer at its centre inside the region ``ptb_stations``.
 We build these leaves ourselves because the tree builder does not place buffers inside the region, and from the channel mouth its own leaves would drive wires across the whole channel (run flood_detector_cts_1).
+Each group holds eight pairs, a station-1 register and the station-2 register of the same name that it feeds, so that both ends of every hop share a leaf.
+
+The 780 registers of the 12 statistics counters sit together in the spine and hang on a branch of their own, ``clock_counter``, whose root buffer stands at their centre and which the tree builder balances on its own.
+The tree builder takes the root's input as one more sink of ``clk``, so the counters would arrive later than the rest of the spine by the branch's own insertion delay (105 ps at SS by the flow's estimate).
+After the tree the flow moves the root's input up the trunk to the net that is that much earlier, which brings the counters' mean arrival to within a few picoseconds of the spine's.
+Left late, they moved the spine's mean arrival, from which the port budgets count, away from the tiles', and flat timing read the stream inputs' hold 8.6 ps worse than the top alone.
+
+Registers that launch into each other must be clocked together, because an early capture comes straight off the setup slack and a late one off the hold slack.
+The target for each group of related registers is a spread of at most 15 ps at SS, which is under half of the hold that the shortest of these paths (a station register, an inverter and the next station register) has at FF before repair, and under a fifth of the sketch loop's setup slack.
+``scripts/check_clock.py`` judges the spread at SS from the routed layouts with their extracted wires, and prints it at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - group
+     - spread
+   * - each sketch row's loop: the read data registers of its two macros, its ``merge_*`` registers and ``result``
+     - latest less earliest arrival in the row
+   * - the statistics counters, every register under ``u_csr_block.g_counter``
+     - latest less earliest arrival over all 12 counters
+   * - the pass-through stations, each station-1 register with the station-2 register of the same name
+     - largest capture less launch over the pairs
 
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
 The tile's timing view carries that delay, and the tree builder takes it from the view.
@@ -541,7 +564,7 @@ Section Measured sizes counts the hold cells by cause.
 Power grid
 ----------
 
-The tile has M1 and M2 follow-pin rails under every row, M5 straps 0.12 um wide and M6 straps 0.576 um wide, each rail every 5.4 um.
+The tile has M1 and M2 follow-pin rails under every row, M5 straps 0.12 um wide and M6 straps 0.576 um wide, each rail every 2.7 um.
 The M6 straps are the tile's supply pins, and the top's M7 straps land on them.
 They are twice as wide as the top's own M6 straps, for the reason given in section Power and IR.
 Over each register file two pairs of M5 straps pick up the macro's M4 supply bars and join the M6 straps.
