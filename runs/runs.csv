@@ -78,3 +78,5 @@ tile_grid_1,2026-12-26,lane_tile,static drop,86.4,0,9.7,,,,,M5 and M6 supply str
 lane_tile_signoff_13,2026-12-26,lane_tile,sign-off,86.4,0,9.7,0,0,1591.0,9654,make signoff of release 3.0 at 750 ps on the working checkout (dc9150c): SIGNOFF PASS 28 checks with the lock compared; M5 and M6 straps 2.7 um apart; IR 0.42% and 0.39%
 flood_detector_signoff_12,2026-12-26,flood_detector,sign-off,58.9,0,4.7,0,0,2842.3,19411,make signoff of release 3.0 at 750 ps on the working checkout (dc9150c): SIGNOFF PASS 29 checks; split counters on their own clock branch; IR 1.28% and 1.32%; power 264.4 mW; mutants 29 of 30 and 18 of 20
 own_checks_10,2026-12-26,flood_detector,own checks,54.6,0,3.2,,,,58027,release 3.0 working checkout: flat timing and every own check pass; macro slack 116.5 ps; SLVT 1.9%; IR split 1.70% and 1.71%; skew groups within 8.7 2.3 and 0.9 ps
+clock_skew_1,2026-12-26,flood_detector,clock spread,,,,,,,,related registers at SS: counters 26.5 to 2.3 ps on their own branch with its root moved up the trunk; station pairs 0.9 ps; sketch loops 8.7 ps; flat hold -3.6 ps with the branch late and +3.2 ps after the move
+stat_counter_split_1,2026-12-26,flood_detector,rtl change,58.9,0,4.7,,,,,statistics counters split into two 24-bit halves with a wrap flag set one cycle early: proof PASS on abc pdr; carry and counter testbenches pass and fail on their cases; top mutants 29 of 30 and 18 of 20; counters no longer the top's failing class
