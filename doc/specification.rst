@@ -466,6 +466,7 @@ A registered flag, ``low_full``, is high while the low part is all ones.
 The flag is set one cycle early, from the low part's value and the increment, so the high part increments on that flag and the increment alone, in the same cycle in which the low part wraps.
 Every read therefore returns the same value in every cycle as a plain 48-bit counter, and the high-word latch works as before (*Flood detector interface*, section Statistics).
 The plain increment carried the worst setup path of release 2.2 (+43.3 ps at the top's sign-off at 889 ps), which the 139 ps shorter period of release 3.0 would have turned negative.
+The high half of counter 7 is still the top's worst setup path in release 3.0, at +58.9 ps (run flood_detector_signoff_12).
 
 A formal proof shows the split counter equal to the plain one in every cycle (``make check-stat-counter-proof``, on abc pdr).
 
@@ -513,8 +514,9 @@ We build these leaves ourselves because the tree builder does not place buffers 
 Each group holds eight pairs, a station-1 register and the station-2 register of the same name that it feeds, so that both ends of every hop share a leaf.
 
 The 780 registers of the 12 statistics counters sit together in the spine and hang on a branch of their own, ``clock_counter``, whose root buffer stands at their centre and which the tree builder balances on its own.
-The tree builder takes the root's input as one more sink of ``clk``, so the counters would arrive later than the rest of the spine by the branch's own insertion delay (105 ps at SS by the flow's estimate).
-After the tree the flow moves the root's input up the trunk to the net that is that much earlier, which brings the counters' mean arrival to within a few picoseconds of the spine's.
+The tree builder takes the root's input as one more sink of ``clk``, so the counters would arrive later than the rest of the spine by the branch's own insertion delay.
+After the tree the flow moves the root's input up the trunk to the net that is that much earlier.
+By the flow's estimate in run flood_detector_signoff_12 the move took the counters' mean arrival at SS from 105.2 ps after the spine's to 2.5 ps before it.
 Left late, they moved the spine's mean arrival, from which the port budgets count, away from the tiles', and flat timing read the stream inputs' hold 8.6 ps worse than the top alone.
 
 Registers that launch into each other must be clocked together, because an early capture comes straight off the setup slack and a late one off the hold slack.
@@ -534,10 +536,14 @@ The target for each group of related registers is a spread of at most 15 ps at S
    * - the pass-through stations, each station-1 register with the station-2 register of the same name
      - largest capture less launch over the pairs
 
+In run flood_detector_signoff_12 the spread at SS was at most 8.7 ps in a sketch row's loop (row 0), 2.3 ps over the 780 counter registers and 0.9 ps over the 544 station pairs.
+
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
 The tile's timing view carries that delay, and the tree builder takes it from the view.
 Registers on port paths must lie within 30 ps of the mean clock arrival.
-In release 2.0 at 889 ps the mean clock arrival at the tile's registers was 236 ps at SS, 174 ps at TT and 138 ps at FF (run lane_tile_signoff_7), and on the routed top the tiles' registers were clocked up to 22.5 ps after the spine's mean at SS and up to 9.3 ps after it at FF (run own_checks_4).
+In release 3.0 the mean clock arrival from which the tile's port budgets count is 232 ps at SS, 171 ps at TT and 136 ps at FF (run lane_tile_signoff_13).
+The tile's own clock report, which takes the late arrival at each register, gives its 2,344 registers a mean insertion delay of 250.6 ps at SS and 145.5 ps at FF (run own_checks_10).
+On the routed top the spine's 4,069 registers arrive between 357.3 and 374.1 ps at SS (mean 363.7 ps) and between 211.5 and 231.1 ps at FF (mean 219.5 ps), and the tiles' registers 7.0 to 8.7 ps after the spine's mean at SS and from 1.0 ps before it to 0.4 ps after it at FF (run own_checks_10).
 
 Inside the tile the clock port feeds two branches, and the tree builder balances each on its own with a skew target of 30 ps:
 
@@ -546,10 +552,10 @@ Inside the tile the clock port feeds two branches, and the tree builder balances
 
 The delay buffers make the register-file clock pins lead the registers, so that the lead and the launching flop's clock-to-output cover the 50 ps macro hold.
 The lead must be at least 30 ps at FF.
-In release 2.0 at 889 ps it was 44.1 ps worst and 50.2 ps on the mean at FF (run own_checks_4).
+In release 3.0 it is 40.4 ps worst and 46.4 ps on the mean at FF (run own_checks_10).
 This figure is an estimate, because the register files have a typical-only timing model.
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 57 ps at SS in release 2.0 (run flood_detector_signoff_8).
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 76.5 ps at SS in release 3.0 (run flood_detector_signoff_12).
 In ``shift`` both clocks run at 10 ns.
 The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
 Spare flops are not clocked (section Spare cells), so the spares add no sinks to the trees.
@@ -642,7 +648,7 @@ The spine's cells follow the data flow:
 The two pass-through stations sit in the west channel, under the bus.
 The channel is the region ``ptb_stations``, from the west edge of the core to the east edge of the west tiles, and the placer keeps every cell that does not belong to it out of the channel.
 Its members are the stations' flops with the inverter or buffer beside each, the pass-through port buffers, the station clock leaves and the spare groups of the channel.
-At the floorplan of release 2.0 the region held 2,176 cells (run flood_detector_place_4).
+At the floorplan of release 3.0 the region holds 2,176 cells, as in release 2.0 (run flood_detector_signoff_12).
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
 
 Every switching port gets a ``BUFx2`` before global placement, held through it so that the placer does not take it out again, and released for sizing before the resizer runs.
@@ -678,13 +684,14 @@ Scan
 We stitch 24 chains of at most 1,600 flops each:
 
 - chains 0 to 15 belong to the tiles, 4 per tile, and tile *k* (lane *k*) holds chains 4k to 4k+3, with 586 flops each;
-- chains 16 to 22 hold the spine's ``clk`` flops, 580 in each of chains 16 to 21 and 575 in chain 22;
+- chains 16 to 22 hold the spine's 4,067 ``clk`` flops, 581 in each;
 - chain 23 holds the 70 ``reg_clk`` flops.
 
-These are the lengths of release 2.0 at 889 ps (run own_checks_4), which releases 2.1 and 2.2 kept.
+These are the lengths of release 3.0 (run own_checks_10), in which the counters' 12 wrap flags joined the spine's chains.
+Releases 2.0 to 2.2 had 580 flops in each of chains 16 to 21 and 575 in chain 22.
 Each tile's chains enter and leave on its spine edge, and chains 0 to 15 pass through the top with no spine flop on the way.
 Chains never mix clocks, so no lockup latch is needed for a change of clock.
-Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which is chain 22 alone.
+Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which in release 3.0 is every one of chains 16 to 22 and no other.
 
 Synthesis maps the registers to plain flops, and scan goes in with the layout.
 Each ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold under the same name, with SE on ``scan_en`` and SI open, in the tile after macro placement and at the top after the floorplan, where a flop in ``ptb_stations`` stays in the region.
@@ -783,15 +790,15 @@ At the top a candidate that overlaps ``ptb_stations`` must lie wholly inside it,
 Without that the region would push the group out to the channel's mouth on the spine, and the station cells at the channel's far west end would lie about 100 um from any group (*Design review*, section Release 2.1, finding S2).
 
 In the tile the groups fall in the logic strip, in the channels between the macro columns and in the rows between the single macros and the spine edge.
-In release 2.1 the cover took 15 groups in the tile and 25 at the top.
-The count does not fall steadily with the margin, since the cover is greedy: at the tile a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gave 15 at 1.69%.
-After routing the farthest cell of that tile lay 19.6 um from a group, because the cells that legalization moved by about a micron stand at the edge of the cover.
+In release 3.0 the cover takes 15 groups in the tile and 25 at the top, as in release 2.1 (run flood_detector_signoff_12).
+The count does not fall steadily with the margin, since the cover is greedy: at the tile of release 2.1 a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gave 15 at 1.69%.
+After routing the farthest cell lies 19.74 um from a group in the tile and 19.22 um at the top, because the cells that legalization moved by about a micron stand at the edge of the cover.
 At the top the groups fall in the spine and in the west channel, and their count follows from the spine's cells and the stations in the same way.
 
 The spares do not move the tile's starting utilization, which is measured at the floorplan before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
 
 ``make spare-tables`` (``scripts/check_spares.py``) reads the final DEF of each level and writes the figures below: the groups and spare cells, their area and its share of the level's cell area after routing, and the worst and mean reach.
-The figures below are those of release 2.2 at 889 ps, written from its final DEFs.
+The figures below are those of release 3.0, written from the final DEFs of run flood_detector_signoff_12.
 
 .. include:: generated/spares.rst
 
@@ -810,12 +817,12 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures of the release 2.0 and 2.1 layouts, both at 889 ps.
-Release 2.2 changed the 2.1 top in metal only, so its sizes are those of release 2.1.
+The plan's estimates are replaced by these figures of the release 3.0 layout at 750 ps.
+They come from run flood_detector_signoff_12, ``make signoff`` on the working checkout at commit ``dc9150c`` (the tile's row is lane_tile_signoff_13, the own checks own_checks_10), and from the flow's logs of the same build.
 Release 3.0 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
-Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff`` (the tile's row is lane_tile_signoff_7), and those of release 2.1 from run flood_detector_signoff_10 at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9), with their own checks and the flow's logs of the same builds.
-Cell counts leave out tap and fill cells, and those of release 2.1 include the spare cells.
-The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
+The figures of release 2.2 are those of release 2.1 at 889 ps (run flood_detector_signoff_10, the tile's row lane_tile_signoff_9), since release 2.2 changed the 2.1 top in metal only.
+Cell counts leave out tap and fill cells and include the spare cells.
+The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and those of release 2.0 in run flood_detector_signoff_8.
 
 .. list-table::
    :header-rows: 1
@@ -823,20 +830,24 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
 
    * - figure
      - plan
-     - release 2.0
-     - release 2.1 and 2.2
+     - release 2.2, 889 ps
+     - release 3.0, 750 ps
    * - ``lane_tile`` cells
      - 21,000
-     - 8,157 synthesized, 9,685 placed after routing
      - 8,157 synthesized, 9,892 placed after routing (195 spares)
+     - 8,101 synthesized, 9,654 placed after routing (195 spares)
    * - spine cells, stations included
      - 15,000
-     - 13,427 synthesized, 18,846 placed after routing
      - 13,410 synthesized, 18,710 placed after routing (325 spares)
+     - 13,856 synthesized, 19,411 placed after routing (325 spares)
    * - whole design cells
      - 99,000
-     - 46,055 synthesized, 57,586 placed after routing
      - 46,038 synthesized, 58,278 placed after routing
+     - 46,260 synthesized, 58,027 placed after routing
+   * - cell area after routing, tile and top
+     -
+     - 1,602.8 um2, 2,766.8 um2
+     - 1,591.0 um2, 2,842.3 um2
    * - SRAM macros
      - 48
      - 56 (14 a tile)
@@ -847,8 +858,12 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
      - 106.650 x 90.990 um
    * - tile utilization
      - 54%
-     - 54% at the floorplan, 58.0% after routing
      - 54% at the floorplan, 58.4% after routing
+     - 54% at the floorplan, 58.2% after routing
+   * - top utilization after routing
+     -
+     - 84.8%
+     - 84.9%
    * - die outline
      - 290 x 222 um
      - 257.634 x 198.180 um
@@ -862,7 +877,8 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0.
      - 11.92 um
      - 11.92 um
 
-The cells placed after routing include the hold cells: in release 2.0, 329 in each tile and 2,637 in the spine (run flood_detector_hold_2), and in release 2.1, 351 and 2,199.
+The cells placed after routing include the hold cells: in release 3.0, 257 in each tile and 2,490 in the spine, against 351 and 2,199 in release 2.2.
+The top's rise lies on its input port paths, where the port budgets count from the spine's mean clock arrival.
 ``make hold-cells`` counts them by the path that each one pads:
 
 .. list-table::
@@ -873,14 +889,14 @@ The cells placed after routing include the hold cells: in release 2.0, 329 in ea
      - input port paths
      - scan hops
      - other paths
-   * - ``lane_tile``, 2.0 / 2.1
-     - 303 / 330
-     - 21 / 20
-     - 5 / 1
-   * - ``flood_detector``, 2.0 / 2.1
-     - 2,397 / 2,009
-     - 75 / 63
-     - 165 / 127
+   * - ``lane_tile``, 2.2 / 3.0
+     - 330 / 235
+     - 20 / 19
+     - 1 / 3
+   * - ``flood_detector``, 2.2 / 3.0
+     - 2,009 / 2,322
+     - 63 / 38
+     - 127 / 130
 
 RTL freeze
 ----------
@@ -995,8 +1011,8 @@ Scan chains
    * - spine, ``clk``
      - 7
      - 11,200
-     - 4,055
-     - stations (1,088), stream input (596), ``csr_block`` (875)
+     - 4,067
+     - stations (1,088), stream input (596), ``csr_block`` (875 in release 2.2)
    * - spine, ``reg_clk``
      - 1
      - 1,600
@@ -1004,7 +1020,7 @@ Scan chains
      - register side of ``reg_bridge``
 
 Chains of one group are balanced, each holding at most ``ceil(flops / chains)``.
-The flop counts are those of releases 2.0 to 2.2.
+The flop counts are those of release 3.0 (run own_checks_10), and the spine's ``clk`` chains held 4,055 in releases 2.0 to 2.2.
 
 BIST cycles
 -----------
@@ -1020,7 +1036,8 @@ BIST cycles
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
 The testbench (``+test=bist``) counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
-At 750 ps the locked bench measured 2,090 cycles (1.57 us) in its trial, and releases 1.0 to 2.2 measured 2,093 cycles at 889 ps.
+At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_12, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_13).
+Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps.
 
 Scrub period and epoch length
 -----------------------------
@@ -1096,7 +1113,7 @@ Paths between ``clk`` and ``reg_clk`` are bounded by one core period, 750 ps, wi
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 280 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-In release 2.2 at 889 ps SLVT cells were 2.0% of the whole design (run own_checks_9).
+In release 3.0 SLVT cells are 1.9% of the whole design, 1.7% in the tile and 2.3% in the spine (run own_checks_10), against 2.0% of the whole design in release 2.2.
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -1109,24 +1126,33 @@ The plan gave it a lead of at least 30 ps and one hold cell on each of the 1,752
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The clock lead of section Clocking and the launching flop's clock-to-output cover most of that, and hold repair pads what remains like any other path.
 
-Release 2.2 at 889 ps gave these slacks (runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9, record release_5):
+Release 3.0 gave these slacks (runs lane_tile_signoff_13, flood_detector_signoff_12 and own_checks_10):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - figure
+     - release 3.0, 750 ps
      - release 2.2, 889 ps
    * - tile, worst setup at SS / hold at FF
+     - +86.4 ps / +9.7 ps, setup on the sketch loop into ``rows[4].result``
      - +169.8 ps / +9.3 ps
    * - top, worst setup at SS / hold at FF
+     - +58.9 ps / +4.7 ps, setup on the high half of counter 7
      - +43.3 ps / +4.3 ps, setup on the carry of a 48-bit statistics counter
    * - register-file pins, worst setup at SS
+     - +116.5 ps
      - +271.6 ps
    * - flat across both levels, setup at SS in ``func`` and ``bist`` / in ``shift``
+     - +54.6 ps / +127.9 ps
      - +35.7 ps / +197.9 ps
    * - flat across both levels, hold at FF
+     - +3.2 ps (+25.1 ps at SS)
      - +5.0 ps
+
+At the top the pass-through bus's worst path, into station 1, keeps +63.6 ps at SS.
+The release 2.2 column is from runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9 (record release_5).
 
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
@@ -1137,71 +1163,86 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of the routed tile of release 2.0 under its own bench's workload gave these figures at 889 ps (run lane_tile_signoff_7, and those of single macros from run lane_tile_power_1, on the tile of release 1.0 with the same macros and clock gating):
+Sign-off of release 3.0 under each level's own bench's workload at TT gave these figures (runs lane_tile_signoff_13 and flood_detector_signoff_12):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - measured, 889 ps
+     - release 3.0, 750 ps
      - requirements' estimate, 1.125 GHz
    * - tile power
-     - 52.3 mW
+     - 61.7 mW
      -
    * - register files of a tile
-     - 44.1 mW
+     - 52.0 mW
      - 29.8 mW
-   * - each 128x64 macro
-     - 2.8 to 3.5 mW
-     - 2.5 mW
-   * - each 64x64 macro
-     - about 3.1 mW
-     - 1.2 mW
-   * - static IR drop in the tile, ``VDD`` and ``VSS``
-     - 0.62% and 0.73% (5.1 mV)
-     - limit 1%
+   * - block power
+     - 264.4 mW
+     -
 
 The register files take 84% of the tile's power.
+In the tile of release 1.0 at 889 ps each 128x64 macro drew 2.8 to 3.5 mW and each 64x64 macro about 3.1 mW (run lane_tile_power_1), against the requirements' 2.5 mW and 1.2 mW at 1.125 GHz, which become 2.96 mW and 1.42 mW at 750 ps.
 The 64x64 ways draw as much as the sketch macros because every examined window and every scrub slot reads all four ways.
 Free-running macro clocks would double the register-file figure.
+Release 2.2 drew 52.3 mW in the tile and 223.6 mW in the block at 889 ps.
 These figures are estimates, because the register-file power also rests on the typical-only model.
 
-Its 30 bump pads a rail feed 180 source points on the M9 straps (run own_checks_4).
 The top's analysis feeds each tile's current into its M6 pins at one point under the tile's centre, so the resistance of the pins between there and the top's M7 straps makes most of the drop read at the tiles.
 With the pins 0.288 um wide, as the top's own M6 straps are, the first sign-off run of release 2.0 read 3.14% and 2.87% at the top (commit ``002b117``, run flood_detector_signoff_8).
 The tile's M6 straps, which are its supply pins, were therefore widened to 0.576 um.
 
-Release 2.2 at 889 ps gave these figures (runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9):
+Static IR drop follows the switching rate, which rises by 889 / 750 = 1.185 at 750 ps.
+Scaled from release 2.2 (0.78% and 0.68% in the tile, 1.80% and 1.72% at the top), the top's drop would have become about 2.13% on ``VDD`` against its 2%, and the two levels together 3.05% against the 3%.
+Most of the top's figure is the tile's own M6 strap between the injection point under the tile's centre and the nearest M7 strap, so pitch on M7 to M9 or more bump pads would hardly move it: a 3x narrower M9 with 234 source points a rail moved it by 0.001% (run flood_detector_grid_1, *Design review*, section Release 3.0, finding G2).
+Release 3.0 therefore buys the margin in the tile, where the drop arises.
+Its M5 and M6 straps stand 2.7 um apart instead of 5.4 um, so each rail has 33 supply pins instead of 17, and each pin carries half the current (run tile_grid_1).
+The top's grid is that of release 2.2, and the bump sites are unchanged, 30 pads a rail (run own_checks_10), which feed 180 source points a rail on the M9 straps (run own_checks_4).
+
+Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_13 and flood_detector_signoff_12):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
-   * - figure
-     - release 2.2, 889 ps
-   * - block power on the workload at TT
-     - 223.6 mW
-   * - static IR drop of the tile, ``VDD`` / ``VSS``
-     - 0.78% / 0.68%
-   * - static IR drop of the top, read at ``u_tile_nw``, ``VDD`` / ``VSS``
-     - 1.80% / 1.72%
-   * - both levels together, ``VDD`` / ``VSS``
-     - 2.58% / 2.39%
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - tile
+     - 0.42%
+     - 0.39%
+     - 1%
+   * - top, read at ``u_tile_sw``
+     - 1.28%
+     - 1.32%
+     - 2%
+   * - both levels together
+     - 1.70%
+     - 1.71%
+     - 3%
 
-Static IR drop and power follow the switching rate, which rises by 889 / 750 = 1.185 at 750 ps.
-Scaled from release 2.2, the top's drop becomes about 2.13% on ``VDD`` and 2.04% on ``VSS`` against its 2%, and the tile's about 0.92% and 0.81%, which is 3.05% on ``VDD`` for both levels against the 3%.
-The requirements' macro estimates, given at 1.125 GHz, become 2.96 mW and 1.42 mW, and the block's power on the workload at TT about 265 mW.
-These are scaled estimates, not measurements.
+Release 2.2 read 2.58% and 2.39% for both levels together at 889 ps.
+The drops rest on the register files' power, so they are estimates too.
 
-Most of the top's figure is the tile's own M6 strap between the injection point under the tile's centre and the nearest M7 strap, so pitch on M7 to M9 or more bump pads would hardly move it: a 3x narrower M9 with 234 source points a rail moved it by 0.001% (run flood_detector_grid_1, *Design review*, section Release 3.0, finding G2).
-Release 3.0 therefore buys the margin where the drop arises:
+Drop along the tile's supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- in the tile's M6 straps, by width and count, within the tile's pins and routing;
-- in the top's M7 straps over the tiles, where the pass-through bus and the stream leave room.
+A strap placed only to meet the analysis's injection point is not a fix, so we judge the tile's straps by the drop along the whole strap as well as by the sign-off figure.
+The sign-off analysis takes each tile's current into each of its M6 pins at one point under the tile's centre, while the cells draw it along the whole pin.
+We estimate both cases from the kit's M6 resistance, 0.38 ohm per square, which is 0.66 ohm/um at the pins' width of 0.576 um:
 
-The bump sites are the chip's and do not change.
-A strap placed only to meet the analysis's injection point is not a fix, so the tile's straps are judged by the drop along the whole strap, from its far end to the nearest M7 strap, as well as by the sign-off figure.
+- The tile draws 61.7 mW on the workload, 88 mA at 0.7 V, so each of its 33 ``VDD`` pins takes 2.67 mA.
+- On the west tiles the injection point lies 4.2 um and 6.6 um from the two nearest ``VDD`` straps on M7, which stand 10.8 um apart. The pin's own resistance between them, 1.7 ohm in parallel, drops about 4.5 mV at that point, 0.64% of ``VDD``.
+- The cells draw their current along the whole pin, through M5 straps every 2.7 um. Spread evenly, the largest drop along the pin between two M7 straps 10.8 um apart is about 0.25 mV (0.035%).
+
+About 0.6 points of the 1.28% read at ``u_tile_sw`` therefore come from the single injection point.
+With the current spread along the pins, the top's drop at the west tiles would be about 0.7% on ``VDD``, against the sign-off figure of 1.28%.
+Over the east tiles the M7 straps stand 5.4 um apart, and the injection point lies 2.2 um and 3.2 um from its two feeds, which drops about 2.3 mV (0.33%).
+The east tiles read 0.98% and 0.99% at sign-off (run flood_detector_signoff_12).
+In release 2.2 the tile had 17 pins a rail, 5.4 um apart, and each pin carried twice the current.
+The single injection point stays listed as a limit of the analysis.
 
 Release 1.1
 ===========
@@ -1417,7 +1458,7 @@ What changed
 - rtl/ holds the function of release 2.2 directly. The exempt class and ``VERSION`` are folded in from the release 2.2 patch, and the metal-only change stage and its checks are retired. All 325 spare cells of the top and every spare of the tiles are free again.
 - Both outlines are fixed in the flow, and the tile's starting utilization is measured on the fixed outline (sections Tile outline and Die outline and channels).
 - The statistics counters split their 48-bit increment (section Statistics counters).
-- IR margin is bought in the tile's M6 straps and the top's M7 over the tiles (section Power and IR).
+- IR margin is bought in the tile, whose M5 and M6 straps stand 2.7 um apart (section Power and IR).
 
 The sketch loop stays a one-cycle loop, because pipelining it would break the rule that every update sees all earlier ones.
 
