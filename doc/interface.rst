@@ -818,3 +818,10 @@ These are the changes at the ports:
 
 Every limit that is given in ``clk`` cycles holds in cycles, so the time that it takes shrinks with the period, for example the minimum length of ``rst_n`` (12 ns).
 The register port keeps its protocol, and a transfer still takes about five ``reg_clk`` cycles.
+
+Test
+----
+
+Each statistics counter of release 3.0 has a registered wrap flag, and these 12 flops join the spine's ``clk`` chains.
+Chains 16 to 22 therefore hold 581 flops each and invert their data, where chain 22 alone inverted in release 2.2 (*BIST and scan access*, section Chains).
+The BIST and its registers are those of release 2.2.
