@@ -367,7 +367,7 @@ The review found no fault in the split of the statistics counters, the register-
    * - G2
      - The top's IR drop is read at a tile, and most of it lies in the tile's M6 strap between the analysis's single injection point under the tile's centre and the nearest M7 strap. Scaled to 750 ps it is about 2.13% on ``VDD`` against the top's 2%. More pitch on M7 to M9 or more bump pads hardly moves it, so the top would miss, or pass only with a strap aligned to the injection point.
      - high
-     - The margin is bought in the tile's M6 straps, by width and count, and in the top's M7 straps over the tiles where the bus and the stream leave room. The bump sites stay. A strap placed only for the injection point is no fix, so the specification judges the drop along the whole strap.
+     - The margin is bought where the drop is. The tile's M6 straps, which are its supply pins, now stand 2.7 um apart instead of 5.4 um at the same width, so each of the 33 pins a rail carries half the current, and its M5 straps stand 2.7 um apart too. The top's M7 over the tiles was left as it was, because the tile's change alone brought the top to 1.28%. The bump sites stay. A strap placed only for the injection point is no fix, so the specification gives the drop along the whole strap as well.
      - The sign-off ir checks of both levels and ``make check-ir-split``. Runs tile_grid_1 and flood_detector_signoff_12: tile 0.42% and 0.39%, top 1.28% and 1.32%, 1.70% and 1.71% together (``VDD`` and ``VSS``).
    * - G3
      - ``scan_in[0]`` reaches the NW tile's first chain flop, and the NE tile's last chain flop reaches ``scan_out[4]``, with no spine flop between. With 40% of the period outside the top's port and 40% outside the tile's pin, the 100 um of top wire between them gets no share, and on the 2.2 layout at 750 ps the flat ``func`` slack of these paths falls to about +7 and +15 ps.
