@@ -47,11 +47,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-# Spare groups for metal-only changes go in after the chains, at free runs of row found in the placed
-# layout, so that every standard cell lies within SPARE_REACH um of a group (specification, section Spare cells).
+# The chains are stitched after global placement. Spare groups for metal-only changes go in after detailed
+# placement, at free runs of row in the legal layout, so that every standard cell lies within SPARE_REACH um
+# of a group (specification, section Spare cells). Chosen after global placement, they left a buffer that the
+# placement's repair put beside a drop-table macro, and that legalization then moved, 20.12 um from the
+# nearest group (run spares_tile_2).
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_STITCH_TCL       = $(DESIGN_DIR)/scan_stitch.tcl
 export SPARES_TCL            = $(abspath $(DESIGN_DIR)/../common/spares.tcl)
+export POST_DETAIL_PLACE_TCL = $(SPARES_TCL)
 export SPARE_REACH           = 20
 export SPARE_MARGIN          = 1.5
 export TNS_END_PERCENT       = 100

@@ -1,3 +1,2 @@
-# SCAN CHAINS, THEN SPARE GROUPS
+# SCAN CHAINS
 source $::env(SCAN_STITCH_TCL)
-source $::env(SPARES_TCL)
