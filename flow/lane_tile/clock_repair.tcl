@@ -14,3 +14,6 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+
+# SPARE GROUPS
+source $::env(SPARES_TCL)

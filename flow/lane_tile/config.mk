@@ -47,15 +47,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-# The chains are stitched after global placement. Spare groups for metal-only changes go in after detailed
-# placement, at free runs of row in the legal layout, so that every standard cell lies within SPARE_REACH um
-# of a group (specification, section Spare cells). Chosen after global placement, they left a buffer that the
-# placement's repair put beside a drop-table macro, and that legalization then moved, 20.12 um from the
-# nearest group (run spares_tile_2).
+# The chains are stitched after global placement.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SCAN_STITCH_TCL       = $(DESIGN_DIR)/scan_stitch.tcl
 export SPARES_TCL            = $(abspath $(DESIGN_DIR)/../common/spares.tcl)
-export POST_DETAIL_PLACE_TCL = $(SPARES_TCL)
 export SPARE_REACH           = 20
 export SPARE_MARGIN          = 1.5
 export TNS_END_PERCENT       = 100
@@ -68,6 +63,11 @@ export CTS_ARGS               = -clk_nets {clock_macro clock_register} -max_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_REORDER_TCL       = $(abspath $(DESIGN_DIR)/../common/scan_reorder.tcl)
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
+# Spare groups for metal-only changes go in at the end of that hook, at free runs of row in the legal layout,
+# so that every standard cell, the tree's buffers among them, lies within SPARE_REACH um of a group
+# (specification, section Spare cells). Chosen after placement, they left a buffer of the macro branch that
+# the tree builder put at the top of a channel between two drop-table macros 20.39 um from the nearest
+# group (run spares_tile_2).
 
 # ROUTING
 # No repair at global route: hold is repaired once, on extracted wires after detailed routing, by a hook set
