@@ -8,9 +8,9 @@ TILE_CI_FLOORPLAN_DEF := $(TILE_BUILD)/ci_floorplan.def
 .PHONY: ci-early ci-early-lane_tile ci-early-flood_detector
 
 $(TILE_CI_DEF): $(call tile_results,ci)/3_3_place_gp.odb
-	$(call tile_orfs,ci) $(call tile_results,ci)/3_place.odb > $(TILE_BUILD)/ci_legalize.log 2>&1 \
+	$(call tile_orfs,ci) $(call tile_results,ci)/4_cts.odb > $(TILE_BUILD)/ci_legalize.log 2>&1 \
 	  || (tail -30 $(TILE_BUILD)/ci_legalize.log; exit 1)
-	PLACED_DB=$(call tile_results,ci)/3_place.odb PLACED_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TILE_BUILD)/ci_def.log 2>&1 \
+	PLACED_DB=$(call tile_results,ci)/4_cts.odb PLACED_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TILE_BUILD)/ci_def.log 2>&1 \
 	  || (tail -20 $(TILE_BUILD)/ci_def.log; exit 1)
 
 $(call tile_results,ci)/3_3_place_gp.odb: ci-place-lane_tile ;

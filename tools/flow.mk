@@ -103,7 +103,7 @@ $(TILE_RESULTS)/3_place.odb: $(call tile_digest,place) | $(TILE_RESULTS)/1_2_yos
 	  || (tail -30 $(TILE_BUILD)/place.log; exit 1)
 
 $(call tile_digest,cts): $(TILE_RESULTS)/3_place.odb $(TILE_SETTINGS) \
-  $(addprefix $(TILE_FLOW)/,clock_branches.tcl clock_repair.tcl) flow/common/scan_reorder.tcl
+  $(addprefix $(TILE_FLOW)/,clock_branches.tcl clock_repair.tcl) flow/common/scan_reorder.tcl flow/common/spares.tcl
 
 $(TILE_RESULTS)/4_cts.odb: $(call tile_digest,cts)
 	$(call tile_orfs,base) do-cts > $(TILE_BUILD)/cts.log 2>&1 || (tail -30 $(TILE_BUILD)/cts.log; exit 1)
