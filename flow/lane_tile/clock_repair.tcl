@@ -16,4 +16,7 @@ detailed_placement
 check_placement -verbose
 
 # SPARE GROUPS
+# The groups are fixed where the script finds free row, and the cells that they overlap move aside.
 source $::env(SPARES_TCL)
+detailed_placement
+check_placement -verbose
