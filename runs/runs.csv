@@ -80,3 +80,4 @@ flood_detector_signoff_12,2026-12-26,flood_detector,sign-off,58.9,0,4.7,0,0,2842
 own_checks_10,2026-12-26,flood_detector,own checks,54.6,0,3.2,,,,58027,release 3.0 working checkout: flat timing and every own check pass; macro slack 116.5 ps; SLVT 1.9%; IR split 1.70% and 1.71%; skew groups within 8.7 2.3 and 0.9 ps
 clock_skew_1,2026-12-26,flood_detector,clock spread,,,,,,,,related registers at SS: counters 26.5 to 2.3 ps on their own branch with its root moved up the trunk; station pairs 0.9 ps; sketch loops 8.7 ps; flat hold -3.6 ps with the branch late and +3.2 ps after the move
 stat_counter_split_1,2026-12-26,flood_detector,rtl change,58.9,0,4.7,,,,,statistics counters split into two 24-bit halves with a wrap flag set one cycle early: proof PASS on abc pdr; carry and counter testbenches pass and fail on their cases; top mutants 29 of 30 and 18 of 20; counters no longer the top's failing class
+spares_tile_2,2026-12-26,lane_tile,spare groups,,,,,,,,tile spare groups chosen after the tree and its repair: 17 groups; worst reach 18.31 um placed and 18.33 um routed; after global placement the landing check failed at 20.12 um and after detailed placement the routed tile at 20.39 um
