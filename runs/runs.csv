@@ -81,3 +81,6 @@ own_checks_10,2026-12-26,flood_detector,own checks,54.6,0,3.2,,,,58027,release 3
 clock_skew_1,2026-12-26,flood_detector,clock spread,,,,,,,,related registers at SS: counters 26.5 to 2.3 ps on their own branch with its root moved up the trunk; station pairs 0.9 ps; sketch loops 8.7 ps; flat hold -3.6 ps with the branch late and +3.2 ps after the move
 stat_counter_split_1,2026-12-26,flood_detector,rtl change,58.9,0,4.7,,,,,statistics counters split into two 24-bit halves with a wrap flag set one cycle early: proof PASS on abc pdr; carry and counter testbenches pass and fail on their cases; top mutants 29 of 30 and 18 of 20; counters no longer the top's failing class
 spares_tile_2,2026-12-26,lane_tile,spare groups,,,,,,,,tile spare groups chosen after the tree and its repair: 17 groups; worst reach 18.31 um placed and 18.33 um routed; after global placement the landing check failed at 20.12 um and after detailed placement the routed tile at 20.39 um
+lane_tile_signoff_14,2026-12-26,lane_tile,sign-off,72.4,0,7.8,0,0,1600.0,9824,make signoff of release 3.0 on the working checkout (4470365): SIGNOFF PASS 28 checks with the lock compared; 17 spare groups after the tree; IR 0.42% and 0.39%
+flood_detector_signoff_13,2026-12-26,flood_detector,sign-off,77.6,0,4.5,0,0,2810.2,19006,make signoff of release 3.0 on the working checkout (4470365): SIGNOFF PASS 29 checks; IR 1.28% and 1.32%; power 264.4 mW; 2132 hold cells; mutants 29 of 30 and 18 of 20
+own_checks_11,2026-12-26,flood_detector,own checks,67.6,0,1.4,,,,58302,release 3.0 working checkout (4470365): flat timing and every own check pass; macro slack 119.6 ps; SLVT 2.4%; IR split 1.70% and 1.71%; skew groups within 6.9 2.3 and 0.7 ps
