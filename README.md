@@ -20,30 +20,30 @@ the spine with the statistics counters in its south half, and the stations in th
 
 ## Targets
 
-Release 3.0 figures from `make signoff` on the working checkout at commit `dc9150c`
-(runs/flood_detector_signoff_12.rst: lane_tile_signoff_13, flood_detector_signoff_12 and own_checks_10).
+Release 3.0 figures from `make signoff` on the working checkout at commit `4470365`
+(runs/flood_detector_signoff_13.rst: lane_tile_signoff_14, flood_detector_signoff_13 and own_checks_11).
 Figures at the register files are estimates.
 
 | Target | Required | Achieved | Evidence |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 750 ps | setup tile +86.4 ps, top +58.9 ps | tile and top sign-off |
-| Hold at FF, 10 ps uncertainty | >= 0 | tile +9.7 ps, top +4.7 ps | tile and top sign-off |
-| Flat timing, func, bist and shift | >= 0 | setup +54.6 ps at SS, hold +3.2 ps at FF | own checks |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 750 ps | setup tile +72.4 ps, top +77.6 ps | tile and top sign-off |
+| Hold at FF, 10 ps uncertainty | >= 0 | tile +7.8 ps, top +4.5 ps | tile and top sign-off |
+| Flat timing, func, bist and shift | >= 0 | setup +67.6 ps at SS, hold +1.4 ps at FF | own checks |
 | Throughput, verdict and pass-through latency | 1 packet a cycle, <= 12 and exactly 2 cycles | 1.000 (0 windows unexamined), 11 and 2 | top sign-off, bench |
 | Exempt packets (tag bit 15) and `VERSION` | never dropped; 0x0000_0102 | no exempt verdict dropped; 0x0000_0102 | top sign-off, bench, `make check-exempt-mutants` |
 | BIST, all 56 macros at speed | < 20,000 cycles | 2,090 at the register port (1.57 us); a fault in each macro in turn read at its own fail bit | top sign-off, bench |
-| Setup slack at macro pins, SS | >= 45 ps | 116.5 ps worst | own checks |
-| SLVT share | <= 25% | 1.9% (tile 1.7%, spine 2.3%) | own checks |
+| Setup slack at macro pins, SS | >= 45 ps | 119.6 ps worst | own checks |
+| SLVT share | <= 25% | 2.4% (tile 1.6%, spine 3.9%) | own checks |
 | Static IR drop, VDD and VSS | tile 1%, top 2%, both 3% | tile 0.42% and 0.39%, top 1.28% and 1.32%, both 1.70% and 1.71% | sign-off, own checks |
-| Clock spread of related registers, SS | <= 15 ps | sketch loops 8.7 ps, counters 2.3 ps, station pairs 0.9 ps | own checks |
+| Clock spread of related registers, SS | <= 15 ps | sketch loops 6.9 ps, counters 2.3 ps, station pairs 0.7 ps | own checks |
 | Scan chains | <= 1,600 flops, each shifts | 586 a tile chain, 581 and 70 in the spine, all 24 shift | own checks |
-| Spare groups for metal-only ECOs | every cell within 20 um of a group | tile 15 groups (19.74 um worst), top 25 (19.22 um), all free | own checks |
+| Spare groups for metal-only ECOs | every cell within 20 um of a group | tile 17 groups (18.33 um worst), top 23 (18.49 um), all free | own checks |
 | Mutants, all and control | 85%, 70% | tile 27 of 30 and 18 of 20, top 29 of 30 and 18 of 20; each survivor killed by a testbench in tests/ or shown to change nothing at the ports | tile and top sign-off, `make checks` |
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 99.5% | tile and top sign-off |
 | Die area | tile <= 9,705 um2, top <= 56,000 um2 | 9,704.1 um2, 51,057.9 um2 (both outlines fixed) | tile and top sign-off |
 | Tile starting utilization | 54% to the whole percent | 53.98% at the floorplan (54.12% by the floorplan check) | `make check-floorplan` |
-| Cells | about 99,000 placed, 48 SRAMs | 58,027 placed (4 x 9,654 + 19,411, 1,105 of them spares), 56 SRAMs | tile and top sign-off |
-| Hold cells (release 2.2: tile 351, top 2,199) | none | tile 257, top 2,490 | make hold-cells |
+| Cells | about 99,000 placed, 48 SRAMs | 58,302 placed (4 x 9,824 + 19,006, 1,183 of them spares), 56 SRAMs | tile and top sign-off |
+| Hold cells (release 2.2: tile 351, top 2,199) | none | tile 325, top 2,132 | make hold-cells |
 | Power, workload at TT | none | tile 61.7 mW, block 264.4 mW | tile and top sign-off |
 
 ## Releases
@@ -55,7 +55,7 @@ Figures at the register files are estimates.
 | 2.0 | `e21adfe` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_3.rst) | 1.1's function from rtl/ on a 257.63 x 198.18 um outline: tile in two macro bands with wider M6 supply pins, 40 um spine with the stream on M5 and M7, chains ordered by clock leaf, hold repaired once after routing |
 | 2.1 | `1f6d500` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_4.rst) | spare groups for metal-only ECOs at both levels (15 a tile, 25 at the top), checked in CI and sign-off; the bench kills the survivors it can and faults each of the 56 macros in turn |
 | 2.2 | `d124b0b` | SIGNOFF PASS tile (29 checks) and changed top (31 checks, frozen and goals among them) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_5.rst) | exempt class (tag bit 15 never dropped) and `VERSION` 0x0000_0102, made as a metal-only change of the routed 2.1 top with six spare cells, at 889 ps |
-| 3.0 | see below | SIGNOFF PASS tile (28 checks) and top (29 checks) in `make signoff` on the working checkout, with flat timing and every own check (runs/flood_detector_signoff_12.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
+| 3.0 | see below | SIGNOFF PASS tile (28 checks) and top (29 checks) in `make signoff` on the working checkout, with flat timing and every own check (runs/flood_detector_signoff_13.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
 
 Each release is rebuilt from its commit: `git checkout d124b0b` (2.2), `1f6d500` (2.1), `e21adfe` (2.0),
 `6f1875f` (1.1) or `bfcc7ec` (1.0), then `make signoff` with build/ empty. At `d124b0b` that builds the 2.1
@@ -109,14 +109,15 @@ tb/pending, the open list, holds no row. Weaknesses and limits that stay:
   release 2.1 only;
 - the top bench covers 99.6% of lines and 99.5% of branches, because the high half's increment needs 2^24
   events; the counter testbenches reach it;
-- hold at the top is +4.7 ps at FF and flat +3.2 ps, against a repair margin of 5 ps; the top's hold cells
-  rose from 2,199 to 2,490, nearly all on input port paths;
+- hold at the top is +4.5 ps at FF and flat +1.4 ps, against a repair margin of 5 ps; flat timing reads the
+  pass-through inputs 3.1 ps worse than the top alone, because it takes the port budgets' reference register
+  among both levels' registers;
 - the top's static drop analysis takes each tile's current into each M6 supply pin at one point under the
   tile's centre, so the figure read at the tiles depends on that point's place between the top's M7 straps;
   *Flood detector specification*, section Power and IR, gives the drop along the whole strap;
 - the register files have a typical-only timing view and no power view of their own, so their slack, power
   and drop figures are estimates;
-- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 58,027 placed
+- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 58,302 placed
   cells (*Flood detector specification*, section Measured sizes);
 - the traffic manager's pin order and x positions are interim;
 - the scan shift and four-state simulations run without cell delays;
