@@ -55,7 +55,7 @@ Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout a
 Release 2.2 does not drop a packet whose tag has bit 15 set, and was made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
 Release 3.0 is the block in the chip's second speed grade, with the function of release 2.2 at a core clock of 750 ps instead of 889 ps, built from the RTL on the outlines and pins of release 2.0 (section Release 3.0).
 The function described in the rest of this document holds for every release, with the exempt rule from release 2.2 on.
-Sections Implementation and Sizes and margins describe release 3.0, which keeps the floorplan of release 2.0 and the spare groups of release 2.1.
+Sections Implementation and Sizes and margins describe release 3.0, which keeps the floorplan of release 2.0 and the spare groups of release 2.1, except that the tile's groups now go in after its clock tree (section Spare cells).
 Where a figure is measured on a layout, it is marked with its release, and figures of releases 2.0 to 2.2 were taken at 889 ps.
 The layout of releases 1.0 and 1.1 is kept in the run record layout_1_0.
 
@@ -466,7 +466,7 @@ A registered flag, ``low_full``, is high while the low part is all ones.
 The flag is set one cycle early, from the low part's value and the increment, so the high part increments on that flag and the increment alone, in the same cycle in which the low part wraps.
 Every read therefore returns the same value in every cycle as a plain 48-bit counter, and the high-word latch works as before (*Flood detector interface*, section Statistics).
 The plain increment carried the worst setup path of release 2.2 (+43.3 ps at the top's sign-off at 889 ps), which the 139 ps shorter period of release 3.0 would have turned negative.
-The high half of counter 7 is still the top's worst setup path in release 3.0, at +58.9 ps (run flood_detector_signoff_12).
+In release 3.0 the counters' worst setup path, in the low half of counter 7, keeps +82.2 ps at SS (run flood_detector_signoff_13).
 
 A formal proof shows the split counter equal to the plain one in every cycle (``make check-stat-counter-proof``, on abc pdr).
 
@@ -516,7 +516,7 @@ Each group holds eight pairs, a station-1 register and the station-2 register of
 The 780 registers of the 12 statistics counters sit together in the spine and hang on a branch of their own, ``clock_counter``, whose root buffer stands at their centre and which the tree builder balances on its own.
 The tree builder takes the root's input as one more sink of ``clk``, so the counters would arrive later than the rest of the spine by the branch's own insertion delay.
 After the tree the flow moves the root's input up the trunk to the net that is that much earlier.
-By the flow's estimate in run flood_detector_signoff_12 the move took the counters' mean arrival at SS from 105.2 ps after the spine's to 2.5 ps before it.
+By the flow's estimate the move took the counters' mean arrival at SS from 105.2 ps after the spine's to 2.5 ps before it when it was first made (run flood_detector_signoff_12, run record clock_skew_1), and from 122.8 ps after to 2.8 ps before it on the final layout of release 3.0 (run flood_detector_signoff_13).
 Left late, they moved the spine's mean arrival, from which the port budgets count, away from the tiles', and flat timing read the stream inputs' hold 8.6 ps worse than the top alone.
 
 Registers that launch into each other must be clocked together, because an early capture comes straight off the setup slack and a late one off the hold slack.
@@ -536,14 +536,14 @@ The target for each group of related registers is a spread of at most 15 ps at S
    * - the pass-through stations, each station-1 register with the station-2 register of the same name
      - largest capture less launch over the pairs
 
-In run flood_detector_signoff_12 the spread at SS was at most 8.7 ps in a sketch row's loop (row 0), 2.3 ps over the 780 counter registers and 0.9 ps over the 544 station pairs.
+In run flood_detector_signoff_13 the spread at SS was at most 6.9 ps in a sketch row's loop (row 0), 2.3 ps over the 780 counter registers and 0.7 ps over the 544 station pairs.
 
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
 The tile's timing view carries that delay, and the tree builder takes it from the view.
 Registers on port paths must lie within 30 ps of the mean clock arrival.
-In release 3.0 the mean clock arrival from which the tile's port budgets count is 232 ps at SS, 171 ps at TT and 136 ps at FF (run lane_tile_signoff_13).
-The tile's own clock report, which takes the late arrival at each register, gives its 2,344 registers a mean insertion delay of 250.6 ps at SS and 145.5 ps at FF (run own_checks_10).
-On the routed top the spine's 4,069 registers arrive between 357.3 and 374.1 ps at SS (mean 363.7 ps) and between 211.5 and 231.1 ps at FF (mean 219.5 ps), and the tiles' registers 7.0 to 8.7 ps after the spine's mean at SS and from 1.0 ps before it to 0.4 ps after it at FF (run own_checks_10).
+In release 3.0 the mean clock arrival from which the tile's port budgets count is 240 ps at SS, 177 ps at TT and 140 ps at FF (run lane_tile_signoff_14).
+The tile's own clock report, which takes the late arrival at each register, gives its 2,344 registers a mean insertion delay of 260.2 ps at SS and 150.7 ps at FF (run own_checks_11).
+On the routed top the spine's 4,069 registers arrive between 325.0 and 361.3 ps at SS (mean 352.4 ps) and between 195.9 and 222.3 ps at FF (mean 216.4 ps), and the tiles' registers 11.3 to 13.5 ps after the spine's mean at SS and from 0.7 ps before it to 1.3 ps after it at FF (run own_checks_11).
 
 Inside the tile the clock port feeds two branches, and the tree builder balances each on its own with a skew target of 30 ps:
 
@@ -552,15 +552,16 @@ Inside the tile the clock port feeds two branches, and the tree builder balances
 
 The delay buffers make the register-file clock pins lead the registers, so that the lead and the launching flop's clock-to-output cover the 50 ps macro hold.
 The lead must be at least 30 ps at FF.
-In release 3.0 it is 40.4 ps worst and 46.4 ps on the mean at FF (run own_checks_10).
+In release 3.0 it is 44.8 ps worst and 51.8 ps on the mean at FF (run own_checks_11).
 This figure is an estimate, because the register files have a typical-only timing model.
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 76.5 ps at SS in release 3.0 (run flood_detector_signoff_12).
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 78.9 ps at SS in release 3.0 (run flood_detector_signoff_13).
 In ``shift`` both clocks run at 10 ns.
 The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
 Spare flops are not clocked (section Spare cells), so the spares add no sinks to the trees.
 
 After the tree the flow orders the scan chains by clock leaf (section Scan) and repairs setup only.
+In the tile the spare groups go in next (section Spare cells).
 Hold is repaired once, on extracted wires after detailed routing, with a margin of 5 ps at both levels.
 Repaired on estimated wires after the tree and again at global route, the top's stream inputs kept a median of 34.3 ps of hold at FF once extracted, against a margin of 12 ps (run flood_detector_hold_2).
 The setup repair after the tree still pads hold at the endpoints that it counts as missing once it has sized cells down on paths with setup to spare (73 cells at the top of release 2.1, 107 in release 2.0).
@@ -648,7 +649,7 @@ The spine's cells follow the data flow:
 The two pass-through stations sit in the west channel, under the bus.
 The channel is the region ``ptb_stations``, from the west edge of the core to the east edge of the west tiles, and the placer keeps every cell that does not belong to it out of the channel.
 Its members are the stations' flops with the inverter or buffer beside each, the pass-through port buffers, the station clock leaves and the spare groups of the channel.
-At the floorplan of release 3.0 the region holds 2,176 cells, as in release 2.0 (run flood_detector_signoff_12).
+At the floorplan of release 3.0 the region holds 2,176 cells, as in release 2.0 (run flood_detector_signoff_13).
 The east channel carries only the grid and routing, and keeps the same width so that the tiles stay aligned.
 
 Every switching port gets a ``BUFx2`` before global placement, held through it so that the placer does not take it out again, and released for sizing before the resizer runs.
@@ -687,7 +688,7 @@ We stitch 24 chains of at most 1,600 flops each:
 - chains 16 to 22 hold the spine's 4,067 ``clk`` flops, 581 in each;
 - chain 23 holds the 70 ``reg_clk`` flops.
 
-These are the lengths of release 3.0 (run own_checks_10), in which the counters' 12 wrap flags joined the spine's chains.
+These are the lengths of release 3.0 (run own_checks_11), in which the counters' 12 wrap flags joined the spine's chains.
 Releases 2.0 to 2.2 had 580 flops in each of chains 16 to 21 and 575 in chain 22.
 Each tile's chains enter and leave on its spine edge, and chains 0 to 15 pass through the top with no spine flop on the way.
 Chains never mix clocks, so no lockup latch is needed for a change of clock.
@@ -778,11 +779,13 @@ Every standard cell of a level, taps, fill, decap and the spares aside, must lie
 The top's groups serve the spine and the west channel, and each tile's cells are served by the tile's own groups.
 
 ``flow/common/spares.tcl`` derives the count and places of the groups from each level's placed logic.
-It runs after global placement and scan stitching, at both levels:
+At the top it runs after global placement and scan stitching.
+In the tile it runs at the end of the clock tree stage, after the chains are ordered and setup is repaired, on the legal layout with the tree's buffers, and the cells that a group overlaps are then legalized around it.
+At both levels it takes these steps:
 
 #. The cells to serve are the placed standard cells, taps aside, each at its centre.
-#. The candidate places are runs of free sites as long as a group, taken every 2 um along every fourth row. Fixed instances (taps, macros and tiles) and hard blockages are cut out of the rows. Placed cells are no obstacle, because they still overlap after global placement and legalization moves them off the groups.
-#. A greedy cover then takes, in each round, the candidate that brings the most cells not yet served within reach, the lowest and then the westmost on a tie. The reach is ``SPARE_REACH`` less ``SPARE_MARGIN``, 20 - 1.5 = 18.5 um. The margin covers the cells that the clock tree, repair and legalization still add or move after this step.
+#. The candidate places are runs of free sites as long as a group, taken every 2 um along every fourth row. Fixed instances (taps, macros and tiles) and hard blockages are cut out of the rows. Placed cells are no obstacle, because legalization moves them off the groups afterwards.
+#. A greedy cover then takes, in each round, the candidate that brings the most cells not yet served within reach, the lowest and then the westmost on a tie. The reach is ``SPARE_REACH`` less ``SPARE_MARGIN``, 20 - 1.5 = 18.5 um. The margin covers the cells that later stages still add or move: at the top the clock tree, repair and legalization, and in the tile the router's hold cells and the legalization around the groups.
 #. Any group whose cells are all within reach of other groups is removed, the one with the fewest cells of its own first.
 
 The step stops with an error when a cell lies beyond every free run.
@@ -790,15 +793,18 @@ At the top a candidate that overlaps ``ptb_stations`` must lie wholly inside it,
 Without that the region would push the group out to the channel's mouth on the spine, and the station cells at the channel's far west end would lie about 100 um from any group (*Design review*, section Release 2.1, finding S2).
 
 In the tile the groups fall in the logic strip, in the channels between the macro columns and in the rows between the single macros and the spine edge.
-In release 3.0 the cover takes 15 groups in the tile and 25 at the top, as in release 2.1 (run flood_detector_signoff_12).
+Until the first layouts of release 3.0 the tile's groups also went in after global placement.
+At 750 ps that left a repair buffer 20.12 um from its group once legalization had moved it, and groups chosen after detailed placement instead left a leaf buffer of the register files' clock branch, which the tree builder put between two drop-table macros, 20.39 um from the nearest group in the routed tile (run spares_tile_2).
+The tile's groups therefore go in after its tree, and the cover serves the tree's buffers too.
+In release 3.0 it takes 17 groups in the tile, against 15 in release 2.1, and 23 at the top on this layout, against 25 in release 2.1 (runs spares_tile_2 and flood_detector_signoff_13).
 The count does not fall steadily with the margin, since the cover is greedy: at the tile of release 2.1 a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gave 15 at 1.69%.
-After routing the farthest cell lies 19.74 um from a group in the tile and 19.22 um at the top, because the cells that legalization moved by about a micron stand at the edge of the cover.
+After routing the farthest cell lies 18.33 um from a group in the tile and 18.49 um at the top, both within the cover's 18.5 um.
 At the top the groups fall in the spine and in the west channel, and their count follows from the spine's cells and the stations in the same way.
 
 The spares do not move the tile's starting utilization, which is measured at the floorplan before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
 
 ``make spare-tables`` (``scripts/check_spares.py``) reads the final DEF of each level and writes the figures below: the groups and spare cells, their area and its share of the level's cell area after routing, and the worst and mean reach.
-The figures below are those of release 3.0, written from the final DEFs of run flood_detector_signoff_12.
+The figures below are those of release 3.0, written from the final DEFs of run flood_detector_signoff_13.
 
 .. include:: generated/spares.rst
 
@@ -806,7 +812,8 @@ Check
 ~~~~~
 
 The spare check (``scripts/check_spares.py``) holds each level to the rules of this section: the names, the cells of each kind in every group and their LVT masters, fixed placement, every input on its own group's tie net and every output open, no spare flop on a chain or a clock, and the reach.
-CI places only the tile, since placing the top needs the routed tile's views, so CI holds the tile's spares on its placed DEF (``make check-spares-lane_tile-placed``).
+CI lays out only the tile, since placing the top needs the routed tile's views.
+It takes the tile through the clock tree stage, where the groups go in, and holds the tile's spares on that DEF (``make check-spares-lane_tile-placed``).
 ``make signoff`` runs the same check on the final DEF of both levels (``make check-spares``), after the clock tree, hold repair and fill.
 A case in tests/cases must fail it.
 ``make handoff`` writes a spare table of each level, as *Integration notes* describe.
@@ -818,7 +825,7 @@ Measured sizes
 --------------
 
 The plan's estimates are replaced by these figures of the release 3.0 layout at 750 ps.
-They come from run flood_detector_signoff_12, ``make signoff`` on the working checkout at commit ``dc9150c`` (the tile's row is lane_tile_signoff_13, the own checks own_checks_10), and from the flow's logs of the same build.
+They come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365`` (the tile's row is lane_tile_signoff_14, the own checks own_checks_11), and from the flow's logs of the same build.
 Release 3.0 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
 The figures of release 2.2 are those of release 2.1 at 889 ps (run flood_detector_signoff_10, the tile's row lane_tile_signoff_9), since release 2.2 changed the 2.1 top in metal only.
 Cell counts leave out tap and fill cells and include the spare cells.
@@ -835,19 +842,19 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
    * - ``lane_tile`` cells
      - 21,000
      - 8,157 synthesized, 9,892 placed after routing (195 spares)
-     - 8,101 synthesized, 9,654 placed after routing (195 spares)
+     - 8,101 synthesized, 9,824 placed after routing (221 spares)
    * - spine cells, stations included
      - 15,000
      - 13,410 synthesized, 18,710 placed after routing (325 spares)
-     - 13,856 synthesized, 19,411 placed after routing (325 spares)
+     - 13,827 synthesized, 19,006 placed after routing (299 spares)
    * - whole design cells
      - 99,000
      - 46,038 synthesized, 58,278 placed after routing
-     - 46,260 synthesized, 58,027 placed after routing
+     - 46,231 synthesized, 58,302 placed after routing
    * - cell area after routing, tile and top
      -
      - 1,602.8 um2, 2,766.8 um2
-     - 1,591.0 um2, 2,842.3 um2
+     - 1,600.0 um2, 2,810.2 um2
    * - SRAM macros
      - 48
      - 56 (14 a tile)
@@ -859,7 +866,7 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
    * - tile utilization
      - 54%
      - 54% at the floorplan, 58.4% after routing
-     - 54% at the floorplan, 58.2% after routing
+     - 54% at the floorplan, 58.3% after routing
    * - top utilization after routing
      -
      - 84.8%
@@ -877,8 +884,8 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
      - 11.92 um
      - 11.92 um
 
-The cells placed after routing include the hold cells: in release 3.0, 257 in each tile and 2,490 in the spine, against 351 and 2,199 in release 2.2.
-The top's rise lies on its input port paths, where the port budgets count from the spine's mean clock arrival.
+The cells placed after routing include the hold cells: in release 3.0, 325 in each tile and 2,132 in the spine, against 351 and 2,199 in release 2.2.
+At both levels most of them pad input port paths, whose budgets count from the mean clock arrival.
 ``make hold-cells`` counts them by the path that each one pads:
 
 .. list-table::
@@ -890,13 +897,13 @@ The top's rise lies on its input port paths, where the port budgets count from t
      - scan hops
      - other paths
    * - ``lane_tile``, 2.2 / 3.0
-     - 330 / 235
-     - 20 / 19
+     - 330 / 294
+     - 20 / 28
      - 1 / 3
    * - ``flood_detector``, 2.2 / 3.0
-     - 2,009 / 2,322
-     - 63 / 38
-     - 127 / 130
+     - 2,009 / 1,945
+     - 63 / 43
+     - 127 / 144
 
 RTL freeze
 ----------
@@ -1020,7 +1027,7 @@ Scan chains
      - register side of ``reg_bridge``
 
 Chains of one group are balanced, each holding at most ``ceil(flops / chains)``.
-The flop counts are those of release 3.0 (run own_checks_10), and the spine's ``clk`` chains held 4,055 in releases 2.0 to 2.2.
+The flop counts are those of release 3.0 (run own_checks_11), and the spine's ``clk`` chains held 4,055 in releases 2.0 to 2.2.
 
 BIST cycles
 -----------
@@ -1036,7 +1043,7 @@ BIST cycles
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
 The testbench (``+test=bist``) counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
-At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_12, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_13).
+At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_13, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_14).
 Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps.
 
 Scrub period and epoch length
@@ -1113,7 +1120,7 @@ Paths between ``clk`` and ``reg_clk`` are bounded by one core period, 750 ps, wi
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 280 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-In release 3.0 SLVT cells are 1.9% of the whole design, 1.7% in the tile and 2.3% in the spine (run own_checks_10), against 2.0% of the whole design in release 2.2.
+In release 3.0 SLVT cells are 2.4% of the whole design, 1.6% in the tile and 3.9% in the spine (run own_checks_11), against 2.0% of the whole design in release 2.2.
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -1126,7 +1133,7 @@ The plan gave it a lead of at least 30 ps and one hold cell on each of the 1,752
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The clock lead of section Clocking and the launching flop's clock-to-output cover most of that, and hold repair pads what remains like any other path.
 
-Release 3.0 gave these slacks (runs lane_tile_signoff_13, flood_detector_signoff_12 and own_checks_10):
+Release 3.0 gave these slacks (runs lane_tile_signoff_14, flood_detector_signoff_13 and own_checks_11):
 
 .. list-table::
    :header-rows: 1
@@ -1136,22 +1143,23 @@ Release 3.0 gave these slacks (runs lane_tile_signoff_13, flood_detector_signoff
      - release 3.0, 750 ps
      - release 2.2, 889 ps
    * - tile, worst setup at SS / hold at FF
-     - +86.4 ps / +9.7 ps, setup on the sketch loop into ``rows[4].result``
+     - +72.4 ps / +7.8 ps, setup on the sketch loop into ``rows[3].result``
      - +169.8 ps / +9.3 ps
    * - top, worst setup at SS / hold at FF
-     - +58.9 ps / +4.7 ps, setup on the high half of counter 7
+     - +77.6 ps / +4.5 ps, setup on the pass-through bus into station 1
      - +43.3 ps / +4.3 ps, setup on the carry of a 48-bit statistics counter
    * - register-file pins, worst setup at SS
-     - +116.5 ps
+     - +119.6 ps
      - +271.6 ps
    * - flat across both levels, setup at SS in ``func`` and ``bist`` / in ``shift``
-     - +54.6 ps / +127.9 ps
+     - +67.6 ps / +123.0 ps
      - +35.7 ps / +197.9 ps
    * - flat across both levels, hold at FF
-     - +3.2 ps (+25.1 ps at SS)
+     - +1.4 ps (+11.9 ps at SS)
      - +5.0 ps
 
-At the top the pass-through bus's worst path, into station 1, keeps +63.6 ps at SS.
+Flat hold at FF is 3.1 ps under the top's own, on the pass-through inputs into station 1 (``ptb_in_data[368]``).
+Their budgets count from a register near the mean clock arrival, which the flat session picks among the registers of both levels and the top alone among the spine's.
 The release 2.2 column is from runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9 (record release_5).
 
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
@@ -1163,7 +1171,7 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of release 3.0 under each level's own bench's workload at TT gave these figures (runs lane_tile_signoff_13 and flood_detector_signoff_12):
+Sign-off of release 3.0 under each level's own bench's workload at TT gave these figures (runs lane_tile_signoff_14 and flood_detector_signoff_13):
 
 .. list-table::
    :header-rows: 1
@@ -1198,9 +1206,9 @@ Scaled from release 2.2 (0.78% and 0.68% in the tile, 1.80% and 1.72% at the top
 Most of the top's figure is the tile's own M6 strap between the injection point under the tile's centre and the nearest M7 strap, so pitch on M7 to M9 or more bump pads would hardly move it: a 3x narrower M9 with 234 source points a rail moved it by 0.001% (run flood_detector_grid_1, *Design review*, section Release 3.0, finding G2).
 Release 3.0 therefore buys the margin in the tile, where the drop arises.
 Its M5 and M6 straps stand 2.7 um apart instead of 5.4 um, so each rail has 33 supply pins instead of 17, and each pin carries half the current (run tile_grid_1).
-The top's grid is that of release 2.2, and the bump sites are unchanged, 30 pads a rail (run own_checks_10), which feed 180 source points a rail on the M9 straps (run own_checks_4).
+The top's grid is that of release 2.2, and the bump sites are unchanged, 30 pads a rail (run own_checks_11), which feed 180 source points a rail on the M9 straps (run own_checks_4).
 
-Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_13 and flood_detector_signoff_12):
+Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_14 and flood_detector_signoff_13):
 
 .. list-table::
    :header-rows: 1
@@ -1240,7 +1248,7 @@ We estimate both cases from the kit's M6 resistance, 0.38 ohm per square, which 
 About 0.6 points of the 1.28% read at ``u_tile_sw`` therefore come from the single injection point.
 With the current spread along the pins, the top's drop at the west tiles would be about 0.7% on ``VDD``, against the sign-off figure of 1.28%.
 Over the east tiles the M7 straps stand 5.4 um apart, and the injection point lies 2.2 um and 3.2 um from its two feeds, which drops about 2.3 mV (0.33%).
-The east tiles read 0.98% and 0.99% at sign-off (run flood_detector_signoff_12).
+The east tiles read 0.98% and 0.99% at sign-off (run flood_detector_signoff_13).
 In release 2.2 the tile had 17 pins a rail, 5.4 um apart, and each pin carried twice the current.
 The single injection point stays listed as a limit of the analysis.
 
@@ -1455,10 +1463,11 @@ What changed
 - ``clk`` is 750 ps in ``func`` and ``bist`` at both levels. ``reg_clk`` stays at 4 ns and the shift clock at 10 ns, with the uncertainty (25 ps setup, 10 ps hold), SS at 0.63 V and 100 C with 5% OCV, and hold at FF as before.
 - The top's port budgets keep their figures in picoseconds, so the block's own share of each port path shrinks by 139 ps, and the crossing between the clocks is bounded by 750 ps (section Timing budgets).
 - The top's scan ports keep 20% of the period outside in ``func`` and ``bist``, so that the top's wire to the tiles' chain ends has its share (section Timing budgets).
-- rtl/ holds the function of release 2.2 directly. The exempt class and ``VERSION`` are folded in from the release 2.2 patch, and the metal-only change stage and its checks are retired. All 325 spare cells of the top and every spare of the tiles are free again.
+- rtl/ holds the function of release 2.2 directly. The exempt class and ``VERSION`` are folded in from the release 2.2 patch, and the metal-only change stage and its checks are retired. Every spare cell of both levels is free again.
 - Both outlines are fixed in the flow, and the tile's starting utilization is measured on the fixed outline (sections Tile outline and Die outline and channels).
 - The statistics counters split their 48-bit increment (section Statistics counters).
 - IR margin is bought in the tile, whose M5 and M6 straps stand 2.7 um apart (section Power and IR).
+- The tile's spare groups go in at the end of its clock tree stage, so that they also serve the tree's buffers (section Spare cells).
 
 The sketch loop stays a one-cycle loop, because pipelining it would break the rule that every update sees all earlier ones.
 
