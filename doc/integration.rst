@@ -15,7 +15,7 @@ Release 2.2 remains the block of the first speed grade, at 889 ps, made of the t
 Release 2.1 is release 2.0's layout with spare cells at both levels, and has the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
 Release 2.0 made both levels new layouts, so every view of both levels changed, and with the outline the chip's floorplan around the block (section Release 2.0).
 Figures measured on a layout are marked with their release, and those of releases 2.0 to 2.2 were taken at 889 ps.
-The figures of release 3.0 come from run flood_detector_signoff_12, ``make signoff`` on the working checkout at commit ``dc9150c``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_13, the own checks own_checks_10).
+The figures of release 3.0 come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_14, the own checks own_checks_11).
 The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
@@ -87,9 +87,9 @@ The chip never places the tile itself, but the spine's side of every tile link i
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
 The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist`` (300 ps at 750 ps), and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
 The top feeds each tile's clock pin earlier than the spine's registers by the tile's insertion delay.
-In release 3.0 the mean clock arrival at the tile's registers, from which its budgets count, is 232 ps at SS, 171 ps at TT and 136 ps at FF (run lane_tile_signoff_13).
+In release 3.0 the mean clock arrival at the tile's registers, from which its budgets count, is 240 ps at SS, 177 ps at TT and 140 ps at FF (run lane_tile_signoff_14).
 
-The tables below are written by make from the final tile layout, and those in this checkout come from the layout of release 3.0 (run flood_detector_signoff_12).
+The tables below are written by make from the final tile layout, and those in this checkout come from the layout of release 3.0 (run flood_detector_signoff_13).
 
 .. include:: generated/tile_ports.rst
 
@@ -103,7 +103,7 @@ Each group is spread evenly over the free tracks of its layers, one pitch clear 
 The tables of the three neighbours' pins, with their layer and the x and y of each pin shape's centre, are generated from the routed top DEF by ``make check-pin-orders`` into doc/generated/.
 They are *Parser pins*, *Traffic manager pins* and *Verdict, register and test pins*.
 The same script checks every pin against the order below, its edge, its layer and the span that it must lie in, and checks that each pass-through output leaves at exactly the x of its input, on an M7 track one pitch clear of every M7 strap with a free track beside it.
-It runs in ``make checks``, and passed on the routed top of release 3.0 (run own_checks_10). In release 2.0 it found all 1,841 pins of the three neighbours in order (run own_checks_4).
+It runs in ``make checks``, and passed on the routed top of release 3.0 (run own_checks_11). In release 2.0 it found all 1,841 pins of the three neighbours in order (run own_checks_4).
 ``make selftest-pin-orders`` shows it failing on two pass-through inputs that trade places.
 
 .. list-table::
@@ -144,21 +144,21 @@ Clocks
      - notes
    * - ``clk``
      - 750 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - 342.0 / 256.3 / 207.5 ps
+     - 335.6 / 254.0 / 207.5 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
      - 4 ns, 10 ns in ``shift``
-     - 76.5 / 56.8 / 45.5 ps
+     - 78.9 / 59.5 / 48.2 ps
      - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The arrivals are from the top's sign-off in release 3.0, run flood_detector_signoff_12 (315 / 234 / 188 ps and 57 / 42 / 34 ps in release 2.0 at 889 ps, run flood_detector_signoff_8).
+The arrivals are from the top's sign-off in release 3.0, run flood_detector_signoff_13 (315 / 234 / 188 ps and 57 / 42 / 34 ps in release 2.0 at 889 ps, run flood_detector_signoff_8).
 The timing views carry this insertion delay from the clock pin, with no source latency of their own.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
 Registers on port paths are kept within 30 ps of that mean (sign-off allows 5% of the period, 37.5 ps at 750 ps).
-In release 3.0 they lie within 9.2 ps of it at SS and 10.6 ps at FF (run flood_detector_signoff_12).
-Our clock check finds the tiles' registers 7.0 to 8.7 ps after the spine's mean at SS and within 1.0 ps of it at FF, against the 30 ps that it allows (run own_checks_10).
+In release 3.0 they lie within 27.4 ps of it at SS and 20.2 ps at FF (run flood_detector_signoff_13).
+Our clock check finds the tiles' registers 11.3 to 13.5 ps after the spine's mean at SS and within 1.3 ps of it at FF, against the 30 ps that it allows (run own_checks_11).
 
 Resets
 ======
@@ -198,7 +198,7 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-In release 3.0 the tile's drop is 0.42% on ``VDD`` and 0.39% on ``VSS`` (runs tile_grid_1 and lane_tile_signoff_13), and the top's 1.28% and 1.32%, read at ``u_tile_sw`` (run flood_detector_signoff_12), so the two levels together reach 1.70% and 1.71% of the 3% (run own_checks_10).
+In release 3.0 the tile's drop is 0.42% on ``VDD`` and 0.39% on ``VSS`` (runs tile_grid_1 and lane_tile_signoff_14), and the top's 1.28% and 1.32%, read at ``u_tile_sw`` (run flood_detector_signoff_13), so the two levels together reach 1.70% and 1.71% of the 3% (run own_checks_11).
 In release 2.2 at 889 ps they reached 2.58% and 2.39% together, which would have scaled to about 3.05% on ``VDD`` at 750 ps.
 Release 3.0 bought that margin in the tile, whose M5 and M6 straps now stand 2.7 um apart, so that each rail has 33 supply pins on M6 instead of 17 (*Flood detector specification*, section Power and IR).
 The top's grid and the bump sites stay as given above, 30 pads a rail, which feed 180 source points a rail.
@@ -206,7 +206,7 @@ The first sign-off run of release 2.0, at commit ``002b117``, failed the top's d
 The tile's M6 supply pins were therefore widened from 0.288 um to 0.576 um (run flood_detector_signoff_8).
 In release 1.0 the drops were 0.53% and 0.77% in the tile and 1.68% and 1.70% at the top (runs lane_tile_signoff_5 and flood_detector_signoff_6).
 
-In release 3.0 the block draws 264.4 mW at TT under the testbench's workload (run flood_detector_signoff_12), with each tile counted at the 61.7 mW of its own bench's workload (run lane_tile_signoff_13), against 223.6 mW and 52.3 mW in release 2.2 at 889 ps.
+In release 3.0 the block draws 264.4 mW at TT under the testbench's workload (run flood_detector_signoff_13), with each tile counted at the 61.7 mW of its own bench's workload (run lane_tile_signoff_14), against 223.6 mW and 52.3 mW in release 2.2 at 889 ps.
 The register files take 52.0 mW of each tile's power, about 3.7 mW a macro on the workload.
 Their power is the Liberty figure, which exceeds the requirements' estimates of 2.5 mW and 1.2 mW at 1.125 GHz, or 2.96 mW and 1.42 mW scaled to 1.333 GHz.
 
@@ -250,7 +250,7 @@ These items are not done and must not be read as results:
 
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
 - the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF;
-- the drop with each tile's current spread along its M6 pins, since the top's analysis takes it in at one point under the tile's centre (run flood_detector_signoff_12). *Flood detector specification*, section Power and IR, estimates it at about 0.7% on ``VDD`` at the west tiles, against 1.28% at sign-off, but no analysis has measured it.
+- the drop with each tile's current spread along its M6 pins, since the top's analysis takes it in at one point under the tile's centre (run flood_detector_signoff_13). *Flood detector specification*, section Power and IR, estimates it at about 0.7% on ``VDD`` at the west tiles, against 1.28% at sign-off, but no analysis has measured it.
 
 Release 1.1
 ===========
@@ -343,7 +343,8 @@ These are the changes that the chip sees:
 - the crossing between ``clk`` and ``reg_clk`` is bounded by 750 ps;
 - both levels are built again from the RTL, so every view of both levels is new: netlists, parasitics, GDS, timing views and constraints;
 - the tile's supply pins are 33 M6 straps a rail, 0.576 um wide every 2.7 um, against 17 every 5.4 um, and carry the IR margin for 750 ps (section Power);
-- the hand-off carries no mask list, and both spare tables show every spare cell free.
+- the hand-off carries no mask list, and both spare tables show every spare cell free;
+- the tile's spare table holds 17 groups (221 cells) and the top's 23 (299 cells), against 15 and 25 in release 2.1, because the tile's groups now go in after its clock tree and the top's count follows the spine's cells on this layout (*Flood detector specification*, section Spare cells).
 
 These stay as in release 2.2:
 
