@@ -7,7 +7,7 @@ A memory BIST in each tile tests its macros at the core clock, started and read 
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
 This note describes release 3.0, which runs the core clock at 750 ps.
 Its BIST, the BIST registers, the scan ports and the way the chains are built are those of releases 2.0 to 2.2.
-The chain lengths are those of release 3.0 at 750 ps, as routed and signed off in run flood_detector_signoff_12 (``make signoff`` on the working checkout at commit ``dc9150c``), with those of earlier releases where they differ.
+The chain lengths are those of release 3.0 at 750 ps, as routed and signed off in run flood_detector_signoff_13 (``make signoff`` on the working checkout at commit ``4470365``), with those of earlier releases where they differ.
 From release 2.1 on, the spare flops for metal-only ECOs stay outside the chains (section Spare flops).
 Release 2.2 was a metal-only change of the 2.1 top that used no spare flop and changed no chain, BIST path or scan port (run record release_5, in which the scan shift of all 24 chains passed on its netlist).
 The BIST, its registers and the scan ports are the same in every release.
@@ -196,7 +196,7 @@ After a drain of 8 cycles it runs March C- with a solid 0 background and then a 
 
 The testbench's ``+test=bist`` run counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
 That span adds the register port crossing both ways and the polling.
-At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_12, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_13).
+At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_13, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_14).
 Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps (the top's sign-off in run flood_detector_signoff_8 for release 2.0, and run flood_detector_signoff_6 for release 1.0).
 The limit is 20,000 cycles.
 
@@ -242,7 +242,7 @@ Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
 Each chain keeps its flops and its ends, and after the clock tree is built the layout orders its flops leaf by leaf.
-The lengths and polarities below are those of release 3.0, from the scan shift check on its routed netlists in run own_checks_10, and every chain holds at most 1,600 flops.
+The lengths and polarities below are those of release 3.0, from the scan shift check on its routed netlists in run own_checks_11, and every chain holds at most 1,600 flops.
 Release 3.0 adds a registered flag to each of the 12 statistics counters, and these flops join the spine's ``clk`` chains, which now hold 581 flops each.
 Chains 16 to 22 therefore each hold an odd number of flops and invert their data, so a pattern leaves ``scan_out[16]`` to ``scan_out[22]`` inverted.
 The tile chains and chain 23 do not invert.
@@ -424,7 +424,7 @@ The lengths and polarities in this note must then be brought up to date.
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1, own_checks_4 for release 2.0, own_checks_9 for release 2.2 and own_checks_10 for release 3.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1, own_checks_4 for release 2.0, own_checks_9 for release 2.2 and own_checks_11 for release 3.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
@@ -435,7 +435,7 @@ It ran on these netlists:
 - the ECO'd top netlist of flood_detector_eco_signoff_1 (release 1.1), in the same way, for all 24 chains (own_checks_3);
 - the routed tile and top netlists of flood_detector_signoff_8 (release 2.0), in the same way, for the tile's 4 chains and all 24 (own_checks_4);
 - the tile netlist of lane_tile_signoff_12 and the changed top netlist of flood_detector_eco_signoff_3 (release 2.2), in the same way, for all 24 chains (own_checks_9);
-- the routed tile and top netlists of flood_detector_signoff_12 (release 3.0), in the same way, for the tile's 4 chains and all 24 (own_checks_10);
+- the routed tile and top netlists of flood_detector_signoff_13 (release 3.0), in the same way, for the tile's 4 chains and all 24 (own_checks_11);
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:
