@@ -363,17 +363,17 @@ The review found no fault in the split of the statistics counters, the register-
      - The flow derived the tile's outline from its synthesized cell area at exactly 54%. The tile of release 2.0 is 9,704.1 um2 against its goal of 9,705 um2, because its core needed 104.484 um and got 104.490 um, so about 0.3 um2 more cells would add a site column (9,709.0 um2) and widen the top by 0.1 um. A netlist synthesized for 750 ps grows by far more, while both outlines must stay.
      - high
      - Both outlines are fixed in the flow (``TILE_DIE_WIDTH`` and ``TILE_DIE_HEIGHT``, ``TOP_DIE_WIDTH`` and ``TOP_DIE_HEIGHT``), which stops rather than grow them. The tile's starting utilization is measured on the fixed outline and must be 54% to the whole percent (53.5% to 54.5%). Speed is bought after the floorplan, by sizing, threshold voltage, buffering and the clock tree, not by a larger synthesized netlist.
-     - The floorplan check in CI (``make check-floorplan``), which fails on its case with every ``DFFHQNx1`` of the tile replaced by ``DFFHQNx3`` (54.85%). On the 750 ps netlist the outline step measured 53.98% and the floorplan check 54.12% on the floorplan DEF. Run flood_detector_signoff_12 signed both levels off on the fixed outlines (tile die 9,704.1 um2).
+     - The floorplan check in CI (``make check-floorplan``), which fails on its case with every ``DFFHQNx1`` of the tile replaced by ``DFFHQNx3`` (54.85%). On the 750 ps netlist the outline step measured 53.98% and the floorplan check 54.12% on the floorplan DEF. Run flood_detector_signoff_13 signed both levels off on the fixed outlines (tile die 9,704.1 um2).
    * - G2
      - The top's IR drop is read at a tile, and most of it lies in the tile's M6 strap between the analysis's single injection point under the tile's centre and the nearest M7 strap. Scaled to 750 ps it is about 2.13% on ``VDD`` against the top's 2%. More pitch on M7 to M9 or more bump pads hardly moves it, so the top would miss, or pass only with a strap aligned to the injection point.
      - high
      - The margin is bought where the drop is. The tile's M6 straps, which are its supply pins, now stand 2.7 um apart instead of 5.4 um at the same width, so each of the 33 pins a rail carries half the current, and its M5 straps stand 2.7 um apart too. The top's M7 over the tiles was left as it was, because the tile's change alone brought the top to 1.28%. The bump sites stay. A strap placed only for the injection point is no fix, so the specification gives the drop along the whole strap as well.
-     - The sign-off ir checks of both levels and ``make check-ir-split``. Runs tile_grid_1 and flood_detector_signoff_12: tile 0.42% and 0.39%, top 1.28% and 1.32%, 1.70% and 1.71% together (``VDD`` and ``VSS``).
+     - The sign-off ir checks of both levels and ``make check-ir-split``. Runs tile_grid_1 and flood_detector_signoff_13: tile 0.42% and 0.39%, top 1.28% and 1.32%, 1.70% and 1.71% together (``VDD`` and ``VSS``).
    * - G3
      - ``scan_in[0]`` reaches the NW tile's first chain flop, and the NE tile's last chain flop reaches ``scan_out[4]``, with no spine flop between. With 40% of the period outside the top's port and 40% outside the tile's pin, the 100 um of top wire between them gets no share, and on the 2.2 layout at 750 ps the flat ``func`` slack of these paths falls to about +7 and +15 ps.
      - medium
      - In ``func`` and ``bist`` the top's scan ports keep 20% of the period outside (150 ps), the wire gets the other 20%, and the tile keeps 60% inside its pin. ``shift`` keeps 2 ns.
-     - Flat timing in ``func`` and ``bist`` at SS. In the flat timing of run flood_detector_signoff_12 every path in ``func`` and ``bist`` meets, worst +54.6 ps at SS.
+     - Flat timing in ``func`` and ``bist`` at SS. In the flat timing of run flood_detector_signoff_13 every path in ``func`` and ``bist`` meets, worst +67.6 ps at SS.
    * - G4
      - With the clock at 0.75 ns the patched top bench failed its last ``bist_fault`` run (``+mbist_fault=rows[4],macros[1]``, seed 1) with "sketch rows found: 4". The macro models plant the stuck read bit from time 0, and the sketch-row check at start-up reads row 4 through the faulty macro whenever the random partner window's counter falls there. The period changes the draw, and at 889 ps the draw missed it.
      - high
