@@ -101,6 +101,7 @@ Release 1.1
 ===========
 
 Release 1.1 adds a detect-only mode as a functional ECO on the routed 1.0 top (*Flood detector specification*, section Release 1.1).
+The make targets named in this section are those of commit ``6f1875f``, which builds release 1.1.
 The plan's section on the change already carried the fixes of its own reading of the change, E1 to E5.
 The change was then reviewed against the requirements by one reviewer who had no part in it and was given only the requirements and the plan, by reading; nothing was simulated or laid out for the review.
 Its findings are E6 to E17.
@@ -297,6 +298,7 @@ Release 2.2
 ===========
 
 Release 2.2 makes the exempt class and the new ``VERSION`` as a metal-only change on the routed 2.1 top (*Flood detector specification*, section Release 2.2).
+The make targets named in this section are those of commit ``d124b0b``, which builds release 2.2; release 3.0 folded the change into rtl/ and retired them.
 The plan was reviewed against the requirements, the whole plan and the release 2.1 build by one reviewer who had no part in it, by reading only, for faults at limits, errors and mode changes, and against the budgets.
 Nothing was simulated or laid out for the review, and the plan carries each fix.
 Its findings are C1 to C5.
