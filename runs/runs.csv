@@ -84,3 +84,8 @@ spares_tile_2,2026-12-26,lane_tile,spare groups,,,,,,,,tile spare groups chosen 
 lane_tile_signoff_14,2026-12-26,lane_tile,sign-off,72.4,0,7.8,0,0,1600.0,9824,make signoff of release 3.0 on the working checkout (4470365): SIGNOFF PASS 28 checks with the lock compared; 17 spare groups after the tree; IR 0.42% and 0.39%
 flood_detector_signoff_13,2026-12-26,flood_detector,sign-off,77.6,0,4.5,0,0,2810.2,19006,make signoff of release 3.0 on the working checkout (4470365): SIGNOFF PASS 29 checks; IR 1.28% and 1.32%; power 264.4 mW; 2132 hold cells; mutants 29 of 30 and 18 of 20
 own_checks_11,2026-12-26,flood_detector,own checks,67.6,0,1.4,,,,58302,release 3.0 working checkout (4470365): flat timing and every own check pass; macro slack 119.6 ps; SLVT 2.4%; IR split 1.70% and 1.71%; skew groups within 6.9 2.3 and 0.7 ps
+lane_tile_signoff_15,2026-12-26,lane_tile,sign-off,72.4,0,7.8,0,0,1600.0,9824,release 3.0 fresh clone of 6149940: make signoff SIGNOFF PASS 28 checks with the lock compared; final DEF equal to lane_tile_signoff_14
+flood_detector_signoff_14,2026-12-26,flood_detector,sign-off,77.6,0,4.5,0,0,2810.2,19006,release 3.0 fresh clone of 6149940: make signoff SIGNOFF PASS 29 checks with the lock compared; final DEF equal to flood_detector_signoff_13
+own_checks_12,2026-12-26,flood_detector,own checks,67.6,0,1.4,,,,58302,release 3.0 clone: flat timing and every own check pass with the lines of own_checks_11 (record release_6)
+lane_tile_release_6,2026-12-26,lane_tile,release,72.4,0,7.8,0,0,1600.0,9824,release 3.0 at 6149940: SIGNOFF PASS 29 checks with record
+flood_detector_release_4,2026-12-26,flood_detector,release,77.6,0,4.5,0,0,2810.2,19006,release 3.0 at 6149940: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2

@@ -20,8 +20,10 @@ the spine with the statistics counters in its south half, and the stations in th
 
 ## Targets
 
-Release 3.0 figures from `make signoff` on the working checkout at commit `4470365`
-(runs/flood_detector_signoff_13.rst: lane_tile_signoff_14, flood_detector_signoff_13 and own_checks_11).
+Release 3.0 figures from its release run on a fresh clone of commit `6149940` (runs/release_6.rst), whose
+`make signoff` gave the figures of lane_tile_signoff_15, flood_detector_signoff_14 and own_checks_12, equal to
+those of the working checkout's run at `4470365` (runs/flood_detector_signoff_13.rst). Later commits change
+documents and records only.
 Figures at the register files are estimates.
 
 | Target | Required | Achieved | Evidence |
@@ -55,7 +57,7 @@ Figures at the register files are estimates.
 | 2.0 | `e21adfe` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_3.rst) | 1.1's function from rtl/ on a 257.63 x 198.18 um outline: tile in two macro bands with wider M6 supply pins, 40 um spine with the stream on M5 and M7, chains ordered by clock leaf, hold repaired once after routing |
 | 2.1 | `1f6d500` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_4.rst) | spare groups for metal-only ECOs at both levels (15 a tile, 25 at the top), checked in CI and sign-off; the bench kills the survivors it can and faults each of the 56 macros in turn |
 | 2.2 | `d124b0b` | SIGNOFF PASS tile (29 checks) and changed top (31 checks, frozen and goals among them) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_5.rst) | exempt class (tag bit 15 never dropped) and `VERSION` 0x0000_0102, made as a metal-only change of the routed 2.1 top with six spare cells, at 889 ps |
-| 3.0 | see below | SIGNOFF PASS tile (28 checks) and top (29 checks) in `make signoff` on the working checkout, with flat timing and every own check (runs/flood_detector_signoff_13.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
+| 3.0 | `6149940` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_6.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
 
 Each release is rebuilt from its commit: `git checkout d124b0b` (2.2), `1f6d500` (2.1), `e21adfe` (2.0),
 `6f1875f` (1.1) or `bfcc7ec` (1.0), then `make signoff` with build/ empty. At `d124b0b` that builds the 2.1
@@ -99,8 +101,6 @@ testbenches in tests/ and the counter proof.
 
 tb/pending, the open list, holds no row. Weaknesses and limits that stay:
 
-- release 3.0 is signed off on the working checkout; its release runs from a fresh clone are recorded only
-  when they are run (section Releases);
 - surviving mutants: in the tile 9, 13, 18, 97 and 98, which change nothing at the tile's ports; at the top
   96, which changes nothing at the ports, 103 (a counter's high-word latch loading on any low read) and 13
   (a bit of the low half's idle compare), which need 2^32 and 2^24 events and are killed by the counter
