@@ -914,7 +914,7 @@ The one RTL change since is release 1.1's detect-only change, which release 2.0 
 Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
 Release 2.1 keeps both goals and changes no RTL, since its spare cells are added in the layout.
 Release 2.2 left rtl/ at release 2.1 too, and its RTL change was a patch that make applied to a copy (section Release 2.2).
-Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0).
+Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0), and its RTL is frozen again at the release commit ``6149940``.
 A later RTL change again needs a reason from a report, a review or a failing test.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
