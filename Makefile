@@ -10,6 +10,7 @@ include tools/top.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/handoff.mk
+include tools/power.mk
 
 .PHONY: all ci ci-function ci-function-lane_tile signoff check-floorplan check-selftest
 

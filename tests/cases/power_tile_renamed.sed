@@ -1,0 +1,1 @@
+s/^(INSTANCE u_tile_se$/(INSTANCE u_tile_sx/

@@ -78,6 +78,7 @@ both levels is free again.
 | `make check-stat-counter-proof` | the formal proof that the split statistics counter equals a plain 48-bit counter (SymbiYosys, abc pdr) |
 | `make spare-tables` | the spare check on both final DEFs, the hand-off spare tables and doc/generated/spares.rst |
 | `make pictures` / `make floorplan-study` | the placement pictures in doc/, and the study's picture and tables |
+| `make power-read` / `make selftest-power-read` | the block's power at TT on the routed layouts under line-rate and idle traffic, against release 3.0's figures, and the read failing on its bad input (outside CI) |
 | `make hold-cells` | the hold-repair cells of both levels counted by cause, in build/reports/hold_cells.txt |
 | `make compare-mutants` | the original RTL and a copy with one surviving mutant, run side by side with every output compared (outside CI) |
 | `make bench-sweep` / `make selftest-bench-sweep` | every run of both levels' benches at 889 and 750 ps over seeds 1 to 8, in Verilator and the project's simulator, and the failing case of the sketch-row check (outside CI) |
