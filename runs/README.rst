@@ -3,6 +3,7 @@ Runs
 
 runs.csv has one row for each run that decided something, and most rows have a record of the same name in this folder.
 signoff.csv holds the figures that the release run holds each level to.
+power_read_3_0.json holds the figures of run power_read_1, written by ``make power-read`` on release 3.0, which later releases are compared with.
 
 Area
 ----

@@ -89,3 +89,4 @@ flood_detector_signoff_14,2026-12-26,flood_detector,sign-off,77.6,0,4.5,0,0,2810
 own_checks_12,2026-12-26,flood_detector,own checks,67.6,0,1.4,,,,58302,release 3.0 clone: flat timing and every own check pass with the lines of own_checks_11 (record release_6)
 lane_tile_release_6,2026-12-26,lane_tile,release,72.4,0,7.8,0,0,1600.0,9824,release 3.0 at 6149940: SIGNOFF PASS 29 checks with record
 flood_detector_release_4,2026-12-26,flood_detector,release,77.6,0,4.5,0,0,2810.2,19006,release 3.0 at 6149940: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2
+power_read_1,2026-12-26,flood_detector,power read,,,,,,,58302,release 3.0 at 6149940 (fresh clone build): block 256.8 mW at the line rate and 247.1 mW idle at TT; 200.9 mW of it register-file pulses at both loads; a pass costs nothing extra; figures in runs/power_read_3_0.json
