@@ -6,6 +6,7 @@ module drop_table (
 
   input  wire         op_window,
   input  wire         op_scrub,
+  input  wire         op_scrub_full,
   input  wire [5:0]   op_set,
   input  wire [54:0]  op_tag,
   input  wire [7:0]   op_epoch,
@@ -45,7 +46,7 @@ module drop_table (
       drop_ram u_way (
         .clk           (clk),
         .test_mode     (test_mode),
-        .read_enable   (op_window | op_scrub),
+        .read_enable   (op_window | op_scrub_full),
         .read_address  (op_set),
         .write_enable  (recent_way[way]),
         .write_address (recent_set[5:0]),
@@ -68,6 +69,8 @@ module drop_table (
   reg [7:0]  read_epoch;
   reg        lookup_window;
   reg        lookup_scrub;
+  reg        read_skip;       // scrub outside a pass, no macro read
+  reg        lookup_skip;
 
   always @(posedge clk)
     if (!reset_n) begin
@@ -75,11 +78,15 @@ module drop_table (
       read_scrub    <= 1'b0;
       lookup_window <= 1'b0;
       lookup_scrub  <= 1'b0;
+      read_skip     <= 1'b0;
+      lookup_skip   <= 1'b0;
     end else begin
       read_window   <= op_window;
       read_scrub    <= op_scrub;
       lookup_window <= read_window;
       lookup_scrub  <= read_scrub;
+      read_skip     <= op_scrub & ~op_scrub_full;
+      lookup_skip   <= read_skip;
     end
 
   always @(posedge clk) begin
@@ -132,7 +139,7 @@ module drop_table (
         way_match[index]            = recent_match[2];
         way_remaining[8*index +: 8] = recent_remaining[23:16];
       end else begin
-        way_valid[index]            = read_data[64*index + 63];
+        way_valid[index]            = read_data[64*index + 63] & ~lookup_skip;
         way_match[index]            = read_data[64*index +: 55] == lookup_tag;
         way_remaining[8*index +: 8] = read_data[64*index + 55 +: 8] - lookup_epoch;
       end

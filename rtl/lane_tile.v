@@ -61,7 +61,9 @@ module lane_tile #(
 
   // SCRUB
   wire       scrub;
+  wire       scrub_full;
   wire [9:0] scrub_pointer;
+  wire [7:0] op_epoch;
 
   tile_scrub u_scrub (
     .clk         (clk),
@@ -69,17 +71,21 @@ module lane_tile #(
     .win_valid   (win_valid),
     .lane_enable (lane_enable),
     .busy        (busy),
+    .ttl         (ttl),
+    .epoch       (epoch),
+    .last_epoch  (op_epoch),
     .scrub       (scrub),
-    .pointer     (scrub_pointer)
+    .pointer     (scrub_pointer),
+    .full        (scrub_full)
   );
 
   // SIGNATURE AND INDEXES
   wire                      op_window;
   wire                      op_scrub;
+  wire                      op_scrub_full;
   wire [5:0]                op_set;
   wire [54:0]               op_tag;
   wire [10*SKETCH_ROWS-1:0] op_index;
-  wire [7:0]                op_epoch;
 
   sig_fold #(
     .SKETCH_ROWS (SKETCH_ROWS)
@@ -89,10 +95,12 @@ module lane_tile #(
     .window_data   (window_data),
     .window_valid  (window_valid),
     .scrub         (scrub),
+    .scrub_full    (scrub_full),
     .scrub_pointer (scrub_pointer),
     .epoch         (epoch),
     .op_window     (op_window),
     .op_scrub      (op_scrub),
+    .op_scrub_full (op_scrub_full),
     .op_set        (op_set),
     .op_tag        (op_tag),
     .op_index      (op_index),
@@ -144,7 +152,7 @@ module lane_tile #(
         .clk          (clk),
         .reset_n      (reset_n),
         .test_mode    (test_mode),
-        .op_valid     (op_window | op_scrub),
+        .op_valid     (op_window | op_scrub_full),
         .op_increment (op_window),
         .op_index     (op_index[10*row +: 10]),
         .op_epoch     (op_epoch[3:0]),
@@ -181,6 +189,7 @@ module lane_tile #(
     .test_mode        (test_mode),
     .op_window        (op_window),
     .op_scrub         (op_scrub),
+    .op_scrub_full    (op_scrub_full),
     .op_set           (op_set),
     .op_tag           (op_tag),
     .op_epoch         (op_epoch),

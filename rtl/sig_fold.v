@@ -8,11 +8,13 @@ module sig_fold #(
   input  wire [127:0]              window_data,
   input  wire                      window_valid,
   input  wire                      scrub,
+  input  wire                      scrub_full,
   input  wire [9:0]                scrub_pointer,
   input  wire [7:0]                epoch,
 
   output reg                       op_window,
   output reg                       op_scrub,
+  output reg                       op_scrub_full,
   output reg  [5:0]                op_set,
   output reg  [54:0]               op_tag,
   output reg  [10*SKETCH_ROWS-1:0] op_index,
@@ -62,11 +64,13 @@ module sig_fold #(
   // OPERATION REGISTER
   always @(posedge clk)
     if (!reset_n) begin
-      op_window <= 1'b0;
-      op_scrub  <= 1'b0;
+      op_window     <= 1'b0;
+      op_scrub      <= 1'b0;
+      op_scrub_full <= 1'b0;
     end else begin
-      op_window <= window_valid;
-      op_scrub  <= scrub;
+      op_window     <= window_valid;
+      op_scrub      <= scrub;
+      op_scrub_full <= scrub_full;
     end
 
   // A scrub operation takes the same counter in every row and the set in pointer bits 5:0.
