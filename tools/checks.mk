@@ -354,3 +354,57 @@ selftest-bench-sweep: $(SWEEP_MODELS)/cells.v design.json tests/cases/sketch_row
 	       $(foreach folder,$(SWEEP_FOLDERS),--map unguarded:$(folder)/=$(SWEEP_CASES)/unguarded/$(folder)/) $(SWEEP_SIMS) \
 	       --models $(SWEEP_MODELS)/cells.v $(MACRO_MODELS) --periods 0.75 --seeds 2 --only "$(SWEEP_CASE)" \
 	       --expect fail --jobs $(SWEEP_JOBS) --work $(CHECKS)/selftest/bench_sweep_unguarded
+
+# SCRUB COMPARE
+# Release 3.0's tile and the present one side by side in tests/scrub_compare_tb.sv, on the same random inputs,
+# with every port and every macro word compared each cycle and the present tile's macro clock pulses held to
+# the pass rule. The short run is CI's, and the long one runs four seeds at once that each cross an epoch
+# wrap. The prerequisites and the broken copies of the tile RTL are set in the Makefile.
+SCRUB_COMPARE_SHORT ?= 400000
+SCRUB_COMPARE_LONG  ?= 3000000
+SCRUB_COMPARE_SEEDS ?= 1 2 3 4
+SCRUB_COMPARE_FILES  = $(MACRO_MODELS) model/flood_model.sv tb/flood_tb_pkg.sv $(SCRUB_RELEASE_RTL)
+
+.PHONY: check-scrub-compare check-scrub-compare-short selftest-scrub-compare
+
+# $(1) tile RTL files, $(2) work folder, $(3) seeds, $(4) cycles, $(5) plusargs
+scrub_compare = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells.v $(1) $(SCRUB_RELEASE_RTL) > $(2)/cells.log \
+  && { printf '%s\n' $(3) | xargs -P $(CHECK_THREADS) -I SEED sh -c '$(POPPY) sim --threads 1 --build-threads 1 \
+         --top scrub_compare_tb $(2)/cells.v $(SCRUB_COMPARE_FILES) $(1) tests/scrub_compare_tb.sv +seed=SEED \
+         +cycles=$(4) $(5) > $(2)/seed_SEED.log 2>&1'; status=$$?; \
+       for seed in $(3); do grep -h '^seed\|^epoch\|^pulses\|^saving\|^coverage\|^ERROR\|SCRUB COMPARE' $(2)/seed_$$seed.log \
+         || tail -5 $(2)/seed_$$seed.log; done; \
+       [ $$status -eq 0 ] && [ $$(cat $(2)/seed_*.log | grep -c '^SCRUB COMPARE PASS') -eq $(words $(3)) ]; }
+
+check-scrub-compare-short:
+	@$(call scrub_compare,$(TILE_RTL),$(CHECKS)/scrub_compare_short,1,$(SCRUB_COMPARE_SHORT),)
+
+check-scrub-compare:
+	@$(call scrub_compare,$(TILE_RTL),$(CHECKS)/scrub_compare,$(SCRUB_COMPARE_SEEDS),$(SCRUB_COMPARE_LONG),+require_wrap)
+
+# A case that skips a needed operation must fail on a port or a macro word, and one that only adds operations
+# on the pulse count, with no port or word differing.
+SCRUB_DIFFERS := cycle [0-9]*: \(port [a-z_]* differs\|.* word [0-9]* differs\)
+SCRUB_PULSE   := cycle [0-9]*: .* pulse in 3.1 on a scrub outside a pass
+
+scrub_case_rtl = $(addprefix $(SCRUB_CASE_RTL)/$(1)/,$(notdir $(TILE_RTL)))
+
+# $(1) case, $(2) line that the failure must hold, $(3) line that it must not hold, $(4) what the case does
+selftest_scrub_compare = if $(call scrub_compare,$(call scrub_case_rtl,$(1)),$(CHECKS)/selftest/scrub_compare_$(1),1,$(SCRUB_COMPARE_SHORT),) \
+    > $(CHECKS)/selftest/scrub_compare_$(1).log; then \
+    echo "FAIL: the scrub compare passed $(4)"; exit 1; fi; \
+  if ! grep -m 1 '$(2)' $(CHECKS)/selftest/scrub_compare_$(1)/seed_1.log; then \
+    echo "FAIL: the scrub compare failed $(4), but not on '$(2)'"; exit 1; fi; \
+  if [ -n '$(3)' ] && grep -m 1 '$(3)' $(CHECKS)/selftest/scrub_compare_$(1)/seed_1.log; then \
+    echo "FAIL: the scrub compare failed $(4) on a difference, not on the pulse count alone"; exit 1; fi; \
+  echo "pass: the scrub compare fails on $(4)"
+
+selftest-scrub-compare:
+	mkdir -p $(CHECKS)/selftest
+	@$(call selftest_scrub_compare,scrub_epoch_event_dropped,$(SCRUB_DIFFERS),,a pass that an epoch change does not start)
+	@$(call selftest_scrub_compare,scrub_ttl_zero_dropped,$(SCRUB_DIFFERS),,a pass that TTL 0 does not hold)
+	@$(call selftest_scrub_compare,scrub_pass_shortened,$(SCRUB_DIFFERS),,a pass of 512 scrub slots)
+	@$(call selftest_scrub_compare,scrub_decision_gated,$(SCRUB_DIFFERS),,a drop table that decides no scrub outside a pass)
+	@$(call selftest_scrub_compare,scrub_gate_open,$(SCRUB_PULSE),$(SCRUB_DIFFERS),every scrub slot reading the macros)
+	@$(call selftest_scrub_compare,scrub_pass_lengthened,$(SCRUB_PULSE),$(SCRUB_DIFFERS),a pass of 2$(comma)048 scrub slots)
