@@ -123,7 +123,8 @@ selftest-pin-orders: $(PIN_ORDER_DEF) $(TILE_BUILD)/lane_tile.lef
 ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan check-selftest check-reset-x selftest-reset-x \
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-exempt-mutants \
-  selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof selftest-stat-counter-flag
+  selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof selftest-stat-counter-flag \
+  check-scrub-compare-short selftest-scrub-compare
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -162,12 +163,12 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
   check-stat-carry check-stat-counters check-stat-counter-proof check-detect-only-mutants check-spares \
-  check-exempt-mutants
+  check-exempt-mutants check-scrub-compare check-scrub-compare-rtl
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
   selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants \
-  selftest-stat-counter-proof selftest-stat-counter-flag
+  selftest-stat-counter-proof selftest-stat-counter-flag selftest-scrub-compare selftest-scrub-compare-rtl
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -280,6 +281,52 @@ selftest-stat-counter-flag: $(RESET_X_RTL) tests/stat_carry_tb.sv tests/stat_cou
 	  echo "FAIL: the statistics carry check passed a wrap flag set one cycle late"; exit 1; \
 	else echo "pass: the statistics carry check fails on a wrap flag set one cycle late"; fi
 	@$(call selftest_stat_counters,stat_counter_flag_idle,stat_counter.v,a wrap flag lost in a cycle without an increment)
+
+# SCRUB COMPARE
+# The comparison bench runs release 3.0's tile beside the present one. tests/lane_tile_r30.v is that tile's
+# RTL, taken from the release commit with every module renamed _r30, and check-scrub-compare-rtl makes it
+# again and fails where the committed copy differs, so it needs the repository's history. The sed cases break
+# the present tile's pass logic in a copy of its RTL, for selftest-scrub-compare in tools/checks.mk.
+SCRUB_RELEASE     := 6149940
+SCRUB_RELEASE_RTL := tests/lane_tile_r30.v
+SCRUB_CASES       := scrub_epoch_event_dropped scrub_ttl_zero_dropped scrub_pass_shortened scrub_decision_gated \
+  scrub_gate_open scrub_pass_lengthened
+SCRUB_CASE_RTL    := $(CHECKS)/selftest/scrub_cases
+
+.PHONY: check-scrub-compare-rtl selftest-scrub-compare-rtl
+
+# $(1) committed copy, $(2) work folder
+scrub_release_rtl = mkdir -p $(2) \
+  && $(PYTHON) scripts/release_tile.py --commit $(SCRUB_RELEASE) --suffix _r30 --out $(2)/lane_tile_r30.v \
+  && if cmp -s $(2)/lane_tile_r30.v $(1); then echo "pass: $(1) is the tile RTL of $(SCRUB_RELEASE)"; \
+     else diff $(2)/lane_tile_r30.v $(1) | head -8; \
+       echo "FAIL: $(1) differs from the tile RTL of $(SCRUB_RELEASE) (scripts/release_tile.py writes it)"; false; fi
+
+check-scrub-compare-rtl:
+	@$(call scrub_release_rtl,$(SCRUB_RELEASE_RTL),$(CHECKS)/scrub_release)
+
+# The copy's scrub pointer steps by 2.
+selftest-scrub-compare-rtl: tests/cases/release_tile_edited.sed
+	mkdir -p $(CHECKS)/selftest
+	sed -f $< $(SCRUB_RELEASE_RTL) > $(CHECKS)/selftest/release_tile_edited.v
+	@if cmp -s $(SCRUB_RELEASE_RTL) $(CHECKS)/selftest/release_tile_edited.v; then \
+	  echo "FAIL: $< changed nothing"; exit 1; fi
+	@if $(call scrub_release_rtl,$(CHECKS)/selftest/release_tile_edited.v,$(CHECKS)/selftest/scrub_release) \
+	  > $(CHECKS)/selftest/release_tile_edited.log; then \
+	  echo "FAIL: the release RTL check passed an edited copy"; exit 1; \
+	else grep FAIL $(CHECKS)/selftest/release_tile_edited.log; echo "pass: the release RTL check fails on an edited copy"; fi
+
+$(SCRUB_CASE_RTL)/%/done: tests/cases/%.sed $(TILE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(TILE_RTL); do sed -f $< $$file > $(@D)/$$(basename $$file) || exit 1; done
+	@changed=$$(for file in $(TILE_RTL); do cmp -s $$file $(@D)/$$(basename $$file) || echo $$file; done); \
+	  if [ -z "$$changed" ]; then echo "FAIL: $< changed nothing"; exit 1; fi
+	touch $@
+
+check-scrub-compare check-scrub-compare-short: $(TILE_RTL) $(SCRUB_RELEASE_RTL) tests/scrub_compare_tb.sv
+selftest-scrub-compare: $(addsuffix /done,$(addprefix $(SCRUB_CASE_RTL)/,$(SCRUB_CASES))) $(SCRUB_RELEASE_RTL) \
+  tests/scrub_compare_tb.sv
 
 # SPARE CELLS
 # The spare groups of a placed or routed level against the specification's contents, ties and reach. CI

@@ -1,0 +1,1 @@
+s/^  wire restart = busy | (epoch != last_epoch) | /  wire restart = busy | /

@@ -1,0 +1,1 @@
+s/^  assign full = scrub & (restart | |pass_left);/  assign full = scrub;/

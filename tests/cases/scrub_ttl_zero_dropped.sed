@@ -1,0 +1,1 @@
+s/^  wire restart = \(.*\) | ~|ttl;/  wire restart = \1;/
