@@ -408,3 +408,31 @@ selftest-scrub-compare:
 	@$(call selftest_scrub_compare,scrub_decision_gated,$(SCRUB_DIFFERS),,a drop table that decides no scrub outside a pass)
 	@$(call selftest_scrub_compare,scrub_gate_open,$(SCRUB_PULSE),$(SCRUB_DIFFERS),every scrub slot reading the macros)
 	@$(call selftest_scrub_compare,scrub_pass_lengthened,$(SCRUB_PULSE),$(SCRUB_DIFFERS),a pass of 2$(comma)048 scrub slots)
+
+# Survivors of the tile's mutants check that only add register-file pulses change no port and no macro word,
+# so the locked bench can't see them. Each must fail the scrub compare on a pulse that 3.0 does not give, with
+# no port or word differing.
+SCRUB_EXTRA := cycle [0-9]*: .* pulse in 3.1
+
+.PHONY: check-scrub-survivors
+
+check-scrub-survivors:
+	mkdir -p $(CHECKS)/selftest
+	@$(call selftest_scrub_compare,survivor_lane_tile_9,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 9 (row 4 write gate open))
+	@$(call selftest_scrub_compare,survivor_lane_tile_19,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 19 (row 4 macro 0 always read))
+	@$(call selftest_scrub_compare,survivor_lane_tile_98,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 98 (pass restart inverted))
+	@$(call selftest_scrub_compare,survivor_lane_tile_99,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 99 (row 0 macro 1 always read))
+	@$(call selftest_scrub_compare,survivor_lane_tile_100,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 100 (row 0 macro 0 always read))
+	@$(call selftest_scrub_compare,survivor_lane_tile_103,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 103 (every scrub slot full))
+	@$(call selftest_scrub_compare,survivor_lane_tile_106,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),tile survivor 106 (way 3 always read))
+
+# A copy whose only change is a comment must pass the scrub compare, so the survivor check fails on it.
+.PHONY: selftest-scrub-survivors
+
+selftest-scrub-survivors:
+	mkdir -p $(CHECKS)/selftest
+	@if ( $(call selftest_scrub_compare,scrub_harmless,$(SCRUB_EXTRA),$(SCRUB_DIFFERS),a copy with a comment changed) ) \
+	  > $(CHECKS)/selftest/scrub_harmless_check.log 2>&1; then \
+	  echo "FAIL: the survivor check passed a copy of the tile with only a comment changed"; exit 1; \
+	else grep FAIL $(CHECKS)/selftest/scrub_harmless_check.log; \
+	  echo "pass: the survivor check fails on a copy of the tile with only a comment changed"; fi
