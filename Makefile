@@ -163,12 +163,28 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
   check-stat-carry check-stat-counters check-stat-counter-proof check-detect-only-mutants check-spares \
-  check-exempt-mutants check-scrub-compare check-scrub-compare-rtl
+  check-exempt-mutants check-scrub-compare check-scrub-compare-rtl check-scrub-survivors check-power
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
   selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants \
-  selftest-stat-counter-proof selftest-stat-counter-flag selftest-scrub-compare selftest-scrub-compare-rtl
+  selftest-stat-counter-proof selftest-stat-counter-flag selftest-scrub-compare selftest-scrub-compare-rtl \
+  selftest-power-read selftest-power-targets selftest-scrub-survivors
+
+# POWER
+# The power read of the routed layouts, held to release 3.1's targets against release 3.0's figures. The
+# selftest takes this run's own figures as the reference, which no saving can meet.
+.PHONY: check-power selftest-power-targets
+
+check-power:
+	$(MAKE) --no-print-directory power-read POWER_TARGETS=1
+
+selftest-power-targets:
+	@test -e $(POWER_JSON) || { echo "FAIL: no power figures in $(POWER_JSON); run make check-power first"; exit 1; }
+	@if $(PYTHON) scripts/power_read.py report --work $(POWER_WORK) --macro-lib $(POWER_MACRO_LIBS) \
+	  --period-ps $(POWER_PERIOD_PS) --reference $(POWER_JSON) --targets > $(POWER_WORK)/selftest_targets.log; then \
+	  echo "FAIL: the power targets passed a run against its own figures"; exit 1; \
+	else grep FAIL $(POWER_WORK)/selftest_targets.log; echo "pass: the power targets fail on a run against its own figures"; fi
 
 check-vt-mix: $(VT_DEF_lane_tile) $(VT_DEF_flood_detector)
 	$(PYTHON) scripts/check_vt_mix.py lane_tile=$(VT_DEF_lane_tile) flood_detector=$(VT_DEF_flood_detector) \
@@ -324,6 +340,21 @@ $(SCRUB_CASE_RTL)/%/done: tests/cases/%.sed $(TILE_RTL)
 	  if [ -z "$$changed" ]; then echo "FAIL: $< changed nothing"; exit 1; fi
 	touch $@
 
+# The tile's surviving mutants that only add pulses, as sed scripts on a copy of the tile RTL, for
+# check-scrub-survivors in tools/checks.mk.
+SCRUB_SURVIVORS := $(sort $(basename $(notdir $(wildcard tests/scrub_survivors/*.sed))))
+
+$(SCRUB_CASE_RTL)/survivor_%/done: tests/scrub_survivors/%.sed $(TILE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(TILE_RTL); do sed -f $< $$file > $(@D)/$$(basename $$file) || exit 1; done
+	@changed=$$(for file in $(TILE_RTL); do cmp -s $$file $(@D)/$$(basename $$file) || echo $$file; done); \
+	  if [ -z "$$changed" ]; then echo "FAIL: $< changed nothing"; exit 1; fi
+	touch $@
+
+check-scrub-survivors: $(addsuffix /done,$(addprefix $(SCRUB_CASE_RTL)/survivor_,$(SCRUB_SURVIVORS))) \
+  $(SCRUB_RELEASE_RTL) tests/scrub_compare_tb.sv
+selftest-scrub-survivors: $(SCRUB_CASE_RTL)/scrub_harmless/done $(SCRUB_RELEASE_RTL) tests/scrub_compare_tb.sv
 check-scrub-compare check-scrub-compare-short: $(TILE_RTL) $(SCRUB_RELEASE_RTL) tests/scrub_compare_tb.sv
 selftest-scrub-compare: $(addsuffix /done,$(addprefix $(SCRUB_CASE_RTL)/,$(SCRUB_CASES))) $(SCRUB_RELEASE_RTL) \
   tests/scrub_compare_tb.sv

@@ -1,0 +1,1 @@
+s/^  \/\/ POINTER$/  \/\/ SCRUB POINTER/
