@@ -6,3 +6,10 @@ patience = 3
 synth = "build/flood_detector/synth/flood_detector.v"
 def = "build/flood_detector/final/flood_detector.def"
 gds = "build/flood_detector/final/flood_detector.gds"
+
+# POWER
+# Release 3.1 may draw at most 2% above release 3.0's 264.43 mW on the sign-off workload.
+
+[[goal]]
+figure = "power_mw"
+max = 269.72

@@ -55,3 +55,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+# Release 3.1 may draw at most 2% above release 3.0's 61.72 mW on the sign-off workload.
+
+[[goal]]
+figure = "power_mw"
+max = 62.95
