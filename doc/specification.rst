@@ -337,6 +337,38 @@ Because decay is a right shift (``(c >> a1) >> a2 == c >> (a1 + a2)``, and a 12-
 The reference model therefore keeps unwrapped epoch numbers and does not model the scrub.
 A fault in the scrub shows as a mismatch after an epoch wrap.
 
+Scrub passes
+------------
+
+From release 3.1 a scrub slot reads and writes the register files only inside a pass.
+A pass is the 1,024 scrub slots that follow the latest of these events, and the count starts again at each new one:
+
+- a change of the tile's registered ``cfg_epoch``, to any value, seen where the operation register samples it (``epoch`` differs from ``op_epoch``);
+- a busy period, that is the table clear after reset and every BIST run, so that the count starts when busy falls;
+- a change of the tile's registered ``cfg_ttl``.
+
+While ``cfg_ttl`` is 0 every scrub slot is inside a pass.
+The scrub pointer advances on every scrub slot, inside a pass or not, so each pass visits the counters and sets in the order of release 3.0.
+
+Outside a pass a scrub slot is decision-only.
+The sketch rows see no operation, and the drop table reads no way macro.
+The operation still runs through the lookup and decision stages, with every way that comes from a macro taken as invalid, so that only the ways overlaid from the four decisions ahead can be cleared.
+
+The decision is made one cycle ahead, in ``tile_scrub``, and registered into the operation register as ``op_scrub_full`` beside ``op_scrub``.
+The macro clock gates' enables therefore take a register output through the same gates as before.
+The logic is an 11-bit down counter of the slots left, one 8-bit register of the last ``cfg_ttl`` and two flags in the drop table's read and lookup stages.
+
+Every port and every register file's contents equal those of release 3.0 in every cycle.
+Inside a pass a slot is the same operation as in 3.0.
+Outside a pass, 3.0's scrub operation changes nothing, for these reasons:
+
+- The last pass ran 1,024 consecutive scrub slots with the current epoch, one on each counter, and every window since then took the current epoch too. Every counter therefore carries the current 4-bit stamp, its age reads 0, and 3.0's zero-increment update writes back the word it read.
+- The same pass visited every drop-table set 16 times, the last visit within the last 64 slots. Every entry written since then was inserted with the current epoch and a ``cfg_ttl`` of 1 to 127 (a change of ``cfg_ttl`` starts a pass, and 0 keeps one running), so it stays live until the epoch changes. A window in flight across an event decides within four cycles and is seen by a later visit of the same pass. No way in a macro is valid and not live, so 3.0's clear decision has nothing to clear in the ways that come from a macro.
+- An insert takes ``cfg_ttl`` at its decision stage, four cycles after its slot. When ``cfg_ttl`` becomes 0, a window already in flight can write an entry that is dead at once, while the scrub slots between it and the first slot that sees ``cfg_ttl`` = 0 lie outside a pass. Those scrubs see the entry through the overlay and clear it as 3.0 does, which is why the drop table keeps the decision-only scrub rather than skipping the slot.
+
+Only the register files' clock pulses and read pins differ from release 3.0.
+The comparison bench in tests/ runs 3.0's tile RTL beside 3.1's and checks both claims cycle by cycle (section Release 3.1).
+
 Table clear
 -----------
 
