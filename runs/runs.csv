@@ -90,3 +90,8 @@ own_checks_12,2026-12-26,flood_detector,own checks,67.6,0,1.4,,,,58302,release 3
 lane_tile_release_6,2026-12-26,lane_tile,release,72.4,0,7.8,0,0,1600.0,9824,release 3.0 at 6149940: SIGNOFF PASS 29 checks with record
 flood_detector_release_4,2026-12-26,flood_detector,release,77.6,0,4.5,0,0,2810.2,19006,release 3.0 at 6149940: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2
 power_read_1,2026-12-26,flood_detector,power read,,,,,,,58302,release 3.0 at 6149940 (fresh clone build): block 256.8 mW at the line rate and 247.1 mW idle at TT; 200.9 mW of it register-file pulses at both loads; a pass costs nothing extra; figures in runs/power_read_3_0.json
+scrub_pass_1,2026-12-26,lane_tile,rtl change,,,,,,,,register files read on a scrub slot only inside a pass: locked benches pass at both levels; comparison bench against the 3.0 tile passes seeds 1 to 4 at 3000000 cycles with 26.4 to 33.5% fewer pulses; tile mutants 27 of 30 and 15 of 20 with the seven add-only survivors killed by the pulse count; bench sweep 368 of 368 at 750 ps
+lane_tile_signoff_16,2026-12-26,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,make signoff of release 3.1 on the working checkout (sources of f74c297): SIGNOFF PASS 28 checks with the lock compared; IR 0.42% and 0.39%; 61.81 mW; mutants 27 of 30 and 15 of 20; 18 spare groups
+flood_detector_signoff_15,2026-12-26,flood_detector,sign-off,67.1,0,4.5,0,0,2819.8,19109,make signoff of release 3.1 on the working checkout (sources of f74c297): SIGNOFF PASS 29 checks; IR 1.29% and 1.32%; power 264.65 mW; 2189 hold cells; mutants 29 of 30 and 18 of 20
+own_checks_13,2026-12-26,flood_detector,own checks,59.7,0,5.0,,,,58885,release 3.1 working checkout: flat timing and every own check pass; macro slack 150.1 ps; SLVT 2.2%; IR split 1.70% and 1.71%; skew groups within 6.0 2.7 and 1.0 ps; tile chains 592 592 592 and 590
+power_read_2,2026-12-26,flood_detector,power read,,,,,,,58885,release 3.1 layouts of flood_detector_signoff_15: block 145.5 mW at the line rate and 45.4 mW idle in a steady epoch at TT; a pass costs 155 nJ; 148.6 and 48.6 mW at 65536-cycle epochs (42.1% and 80.4% below power_read_1); targets 35% and 70% met
