@@ -54,8 +54,9 @@ Release 2.0 builds the function of release 1.1 from the RTL on a smaller outline
 Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout and changes nothing else (section Spare cells).
 Release 2.2 does not drop a packet whose tag has bit 15 set, and was made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
 Release 3.0 is the block in the chip's second speed grade, with the function of release 2.2 at a core clock of 750 ps instead of 889 ps, built from the RTL on the outlines and pins of release 2.0 (section Release 3.0).
+Release 3.1 keeps the function, pins and floorplan of release 3.0 and clocks the tiles' register files on a scrub slot only in the pass that follows an epoch or TTL change or a busy period, which cuts the block's power at the line rate and at idle (section Release 3.1).
 The function described in the rest of this document holds for every release, with the exempt rule from release 2.2 on.
-Sections Implementation and Sizes and margins describe release 3.0, which keeps the floorplan of release 2.0 and the spare groups of release 2.1, except that the tile's groups now go in after its clock tree (section Spare cells).
+Sections Implementation and Sizes and margins describe release 3.1, which keeps the floorplan of release 2.0 and the spare groups of release 2.1, except that the tile's groups now go in after its clock tree (section Spare cells).
 Where a figure is measured on a layout, it is marked with its release, and figures of releases 2.0 to 2.2 were taken at 889 ps.
 The layout of releases 1.0 and 1.1 is kept in the run record layout_1_0.
 
@@ -485,7 +486,7 @@ The tile contains:
 - ``drop_table``, four ``drop_ram`` wrappers, the decision overlay and the tag compare;
 - ``SKETCH_ROWS`` instances of ``sketch_row``, each with two ``sketch_ram`` wrappers and its forwarding;
 - ``insert_ctrl``, the insert and scrub-clear decisions and the list of recent decisions;
-- ``tile_scrub``, the scrub slot decision and pointer;
+- ``tile_scrub``, the scrub slot decision, the scrub pointer and the pass count;
 - ``mbist_ctrl``, the BIST and the table clear.
 
 The spine contains ``stream_input``, ``pkt_parser``, ``window_cutter``, four ``window_station`` instances, ``verdict_merge``, ``csr_block`` with its ``stat_counter`` instances, ``reg_bridge``, a ``reset_sync`` for each domain and the two ``ptb_station`` instances.
@@ -568,26 +569,27 @@ The target for each group of related registers is a spread of at most 15 ps at S
    * - the pass-through stations, each station-1 register with the station-2 register of the same name
      - largest capture less launch over the pairs
 
-In run flood_detector_signoff_13 the spread at SS was at most 6.9 ps in a sketch row's loop (row 0), 2.3 ps over the 780 counter registers and 0.7 ps over the 544 station pairs.
+In release 3.1 the spread at SS is at most 6.0 ps in a sketch row's loop (row 0), 2.7 ps over the 780 counter registers and 1.0 ps over the 544 station pairs (run own_checks_13), against 6.9, 2.3 and 0.7 ps in release 3.0.
 
 Each tile's clock pin is fed early by the tile's own insertion delay, so that tile and spine registers are clocked together and the boundary budgets hold.
 The tile's timing view carries that delay, and the tree builder takes it from the view.
 Registers on port paths must lie within 30 ps of the mean clock arrival.
-In release 3.0 the mean clock arrival from which the tile's port budgets count is 240 ps at SS, 177 ps at TT and 140 ps at FF (run lane_tile_signoff_14).
-The tile's own clock report, which takes the late arrival at each register, gives its 2,344 registers a mean insertion delay of 260.2 ps at SS and 150.7 ps at FF (run own_checks_11).
-On the routed top the spine's 4,069 registers arrive between 325.0 and 361.3 ps at SS (mean 352.4 ps) and between 195.9 and 222.3 ps at FF (mean 216.4 ps), and the tiles' registers 11.3 to 13.5 ps after the spine's mean at SS and from 0.7 ps before it to 1.3 ps after it at FF (run own_checks_11).
+In release 3.1 the mean clock arrival from which the tile's port budgets count is 232 ps at SS, 172 ps at TT and 138 ps at FF (run lane_tile_signoff_16), against 240, 177 and 140 ps in release 3.0.
+The tile's own clock report, which takes the late arrival at each register, gives its 2,366 registers a mean insertion delay of 251.1 ps at SS and 147.6 ps at FF (run own_checks_13).
+On the routed top the spine's registers arrive between 320.4 and 339.1 ps at SS (mean 330.8 ps) and between 185.2 and 198.7 ps at FF (mean 190.5 ps), and the tiles' registers 19.6 to 23.2 ps after the spine's mean at SS and 12.0 to 15.5 ps after it at FF (run own_checks_13).
+In release 3.0 the spine's mean was 352.4 ps at SS and the tiles lay 11.3 to 13.5 ps after it (run own_checks_11).
 
 Inside the tile the clock port feeds two branches, and the tree builder balances each on its own with a skew target of 30 ps:
 
 - a macro branch, a ``BUFx16f`` root driving the 28 register-file clock gates. Each gate is the x5 gate, placed next to the pin that it drives, because the x1 gate of the RTL drives the 25 fF pin with 310 ps of slew at SS, over the pin's limit of 227 ps (run lane_tile_cts_1).
-- a register branch, five ``BUFx2`` in series and a ``BUFx12`` root, then the 2,344 registers.
+- a register branch, five ``BUFx2`` in series and a ``BUFx12`` root, then the 2,366 registers (2,344 before release 3.1).
 
 The delay buffers make the register-file clock pins lead the registers, so that the lead and the launching flop's clock-to-output cover the 50 ps macro hold.
 The lead must be at least 30 ps at FF.
-In release 3.0 it is 44.8 ps worst and 51.8 ps on the mean at FF (run own_checks_11).
+In release 3.1 it is 41.3 ps worst and 47.9 ps on the mean at FF (run own_checks_13), against 44.8 ps and 51.8 ps in release 3.0.
 This figure is an estimate, because the register files have a typical-only timing model.
 
-``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 78.9 ps at SS in release 3.0 (run flood_detector_signoff_13).
+``reg_clk`` has a small tree of its own at the south end, for the register side of ``reg_bridge``, with a mean arrival of 73.0 ps at SS in release 3.1 (run flood_detector_signoff_15) and 78.9 ps in release 3.0.
 In ``shift`` both clocks run at 10 ns.
 The only clock gates are the register-file gates, built from the kit's ICG inside ``clock_gate``.
 Spare flops are not clocked (section Spare cells), so the spares add no sinks to the trees.
@@ -716,15 +718,16 @@ Scan
 
 We stitch 24 chains of at most 1,600 flops each:
 
-- chains 0 to 15 belong to the tiles, 4 per tile, and tile *k* (lane *k*) holds chains 4k to 4k+3, with 586 flops each;
+- chains 0 to 15 belong to the tiles, 4 per tile, and tile *k* (lane *k*) holds chains 4k to 4k+3, with 592, 592, 592 and 590 flops;
 - chains 16 to 22 hold the spine's 4,067 ``clk`` flops, 581 in each;
 - chain 23 holds the 70 ``reg_clk`` flops.
 
-These are the lengths of release 3.0 (run own_checks_11), in which the counters' 12 wrap flags joined the spine's chains.
-Releases 2.0 to 2.2 had 580 flops in each of chains 16 to 21 and 575 in chain 22.
+These are the lengths of release 3.1 (run own_checks_13).
+The 22 registers of release 3.1's scrub pass logic joined the tile's chains, which held 586 flops each in release 3.0.
+In release 3.0 the counters' 12 wrap flags joined the spine's chains, and releases 2.0 to 2.2 had 580 flops in each of chains 16 to 21 and 575 in chain 22.
 Each tile's chains enter and leave on its spine edge, and chains 0 to 15 pass through the top with no spine flop on the way.
 Chains never mix clocks, so no lockup latch is needed for a change of clock.
-Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which in release 3.0 is every one of chains 16 to 22 and no other.
+Each scan flop inverts from SI to QN, so a chain with an odd number of flops inverts its data, which in releases 3.0 and 3.1 is every one of chains 16 to 22 and no other.
 
 Synthesis maps the registers to plain flops, and scan goes in with the layout.
 Each ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold under the same name, with SE on ``scan_en`` and SI open, in the tile after macro placement and at the top after the floorplan, where a flop in ``ptb_stations`` stays in the region.
@@ -802,7 +805,7 @@ One tie cell holds the group's 29 inputs, since ``TIELOx1`` has no fanout or cap
 The spare flops are not clock-tree sinks and are on no chain, so they add no sink to the clock trees and no hop to the chains or to shift timing.
 Every spare cell and tie net is dont_touch, so repair neither sizes nor removes them, and the cells are placed at legal sites and fixed, so no later stage moves them.
 Release 2.2 connected six of the top's spare cells to its change (section Release 2.2).
-Release 3.0 is built from the RTL, so every spare of both levels is free again.
+Releases 3.0 and 3.1 are built from the RTL, so every spare of both levels is free again.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -828,15 +831,16 @@ In the tile the groups fall in the logic strip, in the channels between the macr
 Until the first layouts of release 3.0 the tile's groups also went in after global placement.
 At 750 ps that left a repair buffer 20.12 um from its group once legalization had moved it, and groups chosen after detailed placement instead left a leaf buffer of the register files' clock branch, which the tree builder put between two drop-table macros, 20.39 um from the nearest group in the routed tile (run spares_tile_2).
 The tile's groups therefore go in after its tree, and the cover serves the tree's buffers too.
-In release 3.0 it takes 17 groups in the tile, against 15 in release 2.1, and 23 at the top on this layout, against 25 in release 2.1 (runs spares_tile_2 and flood_detector_signoff_13).
+In release 3.1 it takes 18 groups in the tile and 23 at the top (run flood_detector_signoff_15), against 17 and 23 in release 3.0 and 15 and 25 in release 2.1 (runs spares_tile_2 and flood_detector_signoff_13).
 The count does not fall steadily with the margin, since the cover is greedy: at the tile of release 2.1 a margin of 2 um gave 18 groups, 2.02% of the cell area, and 1.5 um gave 15 at 1.69%.
-After routing the farthest cell lies 18.33 um from a group in the tile and 18.49 um at the top, both within the cover's 18.5 um.
+After routing the farthest cell lies 18.50 um from a group in the tile and 18.63 um at the top.
+The top's farthest cell lies 0.13 um beyond the cover's 18.5 um, inside the margin that the cover keeps for the later stages, and both are within the limit of 20 um.
 At the top the groups fall in the spine and in the west channel, and their count follows from the spine's cells and the stations in the same way.
 
 The spares do not move the tile's starting utilization, which is measured at the floorplan before they are added, nor the outlines, the pins, the port model or the area goals of the two levels.
 
 ``make spare-tables`` (``scripts/check_spares.py``) reads the final DEF of each level and writes the figures below: the groups and spare cells, their area and its share of the level's cell area after routing, and the worst and mean reach.
-The figures below are those of release 3.0, written from the final DEFs of run flood_detector_signoff_13.
+The figures below are those of release 3.1, written from the final DEFs of run flood_detector_signoff_15.
 
 .. include:: generated/spares.rst
 
@@ -856,12 +860,12 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures of the release 3.0 layout at 750 ps.
-They come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365`` (the tile's row is lane_tile_signoff_14, the own checks own_checks_11), and from the flow's logs of the same build.
-Release 3.0 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
-The figures of release 2.2 are those of release 2.1 at 889 ps (run flood_detector_signoff_10, the tile's row lane_tile_signoff_9), since release 2.2 changed the 2.1 top in metal only.
+The plan's estimates are replaced by these figures of the release 3.1 layout at 750 ps.
+They come from run flood_detector_signoff_15, ``make signoff`` on the working checkout with the sources of commit ``f74c297`` (the tile's row is lane_tile_signoff_16, the own checks own_checks_13), and from the flow's logs of the same build.
+Release 3.1 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
+The figures of release 3.0 are those of run flood_detector_signoff_13 (the tile's row lane_tile_signoff_14).
 Cell counts leave out tap and fill cells and include the spare cells.
-The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and those of release 2.0 in run flood_detector_signoff_8.
+The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, those of release 2.0 in run flood_detector_signoff_8, and those of releases 2.1 and 2.2 in run flood_detector_signoff_10.
 
 .. list-table::
    :header-rows: 1
@@ -869,24 +873,24 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
 
    * - figure
      - plan
-     - release 2.2, 889 ps
      - release 3.0, 750 ps
+     - release 3.1, 750 ps
    * - ``lane_tile`` cells
      - 21,000
-     - 8,157 synthesized, 9,892 placed after routing (195 spares)
      - 8,101 synthesized, 9,824 placed after routing (221 spares)
+     - 8,234 synthesized, 9,944 placed after routing (234 spares)
    * - spine cells, stations included
      - 15,000
-     - 13,410 synthesized, 18,710 placed after routing (325 spares)
      - 13,827 synthesized, 19,006 placed after routing (299 spares)
+     - 13,854 synthesized, 19,109 placed after routing (299 spares)
    * - whole design cells
      - 99,000
-     - 46,038 synthesized, 58,278 placed after routing
      - 46,231 synthesized, 58,302 placed after routing
+     - 46,790 synthesized, 58,885 placed after routing
    * - cell area after routing, tile and top
      -
-     - 1,602.8 um2, 2,766.8 um2
      - 1,600.0 um2, 2,810.2 um2
+     - 1,623.1 um2, 2,819.8 um2
    * - SRAM macros
      - 48
      - 56 (14 a tile)
@@ -897,11 +901,11 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
      - 106.650 x 90.990 um
    * - tile utilization
      - 54%
-     - 54% at the floorplan, 58.4% after routing
      - 54% at the floorplan, 58.3% after routing
+     - 54% at the floorplan, 58.6% after routing
    * - top utilization after routing
      -
-     - 84.8%
+     - 84.9%
      - 84.9%
    * - die outline
      - 290 x 222 um
@@ -916,7 +920,7 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, and tho
      - 11.92 um
      - 11.92 um
 
-The cells placed after routing include the hold cells: in release 3.0, 325 in each tile and 2,132 in the spine, against 351 and 2,199 in release 2.2.
+The cells placed after routing include the hold cells: in release 3.1, 400 in each tile and 2,189 in the spine, against 325 and 2,132 in release 3.0.
 At both levels most of them pad input port paths, whose budgets count from the mean clock arrival.
 ``make hold-cells`` counts them by the path that each one pads:
 
@@ -928,14 +932,17 @@ At both levels most of them pad input port paths, whose budgets count from the m
      - input port paths
      - scan hops
      - other paths
-   * - ``lane_tile``, 2.2 / 3.0
-     - 330 / 294
-     - 20 / 28
-     - 1 / 3
-   * - ``flood_detector``, 2.2 / 3.0
-     - 2,009 / 1,945
-     - 63 / 43
-     - 127 / 144
+   * - ``lane_tile``, 3.0 / 3.1
+     - 294 / 381
+     - 28 / 17
+     - 3 / 2
+   * - ``flood_detector``, 3.0 / 3.1
+     - 1,945 / 2,111
+     - 43 / 45
+     - 144 / 33
+
+The tile's repair after routing found the same 167 endpoints with hold misses in both releases, the worst at -61.8 ps in release 3.1 and -60.0 ps in release 3.0.
+In release 3.1 it chose smaller delay cells (16 ``HB4xp67`` against 54), so it placed more of them for the same misses (run flood_detector_signoff_15).
 
 RTL freeze
 ----------
@@ -946,7 +953,9 @@ The one RTL change since is release 1.1's detect-only change, which release 2.0 
 Release 2.0 takes a die of at most 56,000 um2 as the top's goal, 17% below release 1.0, and keeps 9,705 um2 as the tile's.
 Release 2.1 keeps both goals and changes no RTL, since its spare cells are added in the layout.
 Release 2.2 left rtl/ at release 2.1 too, and its RTL change was a patch that make applied to a copy (section Release 2.2).
-Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0), and its RTL is frozen again at the release commit ``6149940``.
+Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0), and its RTL is frozen at the release commit ``6149940``.
+Release 3.1 changes the tile's scrub for power, on the reason given by the power read of release 3.0 (run power_read_1), and keeps every port and register file as in release 3.0 in every cycle (section Scrub passes).
+Its RTL is frozen again at the release commit of 3.1, named in the README.
 A later RTL change again needs a reason from a report, a review or a failing test.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
@@ -976,7 +985,8 @@ The starting utilization must be 54% to the whole percent.
 The outline step measures it on the synthesized netlist and stops outside the band.
 The floorplan check (``make check-floorplan``, in CI) measures it again on the floorplan DEF, after the tie cells are inserted, and fails outside the band.
 Its failing case replaces every ``DFFHQNx1`` of the tile with the larger ``DFFHQNx3``, which gives 54.85%.
-On the 750 ps netlist the outline step measured 53.98% and the floorplan check 54.12%.
+On the 750 ps netlist of release 3.0 the outline step measured 53.98% and the floorplan check 54.12%, which is 1,278 um2 of cells.
+The scrub pass logic of release 3.1 brought the floorplan check to 54.31% (run lane_tile_signoff_16), about 1,296 um2 of cells, still inside the band.
 Speed is bought after the floorplan, by sizing and threshold voltage during placement, by buffering and by the clock tree, and not by a larger synthesized netlist.
 
 Each band holds three pair columns and one single macro, 94.32 um, which leaves 10.17 um of rows on the spine edge.
@@ -1045,7 +1055,7 @@ Scan chains
    * - each tile
      - 4
      - 6,400
-     - 2,344
+     - 2,366
      - every macro input register, read data registers
    * - spine, ``clk``
      - 7
@@ -1059,7 +1069,8 @@ Scan chains
      - register side of ``reg_bridge``
 
 Chains of one group are balanced, each holding at most ``ceil(flops / chains)``.
-The flop counts are those of release 3.0 (run own_checks_11), and the spine's ``clk`` chains held 4,055 in releases 2.0 to 2.2.
+The flop counts are those of release 3.1 (run own_checks_13).
+The tile held 2,344 flops in release 3.0, and the spine's ``clk`` chains held 4,055 in releases 2.0 to 2.2.
 
 BIST cycles
 -----------
@@ -1075,7 +1086,7 @@ BIST cycles
 
 The limit is under 20,000 cycles, so the run has a margin of about 9.7 times.
 The testbench (``+test=bist``) counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done, so its figure includes the register port crossing both ways and the polling.
-At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_13, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_14).
+At 750 ps the top's bench measured 2,090 cycles (1.57 us) and the tile's own bench 2,058 cycles from start to done, in release 3.0 (runs flood_detector_signoff_13 and lane_tile_signoff_14) and again in release 3.1 (runs flood_detector_signoff_15 and lane_tile_signoff_16).
 Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps.
 
 Scrub period and epoch length
@@ -1100,6 +1111,10 @@ Scrub period and epoch length
 
 The precise rule asks for 1,024 scrub slots in 15 epochs, which an idle port meets with epochs as short as 69 cycles.
 The software rule of 65,536 cycles an epoch with 1 free cycle in 64 gives 1,024 slots in each epoch, 15 times the precise rule.
+
+From release 3.1 the full sketch pass in this table is also the time for which an epoch change raises the power, because the register files are clocked on scrub slots only during a pass.
+The power read measured a pass window of 1,051 cycles at idle and 1,876 cycles at the line rate, including the pipeline (run power_read_2).
+The shorter the epochs, the larger the share of this time, and section Release 3.1 gives the power against epoch length.
 
 Timing budgets
 --------------
@@ -1152,7 +1167,7 @@ Paths between ``clk`` and ``reg_clk`` are bounded by one core period, 750 ps, wi
 The pass-through wire of about 105 um on M7 is about 1.3 kohm and 15 fF, a few picoseconds, well inside 280 ps.
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode.
 SLVT cells are limited to 25% of all cells, and LVT is unrestricted.
-In release 3.0 SLVT cells are 2.4% of the whole design, 1.6% in the tile and 3.9% in the spine (run own_checks_11), against 2.0% of the whole design in release 2.2.
+In release 3.1 SLVT cells are 2.2% of the whole design, 2.1% in the tile and 2.4% in the spine (run own_checks_13), against 2.4%, 1.6% and 3.9% in release 3.0.
 
 Macro paths at SS, by the plan's 60 ps lead:
 
@@ -1165,34 +1180,35 @@ The plan gave it a lead of at least 30 ps and one hold cell on each of the 1,752
 The 64 write-mask inputs of each drop-table way are tied, which is why the count is 10 x 144 plus 4 x 78.
 The clock lead of section Clocking and the launching flop's clock-to-output cover most of that, and hold repair pads what remains like any other path.
 
-Release 3.0 gave these slacks (runs lane_tile_signoff_14, flood_detector_signoff_13 and own_checks_11):
+Release 3.1 gave these slacks (runs lane_tile_signoff_16, flood_detector_signoff_15 and own_checks_13):
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - figure
+     - release 3.1, 750 ps
      - release 3.0, 750 ps
-     - release 2.2, 889 ps
    * - tile, worst setup at SS / hold at FF
+     - +73.8 ps / +9.1 ps, setup on the sketch loop into ``rows[4].result``
      - +72.4 ps / +7.8 ps, setup on the sketch loop into ``rows[3].result``
-     - +169.8 ps / +9.3 ps
    * - top, worst setup at SS / hold at FF
+     - +67.1 ps / +4.5 ps, setup on the pass-through bus into station 1
      - +77.6 ps / +4.5 ps, setup on the pass-through bus into station 1
-     - +43.3 ps / +4.3 ps, setup on the carry of a 48-bit statistics counter
    * - register-file pins, worst setup at SS
+     - +150.1 ps
      - +119.6 ps
-     - +271.6 ps
    * - flat across both levels, setup at SS in ``func`` and ``bist`` / in ``shift``
+     - +59.7 ps / +127.9 ps
      - +67.6 ps / +123.0 ps
-     - +35.7 ps / +197.9 ps
    * - flat across both levels, hold at FF
+     - +5.0 ps (+23.4 ps at SS)
      - +1.4 ps (+11.9 ps at SS)
-     - +5.0 ps
 
-Flat hold at FF is 3.1 ps under the top's own, on the pass-through inputs into station 1 (``ptb_in_data[368]``).
+In release 3.0 flat hold at FF was 3.1 ps under the top's own, on the pass-through inputs into station 1 (``ptb_in_data[368]``).
 Their budgets count from a register near the mean clock arrival, which the flat session picks among the registers of both levels and the top alone among the spine's.
-The release 2.2 column is from runs lane_tile_signoff_12, flood_detector_eco_signoff_3 and own_checks_9 (record release_5).
+In release 3.1 flat hold at FF is 0.5 ps above the top's own.
+The release 3.0 column is from runs lane_tile_signoff_14, flood_detector_signoff_13 and own_checks_11.
 
 Figures at register-file pins are estimates, because the register files have a typical-only timing model.
 
@@ -1203,28 +1219,35 @@ At the typical corner (0.7 V) the IR budget is 7 mV in the tile and 14 mV at the
 
 With per-access clock gating at one packet per cycle, every drop-table way reads every cycle and every sketch macro reads and writes on half of the cycles.
 Each clock pulse costs 2 x 1.345 pJ, so the plan put each macro at about 3.0 mW by the Liberty figure, 42 mW for the 14 macros of a tile.
-Sign-off of release 3.0 under each level's own bench's workload at TT gave these figures (runs lane_tile_signoff_14 and flood_detector_signoff_13):
+Sign-off of release 3.1 under each level's own bench's workload at TT gave these figures (runs lane_tile_signoff_16 and flood_detector_signoff_15):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
+     - release 3.1, 750 ps
      - release 3.0, 750 ps
      - requirements' estimate, 1.125 GHz
    * - tile power
+     - 61.8 mW
      - 61.7 mW
      -
    * - register files of a tile
      - 52.0 mW
+     - 52.0 mW
      - 29.8 mW
    * - block power
+     - 264.7 mW
      - 264.4 mW
      -
 
-The register files take 84% of the tile's power.
+The register files take 84% of the tile's power on this workload.
+The tile's bench changes the epoch every 500 and 700 cycles, so in release 3.1 a pass runs nearly all the time and every slot carries a full operation, as every slot did in release 3.0.
+A port at the line rate or at idle draws far less in release 3.1 (section Release 3.1).
+Sign-off power may be at most 2% above release 3.0's, 62.95 mW for the tile and 269.72 mW for the block.
 In the tile of release 1.0 at 889 ps each 128x64 macro drew 2.8 to 3.5 mW and each 64x64 macro about 3.1 mW (run lane_tile_power_1), against the requirements' 2.5 mW and 1.2 mW at 1.125 GHz, which become 2.96 mW and 1.42 mW at 750 ps.
-The 64x64 ways draw as much as the sketch macros because every examined window and every scrub slot reads all four ways.
+The 64x64 ways draw as much as the sketch macros because every examined window and every scrub slot inside a pass reads all four ways.
 Free-running macro clocks would double the register-file figure.
 Release 2.2 drew 52.3 mW in the tile and 223.6 mW in the block at 889 ps.
 These figures are estimates, because the register-file power also rests on the typical-only model.
@@ -1238,9 +1261,9 @@ Scaled from release 2.2 (0.78% and 0.68% in the tile, 1.80% and 1.72% at the top
 Most of the top's figure is the tile's own M6 strap between the injection point under the tile's centre and the nearest M7 strap, so pitch on M7 to M9 or more bump pads would hardly move it: a 3x narrower M9 with 234 source points a rail moved it by 0.001% (run flood_detector_grid_1, *Design review*, section Release 3.0, finding G2).
 Release 3.0 therefore buys the margin in the tile, where the drop arises.
 Its M5 and M6 straps stand 2.7 um apart instead of 5.4 um, so each rail has 33 supply pins instead of 17, and each pin carries half the current (run tile_grid_1).
-The top's grid is that of release 2.2, and the bump sites are unchanged, 30 pads a rail (run own_checks_11), which feed 180 source points a rail on the M9 straps (run own_checks_4).
+The top's grid is that of release 2.2, and the bump sites are unchanged, 30 pads a rail (runs own_checks_11 and own_checks_13), which feed 180 source points a rail on the M9 straps (run own_checks_4).
 
-Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_14 and flood_detector_signoff_13):
+Release 3.1 gave these static drops (runs lane_tile_signoff_16, flood_detector_signoff_15 and own_checks_13), those of release 3.0 but for the top's ``VDD`` (1.28% in run flood_detector_signoff_13):
 
 .. list-table::
    :header-rows: 1
@@ -1255,7 +1278,7 @@ Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_14 and 
      - 0.39%
      - 1%
    * - top, read at ``u_tile_sw``
-     - 1.28%
+     - 1.29%
      - 1.32%
      - 2%
    * - both levels together
@@ -1266,6 +1289,10 @@ Release 3.0 gave these static drops (runs tile_grid_1, lane_tile_signoff_14 and 
 Release 2.2 read 2.58% and 2.39% for both levels together at 889 ps.
 The drops rest on the register files' power, so they are estimates too.
 
+IR stays judged at the sign-off workload in release 3.1.
+Every slot carries a full operation there, and a pass at idle after an epoch change is the same register-file activity for about 1,024 cycles, so the sign-off workload stays the worst case.
+In the power read a tile draws 60.8 mW in a pass at the line rate and 58.0 mW in a pass at idle, against 61.8 mW at sign-off (run power_read_2).
+
 Drop along the tile's supply pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1273,14 +1300,14 @@ A strap placed only to meet the analysis's injection point is not a fix, so we j
 The sign-off analysis takes each tile's current into each of its M6 pins at one point under the tile's centre, while the cells draw it along the whole pin.
 We estimate both cases from the kit's M6 resistance, 0.38 ohm per square, which is 0.66 ohm/um at the pins' width of 0.576 um:
 
-- The tile draws 61.7 mW on the workload, 88 mA at 0.7 V, so each of its 33 ``VDD`` pins takes 2.67 mA.
+- The tile draws 61.8 mW on the workload, 88 mA at 0.7 V, so each of its 33 ``VDD`` pins takes 2.68 mA.
 - On the west tiles the injection point lies 4.2 um and 6.6 um from the two nearest ``VDD`` straps on M7, which stand 10.8 um apart. The pin's own resistance between them, 1.7 ohm in parallel, drops about 4.5 mV at that point, 0.64% of ``VDD``.
 - The cells draw their current along the whole pin, through M5 straps every 2.7 um. Spread evenly, the largest drop along the pin between two M7 straps 10.8 um apart is about 0.25 mV (0.035%).
 
-About 0.6 points of the 1.28% read at ``u_tile_sw`` therefore come from the single injection point.
-With the current spread along the pins, the top's drop at the west tiles would be about 0.7% on ``VDD``, against the sign-off figure of 1.28%.
+About 0.6 points of the 1.29% read at ``u_tile_sw`` therefore come from the single injection point.
+With the current spread along the pins, the top's drop at the west tiles would be about 0.7% on ``VDD``, against the sign-off figure of 1.29%.
 Over the east tiles the M7 straps stand 5.4 um apart, and the injection point lies 2.2 um and 3.2 um from its two feeds, which drops about 2.3 mV (0.33%).
-The east tiles read 0.98% and 0.99% at sign-off (run flood_detector_signoff_13).
+The east tiles read 0.98% and 0.99% at sign-off in release 3.0 (run flood_detector_signoff_13).
 In release 2.2 the tile had 17 pins a rail, 5.4 um apart, and each pin carried twice the current.
 The single injection point stays listed as a limit of the analysis.
 
@@ -1503,10 +1530,128 @@ What changed
 
 The sketch loop stays a one-cycle loop, because pipelining it would break the rule that every update sees all earlier ones.
 
+Release 3.1
+===========
+
+Release 3.1 cuts the block's power at the line rate and at idle.
+In release 3.0 every scrub slot clocks all 14 register files of a tile, so each tile gives 14 register-file pulses a cycle at any load.
+The block then draws 256.8 mW at the line rate and 247.1 mW at idle, and 200.9 mW of either is register-file pulses (run power_read_1).
+A 400GbE port carries at most 595.2 Mpps, 0.446 frames a cycle at 750 ps, and is often idle, and once a pass has restamped every counter most of those pulses change nothing.
+
+Release 3.1 keeps the function, the pins and their order, both outlines, the floorplan, the grid, the stations, the register map and ``VERSION`` (0x0000_0102) of release 3.0.
+Every port and every register file's contents equal those of release 3.0 in every cycle.
+Release 3.0 stays buildable from its commit ``6149940``.
+
+What changed
+------------
+
+- A scrub slot reads and writes the register files only inside a pass, the 1,024 scrub slots after an epoch or TTL change or a busy period, and every scrub slot while ``cfg_ttl`` is 0. Section Scrub passes gives the rule and why nothing changes at the ports or in the register files.
+- The logic lies in ``tile_scrub``, ``sig_fold``, ``drop_table`` and ``lane_tile``: an 11-bit down counter, an 8-bit register of the last ``cfg_ttl``, ``op_scrub_full`` in the operation register and two flags in the drop table, 22 registers in all. No other RTL changes, and no port or register.
+- The tile is built again from rtl/ on its fixed outline, pins and macro places, with its spare groups. The top keeps its floorplan, grid and stations and takes the new tile views.
+- Sign-off power may be at most 2% above release 3.0's (section Power and IR).
+
+Power
+-----
+
+Block power at TT on the routed layouts with extracted parasitics (runs power_read_1 and power_read_2, and the sign-off runs flood_detector_signoff_13 and flood_detector_signoff_15):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - load
+     - release 3.0
+     - release 3.1
+     - target for release 3.1
+   * - sign-off workloads
+     - 264.4 mW
+     - 264.7 mW
+     - at most 269.7 mW
+   * - line rate, epochs of 65,536 cycles
+     - 256.8 mW
+     - 148.6 mW, 42.1% below
+     - at least 35% below
+   * - idle, epochs of 65,536 cycles
+     - 247.1 mW
+     - 48.6 mW, 80.4% below
+     - at least 70% below
+
+With the epoch steady the block draws 145.5 mW at the line rate and 45.4 mW at idle.
+At the line rate a tile then pulses its register files for its windows only, 6.25 pulses a cycle against 14, and at idle it gives none.
+An epoch change starts a pass in every tile, which costs 155.0 nJ for the block at the line rate and 155.1 nJ at idle, about 38.8 nJ a tile.
+Nearly all of it is the pass's 1,024 x 14 register-file pulses at 2.69 pJ each.
+Spread over an epoch, the pass adds its energy divided by the epoch's length to the steady power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - epoch (cycles)
+     - line rate
+     - idle
+   * - 1,024
+     - 347.2 mW
+     - 247.3 mW
+   * - 8,192
+     - 170.7 mW
+     - 70.6 mW
+   * - 65,536
+     - 148.6 mW
+     - 48.6 mW
+   * - 1,048,576
+     - 145.7 mW
+     - 45.6 mW
+
+Release 3.0 draws 256.8 mW at the line rate and 247.1 mW at idle at every epoch length.
+At the line rate a pass lasts about 1,876 cycles, so the row of 1,024 cycles is the formula only there.
+
+The targets take epochs of 65,536 cycles, the software rule of section Scrub and epoch rules.
+The precise rule allows much shorter epochs, and the saving falls with the epoch length (*Design review*, section Release 3.1, finding P2).
+A target holds while the epoch is at least the pass energy divided by the margin between the target power and the steady power.
+That is about 9,650 cycles for the line-rate target (155.0 nJ over 166.9 - 145.5 mW) and about 7,200 cycles for the idle target (155.1 nJ over 74.1 - 45.4 mW).
+
+At idle the block still draws 45.4 mW, of which clock trees take 11.1 mW, registers 23.5 mW, leakage 7.3 mW and logic 3.5 mW.
+The largest register groups are the register-file read data registers, 896 a tile, which capture on every cycle and draw 6.0 mW of the block, the window and stream registers with 3.4 mW, and the pass-through stations with 1.7 mW.
+We made no further change, because both targets are met with margin.
+The read data registers are the next candidate, worth about 6 mW or 2.4% of release 3.0's block, but gating them would put 896 flops a tile on gated clock branches, among them the sketch loops' read data registers, whose clock spread is held to 15 ps (section Clocking).
+
+Power read
+----------
+
+Sign-off counts each tile at its own bench's power, so the top's sign-off figure cannot show what a port's load draws (*Design review*, section Release 3.1, finding P3).
+The power read (``make check-power``) measures the block under the two loads of a port:
+
+- The top's routed netlist, with every tile on the tile's routed netlist, runs ``tests/power_read_tb.sv`` without cell delays at 750 ps.
+- At the line rate the stream carries 64-byte IPv4/UDP frames in one beat each, 25 in every 56 cycles, which is 400 Gb/s of 84-byte frame slots. Every ``OFFSETS`` field is 0 and every lane enabled, so every frame is examined in all four tiles. The payloads are random and 25% of the frames repeat one of eight signatures, and with ``THRESHOLD`` 4 and ``TTL`` 8 the tiles insert and hit.
+- At idle the stream carries no frames. The pass-through bus is held at zero in both loads.
+- Every window opens at cycle 2,560, after each tile has had at least 1,024 scrub slots since its table clear and the last configuration write. A steady window lasts 2,048 cycles with the epoch unchanged. A pass window opens with a write of ``EPOCH`` and closes 16 cycles after every tile has had 1,024 scrub slots since the tiles saw it.
+- Each tile is read on the tile's netlist and SPEF with the activity of its own instance, and the spine on the top's netlist and SPEF, at TT (0.7 V, 25 C) in ``func``.
+- A pass costs the pass window's power less the steady power, times the window's length, and the power at an epoch length adds that energy over the epoch to the steady power.
+
+Release 3.0's figures come from the same read on its release layouts (run power_read_1) and stand in ``runs/power_read_3_0.json``.
+``make check-power`` fails unless release 3.1 is at least 35% below them at the line rate and 70% below at idle, at epochs of 65,536 cycles.
+The read takes one seed and TT only, leaves glitch power out, and rests on the register files' typical-only view, so its figures are estimates.
+
+Sign-off power stays at the workloads of the locked benches, 61.8 mW a tile and 264.7 mW for the block (runs lane_tile_signoff_16 and flood_detector_signoff_15).
+On those workloads a pass runs nearly all the time, so they stay the worst case, and section Power and IR judges the static IR drop at them.
+
+Comparison with release 3.0
+---------------------------
+
+The comparison bench, ``tests/scrub_compare_tb.sv`` (``make check-scrub-compare``), runs release 3.0's tile RTL, generated from commit ``6149940`` by ``scripts/release_tile.py``, beside the present tile on the same inputs.
+It compares every tile port and every word of the 14 register files in every cycle, and counts the register-file clock pulses against its own model of the pass rule.
+Its stimulus puts an inserting window on the counter and set of the next scrub slot and changes the epoch or ``cfg_ttl``, to and from 0, at each offset from 0 to 8 slots after it, and applies resets, BIST and lane enable changes in the middle of a pass.
+It plants no macro fault, because a fault makes the contents of the two releases differ without changing a port.
+
+A mutant that only adds register-file pulses changes no port and no register-file word, so the locked benches cannot see it.
+``make check-scrub-survivors`` runs each such survivor of the tile's mutant check through the comparison bench, which must fail it on a pulse that release 3.0 does not give.
+Run scrub_pass_1 records both checks and their failing cases.
+
 Earlier releases
 ----------------
 
 Each earlier release is rebuilt from its own commit, by ``git checkout`` of the commit and ``make signoff`` with build/ empty.
+Release 3.1 is built from rtl/ at the head.
 
 .. list-table::
    :header-rows: 1
@@ -1536,6 +1681,10 @@ Each earlier release is rebuilt from its own commit, by ``git checkout`` of the 
      - ``d124b0b``
      - 889 ps
      - the 2.1 tile and top, then the metal-only change on the top
+   * - 3.0
+     - ``6149940``
+     - 750 ps
+     - both levels from the RTL
 
 Floorplan study of release 2.0
 ==============================
