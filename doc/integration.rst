@@ -9,13 +9,16 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 3.0, the block in the chip's second speed grade with the core clock at 750 ps (section Release 3.0).
+The hand-off is that of release 3.1, the block in the chip's second speed grade with the core clock at 750 ps.
+It clocks the tiles' register files on a scrub slot only in the pass that follows an epoch change, so it draws far less than release 3.0 at the line rate and at idle, and every port behaves as in release 3.0 (section Release 3.1).
 Both levels are built from the RTL, with the function, outlines, signal pins, pin orders, register map and ``VERSION`` of release 2.2.
+Release 3.0 (commit ``6149940``) is the same block without that change (section Release 3.0).
 Release 2.2 remains the block of the first speed grade, at 889 ps, made of the tile of release 2.1 and the top of release 2.1 changed in metal only, so that packets whose tag has bit 15 set are not dropped (section Release 2.2).
 Release 2.1 is release 2.0's layout with spare cells at both levels, and has the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
 Release 2.0 made both levels new layouts, so every view of both levels changed, and with the outline the chip's floorplan around the block (section Release 2.0).
 Figures measured on a layout are marked with their release, and those of releases 2.0 to 2.2 were taken at 889 ps.
-The figures of release 3.0 come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_14, the own checks own_checks_11).
+The figures of release 3.1 come from run flood_detector_signoff_15, ``make signoff`` on the working checkout with the sources of commit ``f74c297``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_16, the own checks own_checks_13), and the power at each load from run power_read_2.
+Those of release 3.0 come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365`` (the tile's row is lane_tile_signoff_14, the own checks own_checks_11), and from run power_read_1.
 The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
 Hand-off views
@@ -87,9 +90,9 @@ The chip never places the tile itself, but the spine's side of every tile link i
 Every tile port is registered on the tile side, and the spine end of each link is a spine register.
 The tile therefore gets 40% of the period outside on every port in ``func`` and ``bist`` (300 ps at 750 ps), and the scan ports get 2 ns of 10 ns in ``shift``, where the other ports keep 40%.
 The top feeds each tile's clock pin earlier than the spine's registers by the tile's insertion delay.
-In release 3.0 the mean clock arrival at the tile's registers, from which its budgets count, is 240 ps at SS, 177 ps at TT and 140 ps at FF (run lane_tile_signoff_14).
+In release 3.1 the mean clock arrival at the tile's registers, from which its budgets count, is 232 ps at SS, 172 ps at TT and 138 ps at FF (run lane_tile_signoff_16), against 240, 177 and 140 ps in release 3.0.
 
-The tables below are written by make from the final tile layout, and those in this checkout come from the layout of release 3.0 (run flood_detector_signoff_13).
+The tables below are written by make from the final tile layout, and those in this checkout come from the layout of release 3.1 (run flood_detector_signoff_15).
 
 .. include:: generated/tile_ports.rst
 
@@ -103,7 +106,7 @@ Each group is spread evenly over the free tracks of its layers, one pitch clear 
 The tables of the three neighbours' pins, with their layer and the x and y of each pin shape's centre, are generated from the routed top DEF by ``make check-pin-orders`` into doc/generated/.
 They are *Parser pins*, *Traffic manager pins* and *Verdict, register and test pins*.
 The same script checks every pin against the order below, its edge, its layer and the span that it must lie in, and checks that each pass-through output leaves at exactly the x of its input, on an M7 track one pitch clear of every M7 strap with a free track beside it.
-It runs in ``make checks``, and passed on the routed top of release 3.0 (run own_checks_11). In release 2.0 it found all 1,841 pins of the three neighbours in order (run own_checks_4).
+It runs in ``make checks``, and found all 1,841 pins of the three neighbours in order on the routed top of release 3.1 (run own_checks_13), as on those of releases 2.0 and 3.0 (runs own_checks_4 and own_checks_11).
 ``make selftest-pin-orders`` shows it failing on two pass-through inputs that trade places.
 
 .. list-table::
@@ -140,25 +143,25 @@ Clocks
 
    * - clock
      - period
-     - mean arrival at the block's registers, SS / TT / FF, release 3.0
+     - mean arrival at the block's registers, SS / TT / FF, release 3.1
      - notes
    * - ``clk``
      - 750 ps in ``func`` and ``bist``, 10 ns in ``shift``
-     - 335.6 / 254.0 / 207.5 ps
+     - 311.0 / 227.8 / 180.0 ps
      - stream, verdict, pass-through bus, ``rst_n`` and scan chains 0 to 22
    * - ``reg_clk``
      - 4 ns, 10 ns in ``shift``
-     - 78.9 / 59.5 / 48.2 ps
+     - 73.0 / 55.1 / 44.7 ps
      - asynchronous to ``clk``, register port, ``reg_rst_n`` and scan chain 23
 
-The arrivals are from the top's sign-off in release 3.0, run flood_detector_signoff_13 (315 / 234 / 188 ps and 57 / 42 / 34 ps in release 2.0 at 889 ps, run flood_detector_signoff_8).
+The arrivals are from the top's sign-off in release 3.1, run flood_detector_signoff_15 (335.6 / 254.0 / 207.5 ps and 78.9 / 59.5 / 48.2 ps in release 3.0, run flood_detector_signoff_13).
 The timing views carry this insertion delay from the clock pin, with no source latency of their own.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 To meet the neighbours' budgets as specified, the chip's tree must clock the neighbours' registers at the same time as the detector's registers, which is its insertion delay after ``clk`` reaches the detector's pin.
 Registers on port paths are kept within 30 ps of that mean (sign-off allows 5% of the period, 37.5 ps at 750 ps).
-In release 3.0 they lie within 27.4 ps of it at SS and 20.2 ps at FF (run flood_detector_signoff_13).
-Our clock check finds the tiles' registers 11.3 to 13.5 ps after the spine's mean at SS and within 1.3 ps of it at FF, against the 30 ps that it allows (run own_checks_11).
+In release 3.1 they lie within 11.9 ps of it at SS and 6.3 ps at FF (run flood_detector_signoff_15).
+Our clock check finds the tiles' registers 19.6 to 23.2 ps after the spine's mean at SS and 12.0 to 15.5 ps after it at FF, against the 30 ps that it allows (run own_checks_13).
 
 Resets
 ======
@@ -198,7 +201,8 @@ The chip's grid and bumps must deliver the supply at those sites with no further
 
 The static IR limit of 3% on each rail is split, because the drops of the two levels add.
 The tile takes 1% and the top level 2%.
-In release 3.0 the tile's drop is 0.42% on ``VDD`` and 0.39% on ``VSS`` (runs tile_grid_1 and lane_tile_signoff_14), and the top's 1.28% and 1.32%, read at ``u_tile_sw`` (run flood_detector_signoff_13), so the two levels together reach 1.70% and 1.71% of the 3% (run own_checks_11).
+In release 3.1 the tile's drop is 0.42% on ``VDD`` and 0.39% on ``VSS`` (run lane_tile_signoff_16), and the top's 1.29% and 1.32%, read at ``u_tile_sw`` (run flood_detector_signoff_15), so the two levels together reach 1.70% and 1.71% of the 3% (run own_checks_13).
+Release 3.0 gave the same figures but 1.28% on the top's ``VDD``.
 In release 2.2 at 889 ps they reached 2.58% and 2.39% together, which would have scaled to about 3.05% on ``VDD`` at 750 ps.
 Release 3.0 bought that margin in the tile, whose M5 and M6 straps now stand 2.7 um apart, so that each rail has 33 supply pins on M6 instead of 17 (*Flood detector specification*, section Power and IR).
 The top's grid and the bump sites stay as given above, 30 pads a rail, which feed 180 source points a rail.
@@ -206,9 +210,66 @@ The first sign-off run of release 2.0, at commit ``002b117``, failed the top's d
 The tile's M6 supply pins were therefore widened from 0.288 um to 0.576 um (run flood_detector_signoff_8).
 In release 1.0 the drops were 0.53% and 0.77% in the tile and 1.68% and 1.70% at the top (runs lane_tile_signoff_5 and flood_detector_signoff_6).
 
-In release 3.0 the block draws 264.4 mW at TT under the testbench's workload (run flood_detector_signoff_13), with each tile counted at the 61.7 mW of its own bench's workload (run lane_tile_signoff_14), against 223.6 mW and 52.3 mW in release 2.2 at 889 ps.
-The register files take 52.0 mW of each tile's power, about 3.7 mW a macro on the workload.
+Power by load
+-------------
+
+The block's power depends on its load and on how often software changes the epoch.
+Every change of ``EPOCH`` starts a pass of 1,024 scrub slots in each tile, in which the register files are clocked on every scrub slot as in release 3.0, and outside a pass an idle tile clocks none of them (*Flood detector specification*, section Scrub passes).
+A change of ``TTL`` starts a pass too, and while ``TTL`` is 0 every scrub slot is clocked.
+Block power at TT (runs power_read_2 and power_read_1, and the sign-off runs flood_detector_signoff_15 and flood_detector_signoff_13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - load
+     - release 3.1
+     - release 3.0
+   * - sign-off workloads (each tile counted at its own bench's power)
+     - 264.7 mW (tile 61.8 mW)
+     - 264.4 mW (tile 61.7 mW)
+   * - line rate, 64-byte frames at 400 Gb/s, epochs of 65,536 cycles
+     - 148.6 mW
+     - 256.8 mW
+   * - idle, epochs of 65,536 cycles
+     - 48.6 mW
+     - 247.1 mW
+   * - energy of one epoch change
+     - 155.0 nJ at the line rate, 155.1 nJ at idle
+     - 0.2 nJ
+
+The figures at the line rate and at idle assume epochs of 65,536 ``clk`` cycles (49.2 us), the software rule of *Flood detector specification*, section Scrub and epoch rules.
+With a steady epoch the block draws 145.5 mW at the line rate and 45.4 mW at idle, and each epoch change adds about 155 nJ, about 38.8 nJ a tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - epoch (``clk`` cycles)
+     - line rate
+     - idle
+   * - 1,024
+     - 347.2 mW
+     - 247.3 mW
+   * - 8,192
+     - 170.7 mW
+     - 70.6 mW
+   * - 65,536
+     - 148.6 mW
+     - 48.6 mW
+   * - 1,048,576
+     - 145.7 mW
+     - 45.6 mW
+
+At the line rate a pass lasts about 1,876 cycles, so the row of 1,024 cycles is the formula only there.
+Release 3.0 draws the same at every epoch length.
+The targets of release 3.1, at least 35% below release 3.0 at the line rate and 70% at idle, hold for epochs down to about 9,650 and 7,200 cycles.
+
+The sign-off workloads change the epoch every 500 and 700 cycles, so a pass runs nearly all the time and every slot carries a full operation.
+They stay the worst case, and the IR figures above are judged at them.
+The register files take 52.0 mW of each tile's power there, about 3.7 mW a macro.
 Their power is the Liberty figure, which exceeds the requirements' estimates of 2.5 mW and 1.2 mW at 1.125 GHz, or 2.96 mW and 1.42 mW scaled to 1.333 GHz.
+The power read behind the line-rate and idle figures simulates the routed netlists without cell delays, with one seed and the pass-through bus held at zero (*Flood detector specification*, section Release 3.1).
 
 Port budgets
 ============
@@ -231,7 +292,7 @@ The top's groups serve only the spine and the west channel, where some of them s
 The hand-off folder holds a spare table of each level, ``lane_tile_spares.csv`` and ``flood_detector_spares.csv``, with the instance, cell, placement origin (x and y in um) and orientation of every spare cell.
 Each table is in its own level's coordinates, so the tile's table holds for all four tiles, mirrored for the two west tiles.
 Every spare input is tied low in the netlist and every output is open, and the spare flops are on no clock and no scan chain.
-Release 2.2 used six of the top's spare cells for its change, and in release 3.0 all of them are free again.
+Release 2.2 used six of the top's spare cells for its change, and in releases 3.0 and 3.1 all of them are free again.
 
 Estimates
 =========
@@ -250,7 +311,8 @@ These items are not done and must not be read as results:
 
 - the traffic manager's pin order and x positions, which will replace the interim order above and move the bus pins;
 - the reference pin of the hand-off constraints is chosen at SS and has not been compared with the mean arrival at FF;
-- the drop with each tile's current spread along its M6 pins, since the top's analysis takes it in at one point under the tile's centre (run flood_detector_signoff_13). *Flood detector specification*, section Power and IR, estimates it at about 0.7% on ``VDD`` at the west tiles, against 1.28% at sign-off, but no analysis has measured it.
+- the drop with each tile's current spread along its M6 pins, since the top's analysis takes it in at one point under the tile's centre (run flood_detector_signoff_15). *Flood detector specification*, section Power and IR, estimates it at about 0.7% on ``VDD`` at the west tiles, against 1.29% at sign-off, but no analysis has measured it;
+- the power at loads other than the two of the power read, for example larger frames, traffic on the pass-through bus or frequent ``TTL`` changes, has not been measured.
 
 Release 1.1
 ===========
@@ -352,3 +414,26 @@ These stay as in release 2.2:
 - every signal pin, its layer and position, and the pin orders of the three neighbours;
 - the bump sites;
 - the function, the register map and ``VERSION``.
+
+Release 3.1
+===========
+
+Release 3.1 clocks each tile's register files on a scrub slot only in the pass of 1,024 scrub slots that follows a change of ``EPOCH`` or ``TTL``, the table clear or a BIST run, and on every scrub slot while ``TTL`` is 0.
+Every port, every register and the timing at the ports are those of release 3.0, and software needs no change, since ``VERSION`` still reads 0x0000_0102 (*Flood detector interface*, section Release 3.1).
+At epochs of 65,536 cycles the block draws 148.6 mW at the line rate and 48.6 mW at idle, against 256.8 mW and 247.1 mW in release 3.0 (section Power by load).
+
+These are the changes that the chip sees:
+
+- both levels are built again, so every view of both levels is new: netlists, parasitics, GDS, timing views and constraints;
+- the tile's scan chains hold 592, 592, 592 and 590 flops, against 586 each, because the pass logic adds 22 registers, and none of them inverts (*BIST and scan access*, section Chains);
+- the tile's spare table holds 18 groups (234 cells) and the top's 23 (299 cells), all free, against 17 and 23 in release 3.0;
+- the mean clock arrival at the tile's registers is 232 ps at SS, 172 ps at TT and 138 ps at FF, against 240, 177 and 140 ps, and the views carry it (section Tile abstract);
+- the power at the line rate and at idle now depends on the epoch length, and each epoch change costs about 155 nJ (section Power by load).
+
+These stay as in release 3.0:
+
+- the outline, 257.634 x 198.180 um, and the tile's outline, 106.650 x 90.990 um;
+- every signal pin and the pin orders of the three neighbours, which the pin order check found in order (run own_checks_13);
+- the port budgets, the clocks and their periods, the resets and their lengths;
+- the supply grid, the bump sites and the split of the IR limit;
+- the BIST, its registers and its run time (2,090 cycles at the register port).
