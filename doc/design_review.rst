@@ -381,3 +381,48 @@ The review found no fault in the split of the statistics counters, the register-
      - high
      - The check draws its window pairs again, from a generator of its own, while a counter lies in the lane that the faults change (lane 0) of a macro that a fault plusarg names, or meets a counter of the check's first step. The top bench's draws were also made independent of the simulator's evaluation order.
      - ``make bench-sweep``: both levels' benches on the 2.1 sources and the patched copy at 889 and 750 ps over seeds 1 to 8 in two simulators, 1,472 of 1,472 runs pass. ``make selftest-bench-sweep``: the check of release 2.2 fails the case at 750 ps and seed 1 (run bench_sweep_1).
+
+Release 3.1
+===========
+
+Release 3.1 clocks the tiles' register files on a scrub slot only inside a pass, to cut the block's power at the line rate and at idle (*Flood detector specification*, sections Scrub passes and Release 3.1).
+The plan was reviewed against the requirements, the whole plan and the released RTL and specification of release 3.0 by one reviewer who had no part in it, by reading only, for faults in operation, at limits and mode changes, and against the budgets.
+The plan carries each fix.
+The review found no fault in the events that start a pass (the epoch is sampled with the operation, and an insert in flight at an epoch change is cleared by the pass through the overlay), in the sketch rows (a scrub changes a counter only when its stamp differs, and a gap in the pipeline is safe because every forward match is gated by its valid bit), or in changes of TTL away from 0, BIST and resets in the middle of a pass, lane enable changes and ``test_mode``.
+Nor did it find one in the chain lengths, the depth of the clock gates' enables, the plan's power arithmetic at 65,536-cycle epochs, or judging IR at the sign-off workload.
+A planted macro fault makes the register-file contents of the two releases differ without changing a port, so the comparison bench runs without one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An insert takes the TTL register of its decision stage, four cycles after its slot, while the plan gated scrub slots on TTL at the slot. With TTL 8 and a steady epoch, TTL becomes 0 at edge T. Window W (slot T-4, set s) decides with TTL 0 and writes an entry that is dead at once at T+2. In release 3.0 the scrub of slot T-3 (set s) sees W through the overlay and clears it at T+3, but the plan skipped that scrub, and the pass that starts at T reaches set s 64 slots later. The way differs from release 3.0 for 64 cycles or more, and an epoch jump followed by BIST in that time makes the entry live in release 3.1 only.
+     - medium
+     - Outside a pass the drop table's scrub still runs through the decision stage with no macro read and every way from a macro taken as invalid, so that only overlaid ways can be cleared, as in release 3.0. The sketch rows see no operation.
+     - The comparison bench against release 3.0's tile RTL (``make check-scrub-compare``), with TTL changes to and from 0 at each offset around inserts and scrubs in flight: ports and register files equal in every cycle over seeds 1 to 4 at 3,000,000 cycles. Its failing case with no decision outside a pass fails on a port or register-file word (``make selftest-scrub-compare``, run scrub_pass_1).
+   * - P2
+     - The targets spread a pass over 65,536 cycles, the specification's software rule, as if it were the shortest epoch. The precise rule allows 69-cycle epochs at idle, and the locked tile bench changes the epoch every 500 and 700 cycles. A pass costs about 154 nJ for the block, so the line-rate target fails below about 8,700-cycle epochs and the idle target below about 5,100.
+     - medium
+     - The targets are stated at 65,536-cycle epochs as an assumption, and the specification and the integration notes give the power against epoch length.
+     - The power read's table against epoch length (``make check-power``, run power_read_2): a pass costs 155.0 nJ at the line rate and 155.1 nJ at idle, and the targets hold down to about 9,650 and 7,200 cycles.
+   * - P3
+     - Sign-off counts each tile copy at its own bench's power (264.4 mW = 17.6 mW for the spine + 4 x 61.7 mW), so line-rate and idle stimuli run at the top would still read about 257 mW at idle in both releases, a false saving of 0%.
+     - medium
+     - The power read takes the activity of all four tile instances from the top's simulation, reads each tile on the tile's final netlist with its parasitics, and adds the spine. Release 3.0's figures are read the same way.
+     - The power read of release 3.0 (run power_read_1) and of release 3.1 (run power_read_2): 256.8 and 247.1 mW against 148.6 and 48.6 mW at 65,536-cycle epochs, 42.1% and 80.4% lower.
+   * - P4
+     - Mutants that only add scrub operations (the gate held open, the end-of-busy event dropped) change no port and no register-file word, so the locked bench cannot catch them, and the sign-off equivalence check cannot replace it because it cuts the register files out. The tile passed release 3.0 with 27 of 30 against a bar of 26.
+     - medium
+     - The gating logic is kept minimal, and the mutant check runs on the 3.1 RTL before the layout. The comparison bench counts register-file clock pulses and kills such survivors in tests/, and each is listed.
+     - The tile's mutant check on the 3.1 RTL: 27 of 30 and 15 of 20. The seven survivors that only add pulses (9, 19, 98, 99, 100, 103 and 106) each fail the comparison bench on the pulse count (``make check-scrub-survivors``), and 13 changes nothing at the ports (run scrub_pass_1). The top kept 29 of 30 and 18 of 20 (run flood_detector_signoff_15).
+   * - P5
+     - The plan's section on release 3.0 gave the tile's band as about 1,254 to 1,278 um2 of cells, but 53.5% to 54.5% of the 9,281.8 um2 core less 3,745.3 um2 of macros is 1,220 to 1,313 um2.
+     - low
+     - Corrected, and the gating adds about 10 to 15 um2 to release 3.0's 1,278 um2.
+     - The floorplan check (``make check-floorplan``): 54.31% on the 3.1 netlist, about 1,296 um2 of cells (run lane_tile_signoff_16).
