@@ -3,12 +3,13 @@ Flood detector interface
 ========================
 
 The flood detector takes one packet stream, returns one verdict for each packet, carries a neighbour's bus through unchanged, and is configured and read through a register port on its own clock.
-This document gives everything that can be seen at its ports and registers, for releases 1.1 to 3.0.
+This document gives everything that can be seen at its ports and registers, for releases 1.1 to 3.1.
 Release 1.1 adds a detect-only mode to release 1.0 (section Release 1.1), and the text marks each place where the two differ.
 Release 2.0 has the function and register map of release 1.1 on a smaller layout, so it changes no port, budget or register, and ``VERSION`` still reads 0x0000_0101.
 Release 2.1 adds spare cells to that layout and changes nothing that can be seen here.
 Release 2.2 never drops a packet whose tag has bit 15 set, and ``VERSION`` reads 0x0000_0102 (section Release 2.2).
 Release 3.0 runs the core clock at 750 ps instead of 889 ps, with the function, pins and registers of release 2.2 (section Release 3.0).
+Release 3.1 draws less power at the line rate and at idle, and changes no port, register or timing at the ports (section Release 3.1).
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -825,3 +826,20 @@ Test
 Each statistics counter of release 3.0 has a registered wrap flag, and these 12 flops join the spine's ``clk`` chains.
 Chains 16 to 22 therefore hold 581 flops each and invert their data, where chain 22 alone inverted in release 2.2 (*BIST and scan access*, section Chains).
 The BIST and its registers are those of release 2.2.
+
+Release 3.1
+===========
+
+Release 3.1 cuts the block's power at the line rate and at idle by clocking the tiles' register files on a scrub slot only when the scrub can change them (*Flood detector specification*, section Scrub passes).
+It changes no port, no register or register field and no timing at the ports.
+The function, the pins and their order, the register map, the reset lengths, the port budgets and ``VERSION`` (0x0000_0102) are those of release 3.0, and every port behaves cycle for cycle as in release 3.0.
+Software cannot tell release 3.1 from release 3.0 by a register, and needs no change.
+
+The rules on ``EPOCH`` in *Flood detector specification*, section Scrub and epoch rules, are unchanged.
+How often software changes ``EPOCH`` and ``TTL`` now sets the block's power, and *Integration notes*, section Power by load, gives the figures.
+
+Test
+----
+
+The scrub pass logic adds 22 flops to each tile, so the tile's chains hold 592, 592, 592 and 590 flops instead of 586 each, and none of them inverts (*BIST and scan access*, section Chains).
+The BIST, its registers and its run time are those of release 3.0.

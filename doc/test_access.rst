@@ -5,9 +5,9 @@ BIST and scan access
 The flood detector holds 56 register-file macros, 14 in each of its four lane tiles (4 drop-table ways and 10 sketch macros, for five sketch rows).
 A memory BIST in each tile tests its macros at the core clock, started and read at the register port.
 The flops are covered by 24 scan chains, 4 in each tile and 8 in the spine.
-This note describes release 3.0, which runs the core clock at 750 ps.
-Its BIST, the BIST registers, the scan ports and the way the chains are built are those of releases 2.0 to 2.2.
-The chain lengths are those of release 3.0 at 750 ps, as routed and signed off in run flood_detector_signoff_13 (``make signoff`` on the working checkout at commit ``4470365``), with those of earlier releases where they differ.
+This note describes release 3.1, which runs the core clock at 750 ps like release 3.0.
+Its BIST, the BIST registers, the scan ports and the way the chains are built are those of releases 2.0 to 3.0.
+The chain lengths are those of release 3.1, as routed and signed off in run flood_detector_signoff_15 (``make signoff`` on the working checkout with the sources of commit ``f74c297``), with those of earlier releases where they differ.
 From release 2.1 on, the spare flops for metal-only ECOs stay outside the chains (section Spare flops).
 Release 2.2 was a metal-only change of the 2.1 top that used no spare flop and changed no chain, BIST path or scan port (run record release_5, in which the scan shift of all 24 chains passed on its netlist).
 The BIST, its registers and the scan ports are the same in every release.
@@ -196,7 +196,7 @@ After a drain of 8 cycles it runs March C- with a solid 0 background and then a 
 
 The testbench's ``+test=bist`` run counts ``clk`` cycles from the rise of ``reg_req`` for the start write to the ``reg_ack`` of the status read that shows done.
 That span adds the register port crossing both ways and the polling.
-At 750 ps the top's bench measured 2,090 cycles (1.57 us) in run flood_detector_signoff_13, and the tile's own bench 2,058 cycles from start to done (run lane_tile_signoff_14).
+At 750 ps the top's bench measured 2,090 cycles (1.57 us) and the tile's own bench 2,058 cycles from start to done, in release 3.1 (runs flood_detector_signoff_15 and lane_tile_signoff_16) as in release 3.0 (runs flood_detector_signoff_13 and lane_tile_signoff_14).
 Releases 1.0 to 2.2 measured 2,093 cycles at 889 ps (the top's sign-off in run flood_detector_signoff_8 for release 2.0, and run flood_detector_signoff_6 for release 1.0).
 The limit is 20,000 cycles.
 
@@ -242,8 +242,9 @@ Each chain has the clock of its flops, and no chain mixes clocks.
 Chain 4k + j enters the block at ``scan_in[4k+j]``, runs through chain *j* of the tile of lane *k* between the tile's own ``scan_in[j]`` and ``scan_out[j]`` on its spine edge, and leaves at ``scan_out[4k+j]``, with no spine flop on the way.
 The spine chains run through the top level alone.
 Each chain keeps its flops and its ends, and after the clock tree is built the layout orders its flops leaf by leaf.
-The lengths and polarities below are those of release 3.0, from the scan shift check on its routed netlists in run own_checks_11, and every chain holds at most 1,600 flops.
-Release 3.0 adds a registered flag to each of the 12 statistics counters, and these flops join the spine's ``clk`` chains, which now hold 581 flops each.
+The lengths and polarities below are those of release 3.1, from the scan shift check on its routed netlists in run own_checks_13, and every chain holds at most 1,600 flops.
+Release 3.1 adds the 22 flops of the scrub pass logic to each tile, whose chains now hold 592, 592, 592 and 590 flops against 586 each in release 3.0.
+Release 3.0 added a registered flag to each of the 12 statistics counters, and with these flops the spine's ``clk`` chains hold 581 flops each.
 Chains 16 to 22 therefore each hold an odd number of flops and invert their data, so a pattern leaves ``scan_out[16]`` to ``scan_out[22]`` inverted.
 The tile chains and chain 23 do not invert.
 In releases 2.0 to 2.2 chain 22 alone inverted.
@@ -259,103 +260,103 @@ In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that
      - scan out
      - clock
      - level
-     - flops, release 3.0
+     - flops, release 3.1
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
      - ``lane_tile`` ``u_tile_nw``, tile chain 0
-     - 586
+     - 592
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - ``lane_tile`` ``u_tile_nw``, tile chain 1
-     - 586
+     - 592
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - ``lane_tile`` ``u_tile_nw``, tile chain 2
-     - 586
+     - 592
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - ``lane_tile`` ``u_tile_nw``, tile chain 3
-     - 586
+     - 590
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - ``lane_tile`` ``u_tile_ne``, tile chain 0
-     - 586
+     - 592
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - ``lane_tile`` ``u_tile_ne``, tile chain 1
-     - 586
+     - 592
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - ``lane_tile`` ``u_tile_ne``, tile chain 2
-     - 586
+     - 592
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk``
      - ``lane_tile`` ``u_tile_ne``, tile chain 3
-     - 586
+     - 590
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``clk``
      - ``lane_tile`` ``u_tile_sw``, tile chain 0
-     - 586
+     - 592
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - ``clk``
      - ``lane_tile`` ``u_tile_sw``, tile chain 1
-     - 586
+     - 592
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - ``clk``
      - ``lane_tile`` ``u_tile_sw``, tile chain 2
-     - 586
+     - 592
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - ``clk``
      - ``lane_tile`` ``u_tile_sw``, tile chain 3
-     - 586
+     - 590
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - ``clk``
      - ``lane_tile`` ``u_tile_se``, tile chain 0
-     - 586
+     - 592
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - ``clk``
      - ``lane_tile`` ``u_tile_se``, tile chain 1
-     - 586
+     - 592
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - ``clk``
      - ``lane_tile`` ``u_tile_se``, tile chain 2
-     - 586
+     - 592
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - ``clk``
      - ``lane_tile`` ``u_tile_se``, tile chain 3
-     - 586
+     - 590
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
@@ -405,7 +406,8 @@ In release 1.1 the ECO put it into chain 16 with an inverter on its hop, so that
      - ``flood_detector``, register side of the register port
      - 70
 
-In release 3.0 the spine's ``clk`` chains hold 4,067 flops (4,055 in releases 2.0 to 2.2 and 4,054 in release 1.0), the two pass-through stations (1,088) among them, and the tiles hold 2,344 each.
+In releases 3.0 and 3.1 the spine's ``clk`` chains hold 4,067 flops (4,055 in releases 2.0 to 2.2 and 4,054 in release 1.0), the two pass-through stations (1,088) among them.
+The tiles hold 2,366 each in release 3.1 and 2,344 in earlier releases.
 
 Spare flops
 -----------
@@ -424,7 +426,7 @@ The lengths and polarities in this note must then be brought up to date.
 Scan shift simulation
 ---------------------
 
-The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1, own_checks_4 for release 2.0, own_checks_9 for release 2.2 and own_checks_11 for release 3.0) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
+The scan shift check (``make check-scan-lane_tile check-scan-flood_detector``, runs own_checks_2 for release 1.0, own_checks_3 for release 1.1, own_checks_4 for release 2.0, own_checks_9 for release 2.2, own_checks_11 for release 3.0 and own_checks_13 for release 3.1) traces every chain in the netlist and then shifts it in the simulator with ``test_mode`` and ``scan_en`` at 1, both resets high and both clocks at 10 ns.
 Each chain is flushed with zeros and then filled and emptied with its own pseudo-random pattern, and every bit must leave ``scan_out`` exactly its chain length later.
 All 24 chains of the top and the 4 chains of the tile alone shift cleanly.
 
@@ -436,6 +438,7 @@ It ran on these netlists:
 - the routed tile and top netlists of flood_detector_signoff_8 (release 2.0), in the same way, for the tile's 4 chains and all 24 (own_checks_4);
 - the tile netlist of lane_tile_signoff_12 and the changed top netlist of flood_detector_eco_signoff_3 (release 2.2), in the same way, for all 24 chains (own_checks_9);
 - the routed tile and top netlists of flood_detector_signoff_13 (release 3.0), in the same way, for the tile's 4 chains and all 24 (own_checks_11);
+- the routed tile and top netlists of flood_detector_signoff_15 (release 3.1), in the same way, for the tile's 4 chains and all 24 (own_checks_13);
 - the kit's cell models with a 10 ps clock-to-output on every flop and no other delay, and the register files as their behavioural models.
 
 The check does not cover:
