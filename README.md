@@ -9,44 +9,48 @@ when the sketch minimum reaches the threshold. The top level, `flood_detector`, 
 11 cycles after its first beat, carries a neighbour's 544-bit bus through two register stations, and holds
 configuration, statistics, memory BIST and a detect-only mode behind a register port on its own clock. A
 packet whose tag has bit 15 set is never dropped, so that the traffic manager can keep packets that repeat by
-nature out of enforcement. The specification, interface, design review, integration and test access notes are
-in doc/.
+nature out of enforcement. Release 3.1, the current release, clocks the tiles' register files on a scrub slot
+only in the pass that follows an epoch or TTL change or a busy period. At 65,536-cycle epochs the block then
+draws 148.6 mW at the line rate and 48.6 mW at idle, against 256.8 and 247.1 mW in release 3.0, and every
+port and register file behaves as in release 3.0. The specification, interface, design review, integration
+and test access notes are in doc/.
 
-![Placed top level of release 3.0](doc/flood_detector_layout.png)
+![Placed top level of release 3.1](doc/flood_detector_layout.png)
 
-The top of release 3.0 (257.63 x 198.18 um, the outline of release 2.0), its placed cells coloured by unit and
+The top of release 3.1 (257.63 x 198.18 um, the outline of release 2.0), its placed cells coloured by unit and
 the spare groups in black, drawn from the final DEFs by `make pictures`: the tiles with their register files,
 the spine with the statistics counters in its south half, and the stations in the west channel.
 
 ## Targets
 
-Release 3.0 figures from its release run on a fresh clone of commit `6149940` (runs/release_6.rst), whose
-`make signoff` gave the figures of lane_tile_signoff_15, flood_detector_signoff_14 and own_checks_12, equal to
-those of the working checkout's run at `4470365` (runs/flood_detector_signoff_13.rst). Later commits change
-documents and records only.
+Release 3.1 figures from `make signoff` on the working checkout with the sources of commit `f74c297` (runs
+lane_tile_signoff_16, flood_detector_signoff_15 and own_checks_13), and its power at the line rate and at idle
+from the power read of those layouts (run power_read_2) against that of release 3.0 (run power_read_1).
 Figures at the register files are estimates.
 
 | Target | Required | Achieved | Evidence |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 750 ps | setup tile +72.4 ps, top +77.6 ps | tile and top sign-off |
-| Hold at FF, 10 ps uncertainty | >= 0 | tile +7.8 ps, top +4.5 ps | tile and top sign-off |
-| Flat timing, func, bist and shift | >= 0 | setup +67.6 ps at SS, hold +1.4 ps at FF | own checks |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 750 ps | setup tile +73.8 ps, top +67.1 ps | tile and top sign-off |
+| Hold at FF, 10 ps uncertainty | >= 0 | tile +9.1 ps, top +4.5 ps | tile and top sign-off |
+| Flat timing, func, bist and shift | >= 0 | setup +59.7 ps at SS, hold +5.0 ps at FF | own checks |
 | Throughput, verdict and pass-through latency | 1 packet a cycle, <= 12 and exactly 2 cycles | 1.000 (0 windows unexamined), 11 and 2 | top sign-off, bench |
 | Exempt packets (tag bit 15) and `VERSION` | never dropped; 0x0000_0102 | no exempt verdict dropped; 0x0000_0102 | top sign-off, bench, `make check-exempt-mutants` |
 | BIST, all 56 macros at speed | < 20,000 cycles | 2,090 at the register port (1.57 us); a fault in each macro in turn read at its own fail bit | top sign-off, bench |
-| Setup slack at macro pins, SS | >= 45 ps | 119.6 ps worst | own checks |
-| SLVT share | <= 25% | 2.4% (tile 1.6%, spine 3.9%) | own checks |
-| Static IR drop, VDD and VSS | tile 1%, top 2%, both 3% | tile 0.42% and 0.39%, top 1.28% and 1.32%, both 1.70% and 1.71% | sign-off, own checks |
-| Clock spread of related registers, SS | <= 15 ps | sketch loops 6.9 ps, counters 2.3 ps, station pairs 0.7 ps | own checks |
-| Scan chains | <= 1,600 flops, each shifts | 586 a tile chain, 581 and 70 in the spine, all 24 shift | own checks |
-| Spare groups for metal-only ECOs | every cell within 20 um of a group | tile 17 groups (18.33 um worst), top 23 (18.49 um), all free | own checks |
-| Mutants, all and control | 85%, 70% | tile 27 of 30 and 18 of 20, top 29 of 30 and 18 of 20; each survivor killed by a testbench in tests/ or shown to change nothing at the ports | tile and top sign-off, `make checks` |
+| Setup slack at macro pins, SS | >= 45 ps | 150.1 ps worst | own checks |
+| SLVT share | <= 25% | 2.2% (tile 2.1%, spine 2.4%) | own checks |
+| Static IR drop, VDD and VSS | tile 1%, top 2%, both 3% | tile 0.42% and 0.39%, top 1.29% and 1.32%, both 1.70% and 1.71% | sign-off, own checks |
+| Clock spread of related registers, SS | <= 15 ps | sketch loops 6.0 ps, counters 2.7 ps, station pairs 1.0 ps | own checks |
+| Scan chains | <= 1,600 flops, each shifts | 592, 592, 592 and 590 in each tile, 581 and 70 in the spine, all 24 shift | own checks |
+| Spare groups for metal-only ECOs | every cell within 20 um of a group | tile 18 groups (18.50 um worst), top 23 (18.63 um), all free | own checks |
+| Mutants, all and control | 85%, 70% | tile 27 of 30 and 15 of 20, top 29 of 30 and 18 of 20; each survivor killed by a testbench in tests/ or shown to change nothing at the ports | tile and top sign-off, `make checks` |
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 99.5% | tile and top sign-off |
 | Die area | tile <= 9,705 um2, top <= 56,000 um2 | 9,704.1 um2, 51,057.9 um2 (both outlines fixed) | tile and top sign-off |
-| Tile starting utilization | 54% to the whole percent | 53.98% at the floorplan (54.12% by the floorplan check) | `make check-floorplan` |
-| Cells | about 99,000 placed, 48 SRAMs | 58,302 placed (4 x 9,824 + 19,006, 1,183 of them spares), 56 SRAMs | tile and top sign-off |
-| Hold cells (release 2.2: tile 351, top 2,199) | none | tile 325, top 2,132 | make hold-cells |
-| Power, workload at TT | none | tile 61.7 mW, block 264.4 mW | tile and top sign-off |
+| Tile starting utilization | 54% to the whole percent | 54.31% by the floorplan check | `make check-floorplan` |
+| Cells | about 99,000 placed, 48 SRAMs | 58,885 placed (4 x 9,944 + 19,109, 1,235 of them spares), 56 SRAMs | tile and top sign-off |
+| Hold cells (release 3.0: tile 325, top 2,132) | none | tile 400, top 2,189 | make hold-cells |
+| Power on the sign-off workloads, TT | at most 2% above release 3.0's 61.72 and 264.43 mW | tile 61.81 mW, block 264.65 mW | tile and top sign-off |
+| Power at the line rate, 65,536-cycle epochs, TT | at least 35% below release 3.0's 256.8 mW | 148.6 mW, 42.1% below | `make check-power` |
+| Power at idle, 65,536-cycle epochs, TT | at least 70% below release 3.0's 247.1 mW | 48.6 mW, 80.4% below | `make check-power` |
 
 ## Releases
 
@@ -59,12 +63,12 @@ Figures at the register files are estimates.
 | 2.2 | `d124b0b` | SIGNOFF PASS tile (29 checks) and changed top (31 checks, frozen and goals among them) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_5.rst) | exempt class (tag bit 15 never dropped) and `VERSION` 0x0000_0102, made as a metal-only change of the routed 2.1 top with six spare cells, at 889 ps |
 | 3.0 | `6149940` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_6.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
 
-Each release is rebuilt from its commit: `git checkout d124b0b` (2.2), `1f6d500` (2.1), `e21adfe` (2.0),
-`6f1875f` (1.1) or `bfcc7ec` (1.0), then `make signoff` with build/ empty. At `d124b0b` that builds the 2.1
-top, holds it to release 2.1's fingerprint and makes the metal-only change of 2.2 on it; at `6f1875f` it builds
-the 1.0 top and its ECO. A rebuild from a release commit gives the same layout: the final DEF of a clean clone
-equals the working checkout's byte for byte. Release 3.0 is built from rtl/ at the head, and every spare of
-both levels is free again.
+Each release is rebuilt from its commit: `git checkout 6149940` (3.0), `d124b0b` (2.2), `1f6d500` (2.1),
+`e21adfe` (2.0), `6f1875f` (1.1) or `bfcc7ec` (1.0), then `make signoff` with build/ empty. At `6149940` that
+builds both levels of 3.0 from its RTL. At `d124b0b` it builds the 2.1 top, holds it to release 2.1's
+fingerprint and makes the metal-only change of 2.2 on it; at `6f1875f` it builds the 1.0 top and its ECO. A
+rebuild from a release commit gives the same layout: the final DEF of a clean clone equals the working
+checkout's byte for byte. Release 3.1 is built from rtl/ at the head, and every spare of both levels is free.
 
 ## Building
 
@@ -79,6 +83,10 @@ both levels is free again.
 | `make spare-tables` | the spare check on both final DEFs, the hand-off spare tables and doc/generated/spares.rst |
 | `make pictures` / `make floorplan-study` | the placement pictures in doc/, and the study's picture and tables |
 | `make power-read` / `make selftest-power-read` | the block's power at TT on the routed layouts under line-rate and idle traffic, against release 3.0's figures, and the read failing on its bad input (outside CI) |
+| `make check-power` / `make selftest-power-targets` | the power read held to release 3.1's targets at 65,536-cycle epochs, and the targets failing against the run's own figures (own checks) |
+| `make check-scrub-compare` / `make check-scrub-compare-short` / `make selftest-scrub-compare` | release 3.0's tile RTL beside the present tile with every port, register-file word and register-file pulse compared in every cycle: four seeds of 3,000,000 cycles (own checks), one of 400,000 (CI), and six broken copies of the pass logic that it must fail |
+| `make check-scrub-compare-rtl` | the committed RTL of release 3.0's tile generated again from `6149940` and compared (own checks) |
+| `make check-scrub-survivors` / `make selftest-scrub-survivors` | each tile mutant survivor that only adds register-file pulses failing the comparison bench on the pulse count, and the check failing on a copy with only a comment changed (own checks) |
 | `make hold-cells` | the hold-repair cells of both levels counted by cause, in build/reports/hold_cells.txt |
 | `make compare-mutants` | the original RTL and a copy with one surviving mutant, run side by side with every output compared (outside CI) |
 | `make bench-sweep` / `make selftest-bench-sweep` | every run of both levels' benches at 889 and 750 ps over seeds 1 to 8, in Verilator and the project's simulator, and the failing case of the sketch-row check (outside CI) |
@@ -94,36 +102,45 @@ results go to build/, and the run table and records to runs/.
 The testbenches and models are frozen at release 2.2's function for the 750 ps speed grade, and every level
 passes them at 750 ps. The top bench's sketch-row check at start-up draws its windows clear of the macro
 faults that the BIST runs plant, and the top bench's draws do not depend on the simulator's evaluation order
-(runs/bench_sweep_1.rst: 1,472 of 1,472 runs at 889 and 750 ps, on the sources of commit `ce461de`). The
-statistics counters' 2^24-event paths, which the frozen bench cannot reach, are covered by the counter
-testbenches in tests/ and the counter proof.
+(runs/bench_sweep_1.rst: 1,472 of 1,472 runs at 889 and 750 ps, on the sources of commit `ce461de`). On
+the RTL of release 3.1 the sweep ran at 750 ps, 368 of 368 runs (run scrub_pass_1). The statistics counters'
+2^24-event paths, which the frozen bench cannot reach, are covered by the counter testbenches in tests/ and
+the counter proof. The comparison bench in tests/ runs release 3.0's tile beside release 3.1's and finds every
+port and register-file word equal in every cycle, with release 3.1's register-file pulses as its pass model
+gives them (run scrub_pass_1).
 
 ## Open
 
 tb/pending, the open list, holds no row. Weaknesses and limits that stay:
 
-- surviving mutants: in the tile 9, 13, 18, 97 and 98, which change nothing at the tile's ports; at the top
-  96, which changes nothing at the ports, 103 (a counter's high-word latch loading on any low read) and 13
-  (a bit of the low half's idle compare), which need 2^32 and 2^24 events and are killed by the counter
-  testbenches of `make check-stat-counters` and `make selftest-stat-counter-flag`; the compare simulations
-  behind "nothing at the ports" are `make compare-mutants` (runs/compare_mutants_1.rst), on the RTL of
-  release 2.1 only;
+- surviving mutants: in the tile 9, 19, 98, 99, 100, 103 and 106 only add register-file pulses and are killed
+  by the pulse count of the comparison bench (`make check-scrub-survivors`), and 13 changes nothing at the
+  ports; at the top 96 changes nothing at the ports, and 105 (a counter's high-word latch loading on any low
+  read) and 14 (a bit of the low half's idle compare) need 2^32 and 2^24 events and are killed by the counter
+  testbenches of `make check-stat-counters` and `make check-stat-carry`; the compare simulations behind
+  "nothing at the ports" are `make compare-mutants` (run compare_mutants_1), on the RTL of release 2.1, whose
+  `sketch_row` and `mbist_ctrl`, where these two mutations lie, have not changed since;
 - the top bench covers 99.6% of lines and 99.5% of branches, because the high half's increment needs 2^24
   events; the counter testbenches reach it;
-- hold at the top is +4.5 ps at FF and flat +1.4 ps, against a repair margin of 5 ps; flat timing reads the
-  pass-through inputs 3.1 ps worse than the top alone, because it takes the port budgets' reference register
-  among both levels' registers;
+- hold at the top is +4.5 ps at FF and flat +5.0 ps, against a repair margin of 5 ps;
 - the top's static drop analysis takes each tile's current into each M6 supply pin at one point under the
   tile's centre, so the figure read at the tiles depends on that point's place between the top's M7 straps;
   *Flood detector specification*, section Power and IR, gives the drop along the whole strap;
 - the register files have a typical-only timing view and no power view of their own, so their slack, power
   and drop figures are estimates;
-- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 58,302 placed
+- 48 SRAMs and about 99,000 cells asked: five sketch rows, the most allowed, give 56 macros and 58,885 placed
   cells (*Flood detector specification*, section Measured sizes);
 - the traffic manager's pin order and x positions are interim;
 - the scan shift and four-state simulations run without cell delays;
 - the tile bench draws with `$urandom`, whose sequence each simulator makes its own, so the two simulators
-  give 96 of its 176 swept runs other stimulus (all pass); the bench sweep runs the RTL only and was not run
-  again on release 3.0's RTL;
+  give 96 of its 176 swept runs other stimulus (all pass); the bench sweep runs the RTL only, and on release
+  3.1's RTL it ran at 750 ps only;
+- the power at the line rate and at idle assumes epochs of 65,536 cycles, the software rule; the targets hold
+  down to about 9,650 and 7,200-cycle epochs, each epoch change costs about 155 nJ, and a TTL of 0 clocks the
+  register files on every scrub slot (*Integration notes*, section Power by load);
+- the power read takes one seed at TT, without glitch power and with the pass-through bus held at zero; the
+  register files' read data registers (896 a tile, about 6 mW of the block) still capture every cycle;
+- the sign-off power goals of release 3.1 (62.95 and 269.72 mW) were added after run flood_detector_signoff_15,
+  whose goals check did not hold them; its figures lie under both;
 - software in detect-only mode must write `MODE` again after every core reset, and a stream source that uses
   tag bit 15 for another purpose must clear it on every packet that is to be enforced.
