@@ -95,3 +95,4 @@ lane_tile_signoff_16,2026-12-26,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,ma
 flood_detector_signoff_15,2026-12-26,flood_detector,sign-off,67.1,0,4.5,0,0,2819.8,19109,make signoff of release 3.1 on the working checkout (sources of f74c297): SIGNOFF PASS 29 checks; IR 1.29% and 1.32%; power 264.65 mW; 2189 hold cells; mutants 29 of 30 and 18 of 20
 own_checks_13,2026-12-26,flood_detector,own checks,59.7,0,5.0,,,,58885,release 3.1 working checkout: flat timing and every own check pass; macro slack 150.1 ps; SLVT 2.2%; IR split 1.70% and 1.71%; skew groups within 6.0 2.7 and 1.0 ps; tile chains 592 592 592 and 590
 power_read_2,2026-12-26,flood_detector,power read,,,,,,,58885,release 3.1 layouts of flood_detector_signoff_15: block 145.5 mW at the line rate and 45.4 mW idle in a steady epoch at TT; a pass costs 155 nJ; 148.6 and 48.6 mW at 65536-cycle epochs (42.1% and 80.4% below power_read_1); targets 35% and 70% met
+compare_mutants_2,2026-12-26,flood_detector,compare,,,,,,,,make compare-mutants on the 3.1 RTL: tile 9 13 18 97 98 (3.1 numbers 9 13 19 99 100) and top 96 give no output difference in 18 runs

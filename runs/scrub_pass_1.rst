@@ -121,8 +121,13 @@ that release 3.0 does not give, with no port or word differing:
    pass: the scrub compare fails on tile survivor 106 (way 3 always read)
 
 All seven failed as required. ``make selftest-scrub-survivors`` shows the check failing on a copy with only
-a comment changed. Survivor 13 changes nothing at the ports, as ``make compare-mutants`` showed for the same
-mutation in run compare_mutants_1, on the RTL of release 2.1, whose ``sketch_row`` has not changed since.
+a comment changed. Survivor 13 changes nothing at the ports: ``make compare-mutants`` on the 3.1 RTL (run
+compare_mutants_2, 2.2 minutes on three threads) ran it beside the original tile for three seeds of 400,000
+cycles with resets, BIST runs and test mode, and no output differed, as for the same mutation on the RTL of
+release 2.1 in run compare_mutants_1. The same run found no difference for the top's survivor 96 and for the
+tile mutations 9, 18, 97 and 98 of that list (9, 19, 99 and 100 here)::
+
+   COMPARE MUTANTS PASS: no output differed in each of 18 runs of 6 mutants
 
 Bench sweep
 -----------

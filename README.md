@@ -118,8 +118,7 @@ tb/pending, the open list, holds no row. Weaknesses and limits that stay:
   ports; at the top 96 changes nothing at the ports, and 105 (a counter's high-word latch loading on any low
   read) and 14 (a bit of the low half's idle compare) need 2^32 and 2^24 events and are killed by the counter
   testbenches of `make check-stat-counters` and `make check-stat-carry`; the compare simulations behind
-  "nothing at the ports" are `make compare-mutants` (run compare_mutants_1), on the RTL of release 2.1, whose
-  `sketch_row` and `mbist_ctrl`, where these two mutations lie, have not changed since;
+  "nothing at the ports" are `make compare-mutants` on the RTL of release 3.1 (run compare_mutants_2);
 - the top bench covers 99.6% of lines and 99.5% of branches, because the high half's increment needs 2^24
   events; the counter testbenches reach it;
 - hold at the top is +4.5 ps at FF and flat +5.0 ps, against a repair margin of 5 ps;
