@@ -955,7 +955,7 @@ Release 2.1 keeps both goals and changes no RTL, since its spare cells are added
 Release 2.2 left rtl/ at release 2.1 too, and its RTL change was a patch that make applied to a copy (section Release 2.2).
 Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0), and its RTL is frozen at the release commit ``6149940``.
 Release 3.1 changes the tile's scrub for power, on the reason given by the power read of release 3.0 (run power_read_1), and keeps every port and register file as in release 3.0 in every cycle (section Scrub passes).
-Its RTL is frozen again at the release commit of 3.1, named in the README.
+Its RTL is frozen again at the release commit ``f74c297``.
 A later RTL change again needs a reason from a report, a review or a failing test.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 

@@ -96,3 +96,9 @@ flood_detector_signoff_15,2026-12-26,flood_detector,sign-off,67.1,0,4.5,0,0,2819
 own_checks_13,2026-12-26,flood_detector,own checks,59.7,0,5.0,,,,58885,release 3.1 working checkout: flat timing and every own check pass; macro slack 150.1 ps; SLVT 2.2%; IR split 1.70% and 1.71%; skew groups within 6.0 2.7 and 1.0 ps; tile chains 592 592 592 and 590
 power_read_2,2026-12-26,flood_detector,power read,,,,,,,58885,release 3.1 layouts of flood_detector_signoff_15: block 145.5 mW at the line rate and 45.4 mW idle in a steady epoch at TT; a pass costs 155 nJ; 148.6 and 48.6 mW at 65536-cycle epochs (42.1% and 80.4% below power_read_1); targets 35% and 70% met
 compare_mutants_2,2026-12-26,flood_detector,compare,,,,,,,,make compare-mutants on the 3.1 RTL: tile 9 13 18 97 98 (3.1 numbers 9 13 19 99 100) and top 96 give no output difference in 18 runs
+lane_tile_signoff_17,2026-12-26,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,release 3.1 fresh clone of f74c297: make signoff SIGNOFF PASS 28 checks with the lock compared and the power goal; final DEF equal to lane_tile_signoff_16
+flood_detector_signoff_16,2026-12-26,flood_detector,sign-off,67.1,0,4.5,0,0,2819.8,19109,release 3.1 fresh clone of f74c297: make signoff SIGNOFF PASS 29 checks with the lock compared and the power goal; final DEF equal to flood_detector_signoff_15
+own_checks_14,2026-12-26,flood_detector,own checks,59.7,0,5.0,,,,58885,release 3.1 clone: flat timing and every own check pass with the lines of own_checks_13 (record release_7); checks-selftest 38 cases fail as they must
+power_read_3,2026-12-26,flood_detector,power read,,,,,,,58885,release 3.1 clone (f74c297): line rate 148.6 mW and idle 48.6 mW at 65536-cycle epochs, 42.1% and 80.4% below release 3.0; equal to power_read_2
+lane_tile_release_7,2026-12-26,lane_tile,release,73.8,0,9.1,0,0,1623.1,9944,release 3.1 at f74c297: SIGNOFF PASS 29 checks with record
+flood_detector_release_5,2026-12-26,flood_detector,release,67.1,0,4.5,0,0,2819.8,19109,release 3.1 at f74c297: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2

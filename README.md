@@ -23,10 +23,12 @@ the spine with the statistics counters in its south half, and the stations in th
 
 ## Targets
 
-Release 3.1 figures from `make signoff` on the working checkout with the sources of commit `f74c297` (runs
-lane_tile_signoff_16, flood_detector_signoff_15 and own_checks_13), and its power at the line rate and at idle
-from the power read of those layouts (run power_read_2) against that of release 3.0 (run power_read_1).
-Figures at the register files are estimates.
+Release 3.1 figures from its release run on a fresh clone of commit `f74c297` (runs/release_7.rst), whose
+`make signoff` gave the figures of lane_tile_signoff_17, flood_detector_signoff_16, own_checks_14 and
+power_read_3, equal to those of the working checkout's run (lane_tile_signoff_16, flood_detector_signoff_15,
+own_checks_13 and the power read power_read_2); the power at the line rate and at idle is held against that
+of release 3.0 (run power_read_1). Later commits change documents and records only. Figures at the register
+files are estimates.
 
 | Target | Required | Achieved | Evidence |
 |---|---|---|---|
@@ -62,13 +64,14 @@ Figures at the register files are estimates.
 | 2.1 | `1f6d500` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_4.rst) | spare groups for metal-only ECOs at both levels (15 a tile, 25 at the top), checked in CI and sign-off; the bench kills the survivors it can and faults each of the 56 macros in turn |
 | 2.2 | `d124b0b` | SIGNOFF PASS tile (29 checks) and changed top (31 checks, frozen and goals among them) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_5.rst) | exempt class (tag bit 15 never dropped) and `VERSION` 0x0000_0102, made as a metal-only change of the routed 2.1 top with six spare cells, at 889 ps |
 | 3.0 | `6149940` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check (runs/release_6.rst) | the 750 ps speed grade: 2.2's function folded into rtl/, statistics counters split into two 24-bit halves on a clock branch of their own, tile supply straps 2.7 um apart, both outlines fixed, the top's scan ports at 20% of the period |
+| 3.1 | `f74c297` | SIGNOFF PASS tile (29 checks) and top (30 checks) in the release runs of a fresh clone, after `make signoff` passed both with every own check, the power read among them (runs/release_7.rst) | the register files clocked on a scrub slot only in the pass after an epoch or TTL change or a busy period: 42.1% less power at the line rate and 80.4% less at idle at 65,536-cycle epochs, every port and register file as in 3.0 |
 
 Each release is rebuilt from its commit: `git checkout 6149940` (3.0), `d124b0b` (2.2), `1f6d500` (2.1),
 `e21adfe` (2.0), `6f1875f` (1.1) or `bfcc7ec` (1.0), then `make signoff` with build/ empty. At `6149940` that
 builds both levels of 3.0 from its RTL. At `d124b0b` it builds the 2.1 top, holds it to release 2.1's
 fingerprint and makes the metal-only change of 2.2 on it; at `6f1875f` it builds the 1.0 top and its ECO. A
 rebuild from a release commit gives the same layout: the final DEF of a clean clone equals the working
-checkout's byte for byte. Release 3.1 is built from rtl/ at the head, and every spare of both levels is free.
+checkout's byte for byte. Release 3.1 (`f74c297`) is built from rtl/ at the head, and every spare of both levels is free.
 
 ## Building
 
@@ -139,7 +142,5 @@ tb/pending, the open list, holds no row. Weaknesses and limits that stay:
   register files on every scrub slot (*Integration notes*, section Power by load);
 - the power read takes one seed at TT, without glitch power and with the pass-through bus held at zero; the
   register files' read data registers (896 a tile, about 6 mW of the block) still capture every cycle;
-- the sign-off power goals of release 3.1 (62.95 and 269.72 mW) were added after run flood_detector_signoff_15,
-  whose goals check did not hold them; its figures lie under both;
 - software in detect-only mode must write `MODE` again after every core reset, and a stream source that uses
   tag bit 15 for another purpose must clear it on every packet that is to be enforced.
