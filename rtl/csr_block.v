@@ -93,13 +93,15 @@ module csr_block #(
   end
 
   // MEMORY TEST
+  // Registered copies of the tiles' BIST outputs, reset to the tiles' own reset values: each tile holds
+  // busy high through its reset and the table clear that follows it, and done and fail low.
   reg [3:0]              busy;
   reg [3:0]              done;
   reg [4*FAIL_WIDTH-1:0] fail;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 4'd0;
+      busy <= 4'hF;
       done <= 4'd0;
       fail <= {4*FAIL_WIDTH{1'b0}};
     end else begin
