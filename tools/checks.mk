@@ -115,6 +115,40 @@ selftest-reset-x-exempt: $(RESET_X_RTL) tests/reset_x_tb.sv tests/cases/exempt_g
 	  echo "FAIL: the four-state check passed an exempt gate that passes an unknown tag"; exit 1; \
 	else echo "pass: the four-state check fails on an exempt gate that passes an unknown tag"; fi
 
+# BIST STATUS AROUND A CORE RESET
+# Rounds of rst_n alone, each with a BIST_STATUS read raised while rst_n is low, which must read busy 1, and
+# the memory test procedure of the test access note started right after the reset, which must reach done.
+# On the RTL the bench also reads the core edge of each access inside the block; on the routed netlist it
+# judges the ports alone.
+.PHONY: check-bist-reset check-bist-reset-netlist selftest-bist-reset
+
+# $(1) RTL or netlist files, $(2) work folder, $(3) options of the cell models, $(4) options of the simulator
+bist_reset = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/cell_models.py --kit $(CELL_MODELS) $(3) --out $(2)/cells.v $(1) \
+  && { $(POPPY) sim $(POPPY_OPTIONS) $(4) --top bist_reset_tb $(2)/cells.v $(MACRO_MODELS) $(1) tests/bist_reset_tb.sv \
+         > $(2)/bist_reset.log 2>&1; status=$$?; \
+       grep -h '^round\|BIST RESET' $(2)/bist_reset.log; \
+       [ $$status -eq 0 ] && grep -q '^BIST RESET PASS' $(2)/bist_reset.log; }
+
+check-bist-reset: $(RESET_X_RTL) tests/bist_reset_tb.sv
+	@$(call bist_reset,$(RESET_X_RTL),$(CHECKS)/bist_reset)
+
+check-bist-reset-netlist: $(RESET_X_GATES) tests/bist_reset_tb.sv
+	@$(call bist_reset,$(RESET_X_GATES),$(CHECKS)/bist_reset_netlist,--clock-to-q 0.01,-DNETLIST)
+
+# The spine's copy of the tiles' busy is reset to 0, so a read performed at F + 4 reads not busy and the
+# procedure's start lands in the table clear.
+selftest-bist-reset: $(RESET_X_RTL) tests/bist_reset_tb.sv tests/cases/bist_busy_reset_low.sed
+	rm -rf $(CHECKS)/selftest/bist_reset_rtl
+	mkdir -p $(CHECKS)/selftest/bist_reset_rtl
+	cp $(RESET_X_RTL) $(CHECKS)/selftest/bist_reset_rtl
+	sed -i -f tests/cases/bist_busy_reset_low.sed $(CHECKS)/selftest/bist_reset_rtl/csr_block.v
+	@if cmp -s rtl/csr_block.v $(CHECKS)/selftest/bist_reset_rtl/csr_block.v; then \
+	  echo "FAIL: tests/cases/bist_busy_reset_low.sed changed nothing"; exit 1; fi
+	@if $(call bist_reset,$(addprefix $(CHECKS)/selftest/bist_reset_rtl/,$(notdir $(RESET_X_RTL))),$(CHECKS)/selftest/bist_reset); then \
+	  echo "FAIL: the BIST reset check passed a busy copy reset to 0"; exit 1; \
+	else echo "pass: the BIST reset check fails on a busy copy reset to 0"; fi
+
 # STATISTICS CARRY
 # The PACKETS counter is preset just below its 32-bit carry by a deposit from the testbench, then read
 # across the carry at the register port, with a low and a high read in the core cycle of the carry.
