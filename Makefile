@@ -124,7 +124,7 @@ ci: ci-function ci-function-lane_tile ci-lane_tile ci-early check-floorplan chec
   check-stat-carry selftest-stat-carry selftest-ir-split check-detect-only-mutants selftest-detect-only-mutants \
   check-spares-lane_tile-placed selftest-spares check-stat-counters selftest-stat-counters check-exempt-mutants \
   selftest-exempt-mutants check-stat-counter-proof selftest-stat-counter-proof selftest-stat-counter-flag \
-  check-scrub-compare-short selftest-scrub-compare
+  check-scrub-compare-short selftest-scrub-compare check-bist-reset selftest-bist-reset
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-function:
@@ -163,13 +163,14 @@ IR_REPORT_flood_detector ?= build/signoff/flood_detector/report.json
 checks: check-scan-lane_tile check-scan-flood_detector check-reset-x check-reset-x-netlist check-vt-mix \
   check-macro-slack check-ir-split check-clock-lane_tile check-clock-flood_detector check-bump-sites check-pin-orders \
   check-stat-carry check-stat-counters check-stat-counter-proof check-detect-only-mutants check-spares \
-  check-exempt-mutants check-scrub-compare check-scrub-compare-rtl check-scrub-survivors check-power
+  check-exempt-mutants check-scrub-compare check-scrub-compare-rtl check-scrub-survivors check-power \
+  check-bist-reset check-bist-reset-netlist
 
 checks-selftest: selftest-scan selftest-reset-x selftest-vt-mix selftest-macro-slack selftest-ir-split selftest-clock \
   selftest-bump-sites selftest-pin-orders selftest-tile-ports selftest-stat-carry selftest-reset-x-netlist \
   selftest-detect-only-mutants selftest-spares selftest-stat-counters selftest-exempt-mutants \
   selftest-stat-counter-proof selftest-stat-counter-flag selftest-scrub-compare selftest-scrub-compare-rtl \
-  selftest-power-read selftest-power-targets selftest-scrub-survivors
+  selftest-power-read selftest-power-targets selftest-scrub-survivors selftest-bist-reset
 
 # POWER
 # The power read of the routed layouts, held to release 3.1's targets against release 3.0's figures. The
