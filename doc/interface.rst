@@ -248,7 +248,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``rst_n``
      - in
      - 1
-     - already synchronized by the spine, registered once more in the tile
+     - already synchronized by the spine, registered once more in the tile; low for at least 16 cycles (the spine holds it low for at least 18)
    * - ``win_valid``
      - in
      - 1
@@ -288,7 +288,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``mbist_start``
      - in
      - 1
-     - one-cycle pulse, runs BIST and then the table clear, ignored while busy
+     - one-cycle pulse, runs BIST and then the table clear, ignored unless ``mbist_busy`` is low in the cycle after the pulse
    * - ``mbist_busy``
      - out
      - 1
@@ -296,7 +296,7 @@ Cycle *k* below is the cycle in which a window is on ``win_*``.
    * - ``mbist_done``
      - out
      - 1
-     - set when a BIST run and its clear complete, cleared by ``mbist_start`` and by reset
+     - set when a BIST run and its clear complete: set in cycle *s* + 2,058 for an ``mbist_start`` pulse in cycle *s*, with ``mbist_busy`` high from cycle *s* + 2; cleared by ``mbist_start`` and by reset
    * - ``mbist_fail``
      - out
      - 4 + 2 x ``SKETCH_ROWS`` (14)
@@ -402,7 +402,8 @@ An unexaminable packet gets a verdict with a zero mask.
 Pass-through bus
 ================
 
-``ptb_out_data`` and ``ptb_out_side`` equal ``ptb_in_data`` and ``ptb_in_side`` sampled two ``clk`` edges earlier, in every mode and state, resets included.
+In ``func`` and ``bist``, ``ptb_out_data`` and ``ptb_out_side`` equal ``ptb_in_data`` and ``ptb_in_side`` sampled two ``clk`` edges earlier, in every state of the detector and through both resets.
+In ``shift`` the station registers shift with chains 16 to 22 (*BIST and scan access*, section Chains), and ``ptb_out_*`` is undefined.
 The bus has no valid bit of its own and no reset, so its output after power-up is undefined for two cycles.
 
 Register port
@@ -422,7 +423,7 @@ An unmapped read returns 0.
 A write to a read-only or unmapped address is ignored and acknowledged.
 
 The transfer crosses into the core domain by a four-phase handshake through two-flop synchronizers, so its latency depends on the phase of the two clocks.
-It is about five ``reg_clk`` cycles from the request to ``reg_ack`` while the core runs.
+It is at most six ``reg_clk`` cycles from the rise of ``reg_req`` to ``reg_ack`` while the core runs, counted from G + 4 for a request raised before it (section Register-side reset).
 The access itself takes place in a single core cycle between the rise of ``reg_req`` and ``reg_ack``.
 The core performs it at the ``clk`` edge that ends that cycle: a write changes its register at that edge, and a read returns the values held during the cycle.
 
@@ -496,7 +497,7 @@ Register map
    * - 0x0024
      - ``BIST_STATUS``
      - RO
-     - 0
+     - 0x0000_0001
      - [0] busy (any tile), [1] done (all four tiles), [2] fail (OR of all 56 fail bits)
      - 1.0
    * - 0x0028
@@ -539,7 +540,7 @@ Register map
      - ``HITS`` of lane *i*
      - RO
      - 0
-     - windows of lane *i* that hit
+     - verdicts with bit *i* of ``verdict_lane_mask`` set
      - 1.0
    * - 0x0140 + 8i
      - ``INSERTS`` of lane *i*
@@ -547,6 +548,8 @@ Register map
      - 0
      - inserts made by lane *i*
      - 1.0
+
+Bits outside the listed fields read 0 and ignore writes.
 
 Fail bit 16 x lane + macro, counted over ``BIST_FAIL1`` and ``BIST_FAIL0`` as one 64-bit word, belongs to macro *macro* of tile *lane*, with the macros numbered as under Tile ports.
 Each lane's field is 16 bits wide and holds its 14 fail bits in bits 13 to 0, and bits 15 and 14 read 0.
@@ -568,7 +571,8 @@ A read returns the counter's value in the core cycle of the access.
 An increment in that same cycle is not included and shows in the next read.
 ``PACKETS`` and ``DROPPED`` count at the verdict.
 ``FRAMING_ERRORS`` counts once for each such packet when its gap is seen.
-``HITS`` and ``INSERTS`` count the tile results of each examined window.
+``HITS`` of lane *i* counts the verdicts with bit *i* of ``verdict_lane_mask`` set, so a hit that the spine masks because its tile turned busy is not counted.
+``INSERTS`` counts the inserts of every examined window, those of windows whose hit is masked included.
 
 Resets at the ports
 ===================
@@ -598,7 +602,7 @@ Let A be the first rising ``clk`` edge that samples ``rst_n`` low and F the firs
 - A packet whose first beat is sampled at edge B gets a verdict if and only if B <= A - 9 or B >= F + 4, for each reset.
 - Beats sampled at F + 4 or later are accepted, and earlier ones are not.
 - The verdict of the packet at B = A - 9 is the last one sampled, at edge A + 2, and no verdict is valid after it until the first packet after the reset.
-- The tail of a packet cut by the reset is discarded, including beats after F + 4 that continue it.
+- The tail of a packet cut by the reset is discarded, including beats after F + 4 that continue it, and the gap that ends it is no framing error.
 - After the reset every tile clears its tables. A packet whose first beat is sampled at F + 129 or later can be examined once ``CONTROL``, which the reset clears, enables its lanes. Earlier packets get verdicts with a zero mask. ``BIST_STATUS`` shows busy until edge F + 133.
 - The pass-through bus keeps running.
 - A register transfer whose access the core performed at edge A + 1 or earlier still completes, and its ``reg_ack`` may come while ``rst_n`` is low. No access is performed from A + 2 to F + 3.
@@ -649,7 +653,7 @@ Statistic read during an increment
    The read returns the value before the increment of the same core cycle. Nothing is lost.
 
 Configuration write during traffic
-   A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register except ``MODE``. Packets further away use the value in force. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
+   A packet whose first beat lies within 16 ``clk`` cycles of the core cycle of the write may be handled with the old or the new value of any configuration register except ``MODE``. Packets further away use the value in force. The choice is made in each lane on its own, and no packet sees an older value than an earlier packet of the same lane. The core cycle of the write lies between the rise of ``reg_req`` and ``reg_ack``.
 
 ``MODE`` write during traffic (1.1)
    The mode changes between two consecutive verdicts, at the verdict given in section Release 1.1, never within one. The lane masks and the statistics do not depend on the mode, so no count is lost or doubled.
@@ -818,7 +822,7 @@ These are the changes at the ports:
 - the tile's budgets stay 40% of the period, now 300 ps.
 
 Every limit that is given in ``clk`` cycles holds in cycles, so the time that it takes shrinks with the period, for example the minimum length of ``rst_n`` (12 ns).
-The register port keeps its protocol, and a transfer still takes about five ``reg_clk`` cycles.
+The register port keeps its protocol and its transfer times.
 
 Test
 ----

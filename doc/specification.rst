@@ -237,7 +237,7 @@ Pass-through bus
 
 The traffic manager's 512-bit transmit data and 32 bits of sideband cross the block from north to south.
 Two ``ptb_station`` instances (``u_ptb_station1``, ``u_ptb_station2``) register it in turn, so ``ptb_out_*`` is ``ptb_in_*`` delayed by exactly two ``clk`` cycles.
-The stations have no reset and no enable, and pass data during reset, BIST and every other state of the detector.
+The stations have no reset and no enable. In ``func`` and ``bist`` they pass data in every state of the detector and through both resets. In ``shift`` the station registers are scan flops that shift with chains 16 to 22, and ``ptb_out_*`` is undefined.
 
 Special cases
 =============
@@ -268,7 +268,7 @@ In the core domain, let A be the first rising ``clk`` edge that samples ``rst_n`
 - the spine drives the tiles' ``rst_n`` from its internal reset register, and each tile registers it once more, so tile registers clear at A+3;
 - the internal reset rises after edge F+3, so the spine accepts beats sampled at F+4 and later;
 - the tiles leave reset one cycle after the spine, well before the first accepted window reaches them at F+8;
-- each tile then runs its table clear and drops ``mbist_busy`` at edge F+132, and the spine's copy of it falls at F+133, 130 cycles after the tiles' ``rst_n`` rose;
+- each tile holds ``mbist_busy`` high through its reset, then runs its table clear and drops ``mbist_busy`` at edge F+132; the spine's copy of it, which the reset sets to busy as well, falls at F+133, 130 cycles after the tiles' ``rst_n`` rose, so a register read performed at F+4 or later returns busy until then;
 - a packet whose first beat is sampled at F+129 or later is examined by the tiles, and earlier packets after the reset get a zero mask.
 
 The register domain has the same structure on ``reg_clk``.
@@ -322,7 +322,7 @@ The rules on ``cfg_epoch`` follow from this:
 
 - ``cfg_epoch`` advances by exactly 1 (modulo 256) each time;
 - any 15 consecutive advances must span at least 1,024 scrub slots in every tile, so that each counter is restamped before its stamp can alias;
-- a larger jump is allowed only when a table clear (a BIST run) follows it.
+- a larger jump is allowed only when a table clear (a BIST run) follows it, and lane masks, ``HITS`` and ``INSERTS`` are undefined from the jump until that run starts.
 
 The drop-table rule needs a visit to each set within 128 epochs of an entry's expiry.
 Under the sketch rule each set is visited at least 16 times in 15 epochs, so the sketch rule is the binding one.
