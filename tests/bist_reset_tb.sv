@@ -172,9 +172,10 @@ module bist_reset_tb;
         register_access(1'b0, ADDR_BIST_STATUS, 32'h0, status, performed);
       end
     join
-    $display("round %0d: rst_n low for %0d cycles, reg_req raised after edge F %0s %0d, first read %h performed at F + %0d",
+    $display("round %0d: rst_n low for %0d cycles, reg_req raised after edge F %0s %0d, first read %h%0s",
              index, length, request_edge < edge_f ? "-" : "+",
-             request_edge < edge_f ? edge_f - request_edge : request_edge - edge_f, status, performed - edge_f);
+             request_edge < edge_f ? edge_f - request_edge : request_edge - edge_f, status,
+             performed < 0 ? "" : $sformatf(" performed at F + %0d", performed - edge_f));
     if (status[0] !== 1'b1)
       fail($sformatf("round %0d: BIST_STATUS read %h right after the core reset, busy should be 1", index, status));
     if (status[2:1] !== 2'b00)
