@@ -102,3 +102,8 @@ own_checks_14,2026-12-26,flood_detector,own checks,59.7,0,5.0,,,,58885,release 3
 power_read_3,2026-12-26,flood_detector,power read,,,,,,,58885,release 3.1 clone (f74c297): line rate 148.6 mW and idle 48.6 mW at 65536-cycle epochs, 42.1% and 80.4% below release 3.0; equal to power_read_2
 lane_tile_release_7,2026-12-26,lane_tile,release,73.8,0,9.1,0,0,1623.1,9944,release 3.1 at f74c297: SIGNOFF PASS 29 checks with record
 flood_detector_release_5,2026-12-26,flood_detector,release,67.1,0,4.5,0,0,2819.8,19109,release 3.1 at f74c297: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2
+bist_reset_1,2026-12-27,flood_detector,rtl change,,,,,,,,BIST_STATUS busy copy reset to busy: the reset bench reads busy 1 at F + 4 in every round and reaches done 2144 cycles after each start; with the copy reset to 0 six of seven rounds read 0 and never reach done; routed top passes
+lane_tile_signoff_18,2026-12-27,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,make signoff on the working checkout (sources of 0ab818f): SIGNOFF PASS 28 checks; final DEF equal to a build of f74c297
+flood_detector_signoff_17,2026-12-27,flood_detector,sign-off,58.2,0,4.7,0,0,2820.5,19036,make signoff on the working checkout (sources of 0ab818f): SIGNOFF PASS 29 checks with the unread-input list narrowed to reg_wdata[31:16] and reg_addr[1:0]; power 264.89 mW; 2130 hold cells; mutants 29 of 30 and 18 of 20
+own_checks_15,2026-12-27,flood_detector,own checks,50.8,0,5.1,,,,58812,working checkout (0ab818f): flat timing and every own check pass, the BIST reset bench on the RTL and the routed top among them; macro slack 150.1 ps; SLVT 3.1%; IR split 1.70% and 1.71%
+power_read_4,2026-12-27,flood_detector,power read,,,,,,,58812,layouts of flood_detector_signoff_17: 148.8 mW at the line rate and 48.7 mW idle at 65536-cycle epochs (42.1% and 80.3% below power_read_1); targets met
