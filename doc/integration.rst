@@ -9,15 +9,16 @@ Ports, protocols and registers are given in *Flood detector interface*.
 
 We hand over both levels, so that the chip can be timed flat and the tile's budgets can be checked against its neighbours in the spine.
 
-The hand-off is that of release 3.1, the block in the chip's second speed grade with the core clock at 750 ps.
-It clocks the tiles' register files on a scrub slot only in the pass that follows an epoch change, so it draws far less than release 3.0 at the line rate and at idle, and every port behaves as in release 3.0 (section Release 3.1).
+The hand-off is that of release 3.1.1, the block in the chip's second speed grade with the core clock at 750 ps.
+It is release 3.1 with ``BIST_STATUS`` reading busy from the first access after a core reset (section Release 3.1.1).
+Release 3.1 clocks the tiles' register files on a scrub slot only in the pass that follows an epoch change, so it draws far less than release 3.0 at the line rate and at idle, and every port behaves as in release 3.0 (section Release 3.1).
 Both levels are built from the RTL, with the function, outlines, signal pins, pin orders, register map and ``VERSION`` of release 2.2.
 Release 3.0 (commit ``6149940``) is the same block without that change (section Release 3.0).
 Release 2.2 remains the block of the first speed grade, at 889 ps, made of the tile of release 2.1 and the top of release 2.1 changed in metal only, so that packets whose tag has bit 15 set are not dropped (section Release 2.2).
 Release 2.1 is release 2.0's layout with spare cells at both levels, and has the function, ports, budgets and registers of release 1.1 on the smaller outline of release 2.0.
 Release 2.0 made both levels new layouts, so every view of both levels changed, and with the outline the chip's floorplan around the block (section Release 2.0).
 Figures measured on a layout are marked with their release, and those of releases 2.0 to 2.2 were taken at 889 ps.
-The figures of release 3.1 come from run flood_detector_signoff_15, ``make signoff`` on the working checkout with the sources of commit ``f74c297``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_16, the own checks own_checks_13), and the power at each load from run power_read_2.
+The figures of release 3.1 come from run flood_detector_signoff_15, ``make signoff`` on the working checkout with the sources of commit ``f74c297``, in which both levels passed sign-off at 750 ps (the tile's row is lane_tile_signoff_16, the own checks own_checks_13), and the power at each load from run power_read_2. Section Release 3.1.1 gives the figures of the top that changed in release 3.1.1.
 Those of release 3.0 come from run flood_detector_signoff_13, ``make signoff`` on the working checkout at commit ``4470365`` (the tile's row is lane_tile_signoff_14, the own checks own_checks_11), and from run power_read_1.
 The figures of release 2.1 in these notes come from run flood_detector_signoff_10, ``make signoff`` on the working checkout at commit ``d807e4e`` (the tile's row is lane_tile_signoff_9, the own checks own_checks_6), whose layout the release run rebuilt unchanged (run record release_4). Those of release 2.0 come from run flood_detector_signoff_8, ``make signoff`` on the working checkout at commit ``b84c4ff``, in which both levels passed sign-off (the tile's row is lane_tile_signoff_7), and from run own_checks_4 for flat timing and our own checks.
 
@@ -437,3 +438,25 @@ These stay as in release 3.0:
 - the port budgets, the clocks and their periods, the resets and their lengths;
 - the supply grid, the bump sites and the split of the IR limit;
 - the BIST, its registers and its run time (2,090 cycles at the register port).
+
+Release 3.1.1
+=============
+
+Release 3.1.1 resets the spine's copy of the tiles' BIST busy to busy, so that a ``BIST_STATUS`` read performed right after a core reset reads busy (*Flood detector interface*, section Release 3.1.1).
+``VERSION`` still reads 0x0000_0102.
+Its figures come from run flood_detector_signoff_17, ``make signoff`` on the working checkout with the sources of commit ``0ab818f`` (the tile's row is lane_tile_signoff_18, the own checks own_checks_15, the power read power_read_4).
+
+These are the changes that the chip sees:
+
+- the top is built again from the RTL on its floorplan, so its netlist, parasitics, DEF, GDS and timing views are new;
+- the top's setup slack at SS is +58.2 ps and its hold slack at FF +4.7 ps, and flat timing gives +50.8 ps and +5.1 ps;
+- the top has 19,036 placed cells, 2,130 of them hold cells, and its spare table holds 23 groups (299 cells), all free;
+- at epochs of 65,536 cycles the block draws 148.8 mW at the line rate and 48.7 mW at idle, and 264.9 mW on the sign-off workload.
+
+These stay as in release 3.1:
+
+- the tile: its DEF, LEF, netlist and timing views equal those of release 3.1 byte for byte;
+- the outline and every pin of the top's DEF, and so the pin orders of the three neighbours;
+- the port budgets, the clocks and their periods, the resets and their lengths;
+- the supply grid, the bump sites and the static drop (1.70% on ``VDD`` and 1.71% on ``VSS`` over both levels);
+- the scan chains (581 flops in chains 16 to 22 and 70 in chain 23), the BIST and its run time (2,090 cycles at the register port).

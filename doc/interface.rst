@@ -10,6 +10,7 @@ Release 2.1 adds spare cells to that layout and changes nothing that can be seen
 Release 2.2 never drops a packet whose tag has bit 15 set, and ``VERSION`` reads 0x0000_0102 (section Release 2.2).
 Release 3.0 runs the core clock at 750 ps instead of 889 ps, with the function, pins and registers of release 2.2 (section Release 3.0).
 Release 3.1 draws less power at the line rate and at idle, and changes no port, register or timing at the ports (section Release 3.1).
+Release 3.1.1 reads ``BIST_STATUS`` busy from the first access after a core reset, and changes nothing else at the ports (section Release 3.1.1).
 The function behind them is in *Flood detector specification*.
 
 Top ports
@@ -847,3 +848,11 @@ Test
 
 The scrub pass logic adds 22 flops to each tile, so the tile's chains hold 592, 592, 592 and 590 flops instead of 586 each, and none of them inverts (*BIST and scan access*, section Chains).
 The BIST, its registers and its run time are those of release 3.0.
+
+Release 3.1.1
+=============
+
+Release 3.1.1 is release 3.1 with one register read repaired.
+A ``BIST_STATUS`` read that the core performs at edge F + 4 after a core reset, where a request raised while ``rst_n`` is low is performed, reads busy 1, as section Core reset gives.
+In releases 1.0 to 3.1 that read returned busy 0, so a start written on it landed in the table clear and was ignored; software for those releases waits 130 core cycles after a core reset before its first read of ``BIST_STATUS``.
+Every other port, register, reset value and timing at the ports is that of release 3.1, and ``VERSION`` still reads 0x0000_0102.

@@ -55,6 +55,7 @@ Release 2.1 adds spare cells for metal-only ECOs to both levels of that layout a
 Release 2.2 does not drop a packet whose tag has bit 15 set, and was made in metal on the routed top of release 2.1 with its spare cells (section Release 2.2).
 Release 3.0 is the block in the chip's second speed grade, with the function of release 2.2 at a core clock of 750 ps instead of 889 ps, built from the RTL on the outlines and pins of release 2.0 (section Release 3.0).
 Release 3.1 keeps the function, pins and floorplan of release 3.0 and clocks the tiles' register files on a scrub slot only in the pass that follows an epoch or TTL change or a busy period, which cuts the block's power at the line rate and at idle (section Release 3.1).
+Release 3.1.1 resets the spine's copy of the tiles' BIST busy to busy, so that ``BIST_STATUS`` reads busy from the first access after a core reset, and builds the top again (section Release 3.1.1).
 The function described in the rest of this document holds for every release, with the exempt rule from release 2.2 on.
 Sections Implementation and Sizes and margins describe release 3.1, which keeps the floorplan of release 2.0 and the spare groups of release 2.1, except that the tile's groups now go in after its clock tree (section Spare cells).
 Where a figure is measured on a layout, it is marked with its release, and figures of releases 2.0 to 2.2 were taken at 889 ps.
@@ -860,10 +861,10 @@ Sizes and margins
 Measured sizes
 --------------
 
-The plan's estimates are replaced by these figures of the release 3.1 layout at 750 ps.
-They come from run flood_detector_signoff_15, ``make signoff`` on the working checkout with the sources of commit ``f74c297`` (the tile's row is lane_tile_signoff_16, the own checks own_checks_13), and from the flow's logs of the same build.
-Release 3.1 keeps the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
-The figures of release 3.0 are those of run flood_detector_signoff_13 (the tile's row lane_tile_signoff_14).
+The plan's estimates are replaced by these figures of the release 3.1.1 layout at 750 ps.
+They come from run flood_detector_signoff_17, ``make signoff`` on the working checkout with the sources of commit ``0ab818f`` (the tile's row is lane_tile_signoff_18, the own checks own_checks_15), and from the flow's logs of the same build.
+Release 3.1.1 keeps the tile of release 3.1 and the outlines, the spine column and the channels, and section Tile outline gives its starting utilization.
+The figures of release 3.1 are those of run flood_detector_signoff_15 (the tile's row lane_tile_signoff_16), and those of release 3.0 of run flood_detector_signoff_13 (the tile's row lane_tile_signoff_14).
 Cell counts leave out tap and fill cells and include the spare cells.
 The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, those of release 2.0 in run flood_detector_signoff_8, and those of releases 2.1 and 2.2 in run flood_detector_signoff_10.
 
@@ -873,24 +874,24 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, those o
 
    * - figure
      - plan
-     - release 3.0, 750 ps
      - release 3.1, 750 ps
+     - release 3.1.1, 750 ps
    * - ``lane_tile`` cells
      - 21,000
-     - 8,101 synthesized, 9,824 placed after routing (221 spares)
      - 8,234 synthesized, 9,944 placed after routing (234 spares)
+     - as release 3.1
    * - spine cells, stations included
      - 15,000
-     - 13,827 synthesized, 19,006 placed after routing (299 spares)
      - 13,854 synthesized, 19,109 placed after routing (299 spares)
+     - 13,826 synthesized, 19,036 placed after routing (299 spares)
    * - whole design cells
      - 99,000
-     - 46,231 synthesized, 58,302 placed after routing
      - 46,790 synthesized, 58,885 placed after routing
+     - 46,762 synthesized, 58,812 placed after routing
    * - cell area after routing, tile and top
      -
-     - 1,600.0 um2, 2,810.2 um2
      - 1,623.1 um2, 2,819.8 um2
+     - 1,623.1 um2, 2,820.5 um2
    * - SRAM macros
      - 48
      - 56 (14 a tile)
@@ -901,8 +902,8 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, those o
      - 106.650 x 90.990 um
    * - tile utilization
      - 54%
-     - 54% at the floorplan, 58.3% after routing
      - 54% at the floorplan, 58.6% after routing
+     - as release 3.1
    * - top utilization after routing
      -
      - 84.9%
@@ -920,7 +921,7 @@ The sizes of releases 1.0 and 1.1 are kept in the run record layout_1_0, those o
      - 11.92 um
      - 11.92 um
 
-The cells placed after routing include the hold cells: in release 3.1, 400 in each tile and 2,189 in the spine, against 325 and 2,132 in release 3.0.
+The cells placed after routing include the hold cells: in release 3.1.1, 400 in each tile and 2,130 in the spine, against 400 and 2,189 in release 3.1 and 325 and 2,132 in release 3.0.
 At both levels most of them pad input port paths, whose budgets count from the mean clock arrival.
 ``make hold-cells`` counts them by the path that each one pads:
 
@@ -932,16 +933,16 @@ At both levels most of them pad input port paths, whose budgets count from the m
      - input port paths
      - scan hops
      - other paths
-   * - ``lane_tile``, 3.0 / 3.1
+   * - ``lane_tile``, 3.0 / 3.1 and 3.1.1
      - 294 / 381
      - 28 / 17
      - 3 / 2
-   * - ``flood_detector``, 3.0 / 3.1
-     - 1,945 / 2,111
-     - 43 / 45
-     - 144 / 33
+   * - ``flood_detector``, 3.0 / 3.1 / 3.1.1
+     - 1,945 / 2,111 / 1,923
+     - 43 / 45 / 46
+     - 144 / 33 / 161
 
-The tile's repair after routing found the same 167 endpoints with hold misses in both releases, the worst at -61.8 ps in release 3.1 and -60.0 ps in release 3.0.
+The tile's repair after routing found the same 167 endpoints with hold misses in releases 3.0 and 3.1, the worst at -61.8 ps in release 3.1 and -60.0 ps in release 3.0.
 In release 3.1 it chose smaller delay cells (16 ``HB4xp67`` against 54), so it placed more of them for the same misses (run flood_detector_signoff_15).
 
 RTL freeze
@@ -956,6 +957,7 @@ Release 2.2 left rtl/ at release 2.1 too, and its RTL change was a patch that ma
 Release 3.0 folds that patch into rtl/ and changes the statistics counters for 750 ps, cycle for cycle at the ports (section Release 3.0), and its RTL is frozen at the release commit ``6149940``.
 Release 3.1 changes the tile's scrub for power, on the reason given by the power read of release 3.0 (run power_read_1), and keeps every port and register file as in release 3.0 in every cycle (section Scrub passes).
 Its RTL is frozen again at the release commit ``f74c297``.
+Release 3.1.1 changes the reset value of one spine register, on a failing read of ``BIST_STATUS`` right after a core reset (section Release 3.1.1), and its RTL is frozen at the release commit ``33ff8f8``.
 A later RTL change again needs a reason from a report, a review or a failing test.
 The design is far smaller than the plan in logic, not in registers, and no allowed ``SKETCH_ROWS`` reaches the planned size.
 
@@ -1651,7 +1653,7 @@ Earlier releases
 ----------------
 
 Each earlier release is rebuilt from its own commit, by ``git checkout`` of the commit and ``make signoff`` with build/ empty.
-Release 3.1 is built from rtl/ at the head.
+Release 3.1.1 is built from rtl/ at the head.
 
 .. list-table::
    :header-rows: 1
@@ -1685,6 +1687,24 @@ Release 3.1 is built from rtl/ at the head.
      - ``6149940``
      - 750 ps
      - both levels from the RTL
+   * - 3.1
+     - ``f74c297``
+     - 750 ps
+     - both levels from the RTL
+
+Release 3.1.1
+=============
+
+Release 3.1.1 changes the reset value of one register.
+``csr_block`` keeps a registered copy of each tile's ``mbist_busy`` (``busy``), which drives ``BIST_STATUS`` bit 0, the spine's check that drops a start while a tile is busy, and ``lane_busy`` to ``verdict_merge``.
+The reset now sets the copy to busy, the value that each tile holds through its own reset and the table clear after it.
+A read performed at F+4, the first edge at which an access can follow a core reset, therefore returns busy, and the copy follows the tiles from F+4 on as before.
+The spine's other copies of tile state, those of ``mbist_done``, ``mbist_fail``, ``res_valid``, ``res_hit`` and ``res_insert``, reset to 0 as the tiles' outputs do.
+A start written at F+4 is now dropped in the spine, where the tile used to ignore it during its clear, and ``lane_busy`` meets only tile results of 0 until the clear ends, so nothing else at the ports changes.
+
+The tile is unchanged and its layout is that of release 3.1.
+The top is synthesized, placed and routed again from rtl/ on its floorplan, grid, outline and pins.
+Both levels passed sign-off at 750 ps, with setup +73.8 ps in the tile and +58.2 ps at the top and hold +9.1 ps and +4.7 ps (runs lane_tile_signoff_18 and flood_detector_signoff_17); flat timing gave +50.8 ps and +5.1 ps, and the power read 148.8 mW at the line rate and 48.7 mW at idle at 65,536-cycle epochs (runs own_checks_15 and power_read_4).
 
 Floorplan study of release 2.0
 ==============================
