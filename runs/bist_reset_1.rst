@@ -46,6 +46,16 @@ words. On the RTL it also reads the core edge of each access inside the block.
                    F + 4, write the start 49 to 54 cycles after F, and never read done: 18 failures, FAIL
    routed top      (make check-bist-reset-netlist, tiles on the tile's netlist) BIST RESET PASS, ports only
 
+Benches on the repaired RTL
+---------------------------
+
+``make bench-sweep`` (run bench_sweep_2, 10.3 minutes with ``SWEEP_JOBS=4``) ran every run of both levels'
+benches at 889 and 750 ps over seeds 1 to 8 in Verilator and the project's simulator: "BENCH SWEEP PASS: 736
+of 736 runs pass". ``make compare-mutants`` (run compare_mutants_3, 3.6 minutes) ran the RTL beside each of
+the six surviving mutants that change nothing at the ports (tile 9, 13, 18, 97 and 98 in the numbering of
+release 3.0's list, top 96) for three seeds each: "COMPARE MUTANTS PASS: no output differed in each of 18 runs
+of 6 mutants".
+
 Sign-off
 --------
 

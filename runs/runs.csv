@@ -107,3 +107,5 @@ lane_tile_signoff_18,2026-12-27,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,ma
 flood_detector_signoff_17,2026-12-27,flood_detector,sign-off,58.2,0,4.7,0,0,2820.5,19036,make signoff on the working checkout (sources of 0ab818f): SIGNOFF PASS 29 checks with the unread-input list narrowed to reg_wdata[31:16] and reg_addr[1:0]; power 264.89 mW; 2130 hold cells; mutants 29 of 30 and 18 of 20
 own_checks_15,2026-12-27,flood_detector,own checks,50.8,0,5.1,,,,58812,working checkout (0ab818f): flat timing and every own check pass, the BIST reset bench on the RTL and the routed top among them; macro slack 150.1 ps; SLVT 3.1%; IR split 1.70% and 1.71%
 power_read_4,2026-12-27,flood_detector,power read,,,,,,,58812,layouts of flood_detector_signoff_17: 148.8 mW at the line rate and 48.7 mW idle at 65536-cycle epochs (42.1% and 80.3% below power_read_1); targets met
+bench_sweep_2,2026-12-27,flood_detector,bench sweep,,,,,,,,RTL of 0ab818f: every run of both levels' benches at 889 and 750 ps over seeds 1 to 8 in Verilator and the project's simulator; 736 of 736 pass
+compare_mutants_3,2026-12-27,flood_detector,compare,,,,,,,,make compare-mutants on the RTL of 0ab818f: tile 9 13 18 97 98 and top 96 give no output difference in 18 runs
