@@ -110,7 +110,7 @@ unread-input list narrowed to ``reg_addr[0]``, ``reg_addr[1]`` and ``reg_wdata[1
      - 2.6, 1.5 ps
 
 The tile's figures equal release 3.1's, since its layout is the same. The top is synthesized, placed and
-routed again from the repaired RTL on its floorplan, and every cell of it may move. Its worst setup path is now
-a pass-through input into station 1 (``ptb_in_data[74]`` at the top's sign-off, ``ptb_in_data[53]`` in flat
-timing), 8.9 ps closer to the period than release 3.1's worst at both; this run did not read which path was
-release 3.1's worst.
+routed again from the repaired RTL on its floorplan, and every cell of it may move. Its worst setup path is a
+pass-through input into station 1 (``ptb_in_data[74]`` at the top's sign-off, ``ptb_in_data[53]`` in flat
+timing), the kind of path that also limited release 3.1's top (release_7), now 8.9 ps closer to the period at
+both.

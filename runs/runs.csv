@@ -109,3 +109,9 @@ own_checks_15,2026-12-27,flood_detector,own checks,50.8,0,5.1,,,,58812,working c
 power_read_4,2026-12-27,flood_detector,power read,,,,,,,58812,layouts of flood_detector_signoff_17: 148.8 mW at the line rate and 48.7 mW idle at 65536-cycle epochs (42.1% and 80.3% below power_read_1); targets met
 bench_sweep_2,2026-12-27,flood_detector,bench sweep,,,,,,,,RTL of 0ab818f: every run of both levels' benches at 889 and 750 ps over seeds 1 to 8 in Verilator and the project's simulator; 736 of 736 pass
 compare_mutants_3,2026-12-27,flood_detector,compare,,,,,,,,make compare-mutants on the RTL of 0ab818f: tile 9 13 18 97 98 and top 96 give no output difference in 18 runs
+lane_tile_signoff_19,2026-12-27,lane_tile,sign-off,73.8,0,9.1,0,0,1623.1,9944,release 3.1.1 fresh clone of 33ff8f8: make signoff SIGNOFF PASS 28 checks with the lock compared; final DEF equal to lane_tile_signoff_18 and to release 3.1's
+flood_detector_signoff_18,2026-12-27,flood_detector,sign-off,58.2,0,4.7,0,0,2820.5,19036,release 3.1.1 fresh clone of 33ff8f8: make signoff SIGNOFF PASS 29 checks with the lock compared and the power goal; final DEF equal to flood_detector_signoff_17
+own_checks_16,2026-12-27,flood_detector,own checks,50.8,0,5.1,,,,58812,release 3.1.1 clone: flat timing and every own check pass with the lines of own_checks_15 (record release_8); checks-selftest 39 cases fail as they must
+power_read_5,2026-12-27,flood_detector,power read,,,,,,,58812,release 3.1.1 clone (33ff8f8): line rate 148.8 mW and idle 48.7 mW at 65536-cycle epochs, 42.1% and 80.3% below release 3.0; equal to power_read_4
+lane_tile_release_8,2026-12-27,lane_tile,release,73.8,0,9.1,0,0,1623.1,9944,release 3.1.1 at 33ff8f8: SIGNOFF PASS 29 checks with record
+flood_detector_release_6,2026-12-27,flood_detector,release,58.2,0,4.7,0,0,2820.5,19036,release 3.1.1 at 33ff8f8: SIGNOFF PASS 30 checks with levels goals and record; die 51057.9 um2
