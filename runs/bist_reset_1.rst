@@ -40,8 +40,9 @@ words. On the RTL it also reads the core edge of each access inside the block.
 
 .. code-block:: text
 
-   repaired RTL    every first read 0x0000_0001; reads raised 10 or more core cycles before F performed at F + 4;
-                   busy read 1 up to F + 133 and 0 after it; done read 2,144 core cycles after each start, no fail bit
+   repaired RTL    every first read 0x0000_0001; the six raised while rst_n was low (F - 37 to F - 4) performed at
+                   F + 4, the one raised at F + 5 at F + 10; busy read 1 up to F + 133 and 0 after it; done read
+                   2,144 core cycles after each start, no fail bit
    busy reset 0    (tests/cases/bist_busy_reset_low.sed, make selftest-bist-reset) six of seven rounds read 0 at
                    F + 4, write the start 49 to 54 cycles after F, and never read done: 18 failures, FAIL
    routed top      (make check-bist-reset-netlist, tiles on the tile's netlist) BIST RESET PASS, ports only
